@@ -12,9 +12,12 @@ Skink-TXS interface
 
 ``txs_top`` has the following ports. Every input enters a register and every
 output is driven by one, except the clocks, the resets and the scan ports.
-The APB outputs pass through a gate that forces them to 0 while ``apb_rst_n``
-is low. Ports of the west, south and east edges are in ``core_clk``, those of
-the north edge in ``apb_clk``.
+``enq_ready``, ``mark_ready`` and ``credit_ready`` are registers gated by the
+synchronized core reset, and ``apb_pready`` is a register gated by the
+synchronized APB reset. Each reset port reaches the logic only through its
+synchronizer. Ports of the
+west, south and east edges are in ``core_clk``, those of the north edge in
+``apb_clk``.
 
 ==================  =====  =====  =================================================
 Port                Dir    Width  Function
@@ -64,11 +67,18 @@ Scan port bits [3:0] serve the top's own chains (0 to 2 in ``core_clk``, 3 in
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A descriptor or mark is transferred on a rising ``core_clk`` edge at which
-its valid and ready are both high. Ready is a register and does not depend on
-valid in the same cycle. Valid may rise and fall in any cycle, and each edge
+its valid and ready are both high. Ready comes from a register, gated only by
+the synchronized core reset, and does not depend on valid. Valid may rise and fall in any cycle, and each edge
 with both high is one transfer. Each intake accepts one transfer a cycle
 while its skid buffer has room. Ready can fall for a cycle after a transfer
 when the lookup stage holds, for example in the cycle of a table command.
+
+An engine takes one descriptor a cycle while the destinations in use are
+spread over its four backlog banks (bank = slot[1:0]). When every
+destination in use of an engine lies in one bank, that bank's one op a
+cycle is shared by enqueues, fetches and settles, and the engine takes 725
+descriptors a kcycle (measured). This is a bank limit, and ``enq_ready``
+then falls as the engine's credits run out.
 
 A transfer is accepted even when it is later dropped. The drops are a
 descriptor whose table entry is not valid, whose class is ``NUM_CLASSES`` or
@@ -168,9 +178,9 @@ given to another destination while any of its queues holds backlog.
 4  Latencies seen at the ports
 ---------------------------------
 
-The latencies below are those of an idle block. The mark bound, the reset
-figure and the APB range are guaranteed. The other figures are planned, and
-no port protocol depends on them.
+The latencies below are those of an idle block. The mark bound and the APB
+range are guaranteed. The other figures are planned or measured, and no
+port protocol depends on them.
 
 .. list-table::
    :header-rows: 1
@@ -182,14 +192,16 @@ no port protocol depends on them.
      - 18 cycles (planned), for an empty queue with credit on its named
        sublink
    * - Mark handshake to the new rate in force
-     - 7 cycles planned, at most 11 without contention
+     - 7 cycles (measured), at most 11 with no contention, which means no
+       other op waiting in the mark's rate lane and no overdue revisit
    * - Credit return to the count in ``CREDIT[s][c]``
      - added 1 cycle after the edge that takes it
    * - Credit return to a grant that it pays for
      - 3 cycles at the earliest, 7 when no offer named that sublink
    * - ``core_rst_n`` rising to ``enq_ready``, ``mark_ready`` and
        ``credit_ready`` rising
-     - about 260 cycles, never before the 256-cycle table clear ends
+     - 258 to 259 cycles (measured), never before the 256-cycle table
+       clear ends
    * - APB setup phase to ``apb_pready``
      - 2 to 8 ``apb_clk`` cycles
    * - APB write of ``TABLE_CMD`` to lookups
@@ -215,15 +227,23 @@ following.
    * - Meeting
      - Outcome
    * - Enqueue and settle on one backlog bank in one cycle
-     - The settle goes first. The enqueue goes in a later cycle and, on the
-       same word, sees the settled count.
+     - An enqueue of the settled queue rides along in the settle's op and is
+       checked against the count that remains. Any other enqueue goes in a
+       later cycle and, on the same word, sees the settled count.
    * - Enqueue and fetch on one backlog bank in one cycle
-     - The fetch goes first, unless the enqueue has waited 8 cycles or more.
+     - An enqueue of the fetched queue rides along in the fetch's op. Any
+       other enqueue waits for the fetch, unless it has waited 8 cycles or
+       more.
+   * - Enqueues of one queue in consecutive cycles
+     - They go to the bank back to back, and each sees the count of the one
+       before it.
    * - Enqueue, fetch and settle on one word in consecutive cycles
      - Each op sees the result of the ops before it.
    * - An enqueue that would take a count past 2^25 - 1
-     - Refused and retried. Later enqueues of that queue wait behind it,
-       other queues pass it, and each refusal counts in ``ENQ_RETRY``.
+     - Refused, and so is every later enqueue of that queue already in the
+       bank pipeline. A refused enqueue retries after the next settle of
+       its queue, and later enqueues of that queue wait behind it in order.
+       Other queues pass it, and each refusal counts in ``ENQ_RETRY``.
    * - Descriptors of different queues in one engine
      - The order in which they reach their counts is free. Descriptors of
        one queue are applied in order.
@@ -234,9 +254,10 @@ following.
      - A transfer accepted after the write completes sees the new word. One
        accepted earlier may see the old or the new word.
    * - Marks, debits and revisits on one rate word
-     - A lane takes one op a cycle, in the order overdue revisit, aged or
-       full debits, parked revisit, mark, debit, revisit. Ops on one slot in
-       consecutive cycles see each other's results.
+     - A lane takes one op a cycle, in the order overdue revisit, debit
+       (when 6 or more wait or the oldest has waited 8 cycles), mark, parked
+       revisit, debit, revisit. Ops on one slot in consecutive cycles see
+       each other's results.
    * - Two marks to one slot while the first waits
      - They merge and are applied as one mark (one multiplicative decrease).
        ``MARK_COUNT`` counts both, the engine's ``MARKS`` counts one.
@@ -254,21 +275,30 @@ following.
      - Ignored, and ``STATUS.credit_class_error`` is set.
    * - ``CREDIT_LIMIT`` written below a counter
      - The counter keeps its value until a return is added to it.
+   * - ``CREDIT_LIMIT`` written below 4
+     - Stored as 4, and reads back 4.
    * - Offers of several engines on one sublink
-     - Offers are assigned fewest usable sublinks first, ties in a
-       round-robin engine order that rotates every cycle. Each takes its
-       named sublink if free, else the next free sublink of its mask, else
-       it is refused. At most one grant a sublink a cycle.
+     - A sublink whose class credit is below 4 flits is not usable, nor is
+       one granting to the class in that cycle with fewer than 8 flits. An
+       engine refused 4 times since its last match goes first until it is
+       matched. Otherwise, and among such engines, offers are assigned
+       fewest usable sublinks first, ties in a round-robin engine order
+       that rotates every cycle. Each takes its named sublink if free, else
+       the next free sublink of its mask, else it is refused. At most one
+       grant a sublink a cycle.
    * - Sticky ``STATUS`` bit cleared by a write in the cycle of a new event
      - The bit stays set.
    * - ``REVISIT_MAX`` cleared by a write in the cycle of an op
      - Free: the register holds 0 or that op's elapsed count.
    * - APB access across a core reset, or during the clear after it
-     - Completes with ``apb_pslverr`` and ``apb_prdata`` = 0. A write in
-       progress is undone by the reset.
+     - An access whose handshake on the core side completed before the
+       synchronized core reset was asserted completes normally, and a write
+       of it is then undone by the reset. An access still waiting on the
+       core then, or started during the reset or the clear, completes with
+       ``apb_pslverr`` = 1 and ``apb_prdata`` = 0.
    * - APB access across an APB reset
-     - Abandoned. A write may or may not take effect. The first access after
-       the reset completes normally.
+     - Abandoned, and the core side finishes or drops it. A write may or may
+       not take effect. The first access after the reset completes normally.
    * - Register writes and traffic
      - ``SUBLINK_PREF``, ``MARK_CLASS_MASK`` and the engine registers take
        effect a few cycles after the write completes. Transfers in those
@@ -278,10 +308,13 @@ following.
 6  Reset at the ports
 ------------------------------
 
-A reset takes effect at the second edge of its own clock after the reset port
-falls. Transfers in the cycles before that are accepted and then discarded by
-the reset. No port accepts a transfer while the logic behind it is in reset.
-The ports behave as follows.
+Each reset port reaches the logic only through a two-flop synchronizer of
+its own clock. The synchronized reset is asserted just after the second edge
+of that clock after the reset port falls, and released just after the second
+edge after it rises. Transfers before that are accepted and then discarded
+by the reset. No port accepts a transfer while the logic behind it is in
+reset. The ports behave as follows, the core reset column counted from the
+first cycle in which the synchronized core reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +329,8 @@ The ports behave as follows.
      - 0 until the clear ends
      - not affected
    * - ``grant_valid``
-     - 0
+     - 0 from the second cycle, and the first cycle can show a grant made
+       at the edge before
      - 0
      - not affected
    * - ``credit_ready``
@@ -304,15 +338,21 @@ The ports behave as follows.
      - 0 until the clear ends, returns ignored
      - not affected
    * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+     - an access still waiting on the core completes with an error
+       (section 5)
      - accesses complete with an error
-     - accesses complete with an error
-     - 0 from the moment ``apb_rst_n`` falls, no access taken
+     - ``apb_pready`` 0 from just after the second ``apb_clk`` edge after
+       ``apb_rst_n`` falls, ``apb_pslverr`` and ``apb_prdata`` 0 from the
+       third, no transfer completes or starts from the third edge after
+       the fall to the second edge after the rise
 
-A core reset alone discards every descriptor, mark, offer and grant in the
-block, restarts the credit counters at 0, returns every core register to its
-reset value and clears the table. An APB reset alone leaves the core domain
-untouched. Each reset must last at least 40 ns (36 ``core_clk`` and 4
-``apb_clk`` cycles) with both clocks running.
+The clear ends, and ``enq_ready``, ``mark_ready`` and ``credit_ready`` rise,
+258 to 259 cycles after ``core_rst_n`` rises (measured). A core reset alone
+discards every descriptor, mark, offer and grant in the block, restarts the
+credit counters at 0, returns every core register to its reset value and
+clears the table. An APB reset alone leaves the core domain untouched. Each
+reset must last at least 40 ns (36 ``core_clk`` and 4 ``apb_clk`` cycles)
+with both clocks running.
 
 --------------------
 7  Registers
@@ -361,7 +401,8 @@ Address             Name                Type    Reset        Fields
 0x024               TABLE_RDATA_HI      RO      0            word bits [63:32]
 0x030               SUBLINK_PREF        RW      0xE4         [2e+1:2e] preferred sublink of engine e
 0x034               MARK_CLASS_MASK     RW      0xFF         [c] marks of class c are taken
-0x038               CREDIT_LIMIT        RW      0xFFF        [11:0] credit counter limit
+0x038               CREDIT_LIMIT        RW      0xFFF        [11:0] credit counter limit, a value
+                                                             below 4 is stored as 4
 0x040               ENQ_COUNT           RO      0            descriptors sent to an engine
 0x044               ENQ_DROP            RO      0            descriptors dropped
 0x048               MARK_COUNT          RO      0            marks sent to an engine
@@ -385,7 +426,8 @@ Each engine has the following registers at offset r of its window.
 Offset     Name             Type  Reset  Fields
 =========  ===============  ====  =====  =============================================
 0x00 + 4c  QUANTUM[c]       RW    2048   [15:0] bytes added to class c's deficit a
-                                         turn, c below NUM_CLASSES
+                                         turn, c below NUM_CLASSES, values below
+                                         256 act as 256
 0x10       RATE_MAX         RW    2048   [11:0] 1/8 byte per cycle
 0x14       RATE_MIN         RW    8      [11:0] 1/8 byte per cycle
 0x18       RATE_INCREASE    RW    64     [11:0] 1/8 byte per cycle
@@ -400,8 +442,8 @@ Offset     Name             Type  Reset  Fields
 0x48       ENQUEUES         RO    0      enqueues completed
 0x4C       MARKS            RO    0      mark ops applied (merged marks count once)
 0x50       REVISIT_MAX      WC    0      [9:0] largest elapsed count seen by an op,
-                                         896 at most
-0x54       PARKED           RO    0      queues parked now
+                                         modulo 1024, 896 at most
+0x54       PARKED           RO    0      [10:0] queues parked now
 0x58       ENQ_RETRY        RO    0      enqueues refused for a full count
 0x5C       STATUS           RO    0      [0] memory clear done
 =========  ===============  ====  =====  =============================================
@@ -426,7 +468,7 @@ Port                 Dir    Width            Function
 ``enq_dest``         in     10               destination, kept in the backlog word
 ``enq_sublinks``     in     4                allowed sublinks, kept in the backlog word
 ``enq_bytes``        in     16               1 to 65,535
-``enq_credit``       out    1                one pulse per intake entry freed
+``enq_credit``       out    1                one pulse per enqueue accepted
 ``mark_valid``       in     1                mark valid
 ``mark_slot``        in     8                slot
 ``mark_credit``      out    1                one pulse per mark buffer entry freed
@@ -454,11 +496,13 @@ Port                 Dir    Width            Function
 ===================  =====  ===============  =========================================
 
 The streams into the engine use a valid and a one-bit credit return, so that
-no ready crosses the boundary. The top holds 8 credits for each engine's
-enqueue stream and 8 for its mark stream, all 0 after a core reset. The
-engine returns all 16, one of each a cycle, when its memory clear ends, and
-then one for each entry freed. An enqueue entry is freed when its enqueue
-completes, a mark entry when the mark merges or is taken by its lane.
+no ready crosses the boundary. The top holds 12 credits for each engine's
+enqueue stream (``ENQ_CREDITS``) and 8 for its mark stream, all 0 after a
+core reset. The engine returns all 20, one of each stream a cycle, when its
+memory clear ends, and then one for each entry freed. An enqueue's credit
+is returned when its bank accepts it, a cycle before its entry is freed. A
+mark entry is freed when the mark merges or is taken by its lane, and the
+credits owed are returned one a cycle.
 
 The engine launches at most one offer a cycle. The outcome of the offer in
 the engine's offer register at cycle t is in its ``nom_granted`` register at

@@ -24,8 +24,8 @@ placed four times (``u_engine_0`` to ``u_engine_3``). Each engine owns 256
 destination slots by ``NUM_CLASSES`` classes and keeps their backlog, their
 active rings and their rate state.
 
-The main figures are listed below. Cell counts are estimates that the first
-synthesis fixes.
+The main figures are listed below. Cell counts are from synthesis at the slow
+corner.
 
 =================================  ==========================================
 Item                               Value
@@ -35,21 +35,46 @@ Register clock ``apb_clk``         100 MHz, asynchronous to ``core_clk``
 Destinations                       1,024 (256 per engine)
 Classes ``NUM_CLASSES``            4, legal 2 to 4 with this memory plan
 Sublinks                           4, credit in 64-byte flits
-Enqueue rate                       1 descriptor a cycle
+Enqueue rate                       1 descriptor a cycle, with slots spread
+                                   over the backlog banks (section 3.3)
 Mark rate                          1 mark a cycle
 Offer rate                         1 a cycle per engine
 Grant rate                         1 a cycle per sublink, 4 a cycle in all
-Mark to new rate in force          7 cycles planned, 11 at most
+Mark to new rate in force          7 cycles (measured), 11 at most, with
+                                   no contention
 Revisit of every destination       at most 896 cycles (under 1 us)
-Top level cells                    about 14,000 (estimate), 2 macros
-Engine cells                       about 22,000 (estimate), 8 macros
-Placed instances                   about 102,000 (estimate), 34 macros
-Top outline                        about 390 x 175 um
-Engine outline                     about 75 x 142 um
+Top level cells                    8,574 (trial synthesis), 2 macros
+Engine cells                       about 40,600, 8 macros
+Macros                             34
+Engine outline                     from the measured size (section 7.1)
 =================================  ==========================================
 
 Port fields carry a 3-bit class so that a later memory plan can take up to
 8 classes. Inside the block a class is 2 bits wide.
+
+1.1  Number of classes
+~~~~~~~~~~~~~~~~~~~~~~
+
+``NUM_CLASSES`` stays at 4. A trial synthesis of one RTL snapshot at the
+slow corner, with the project's synthesis script, gave the cell counts
+below. They are measured figures of that snapshot. The final engine is about
+40,600 cells.
+
+===========  ==========  ==========  ===============  ===================
+Classes      Engine      Top level   Unique (engine   Top and 4 engines
+                                     and top)
+===========  ==========  ==========  ===============  ===================
+2            30,195      7,050       37,245           127,830
+3            35,067      7,897       42,964           148,165
+4            38,532      8,574       47,106           162,702
+===========  ==========  ==========  ===============  ===================
+
+Two classes would save 34,872 cells of the 162,702 but no macro. One ring
+macro of each engine would then hold nothing and half of each backlog
+macro's words would go unused, so the 34-macro plan would no longer serve.
+The early estimates (engine 22,000, top 14,000, unique 36,000, about
+102,000 placed) are replaced by the measured sizes, from which the engine
+outline follows (section 7.1).
 
 -----------------
 2  Top level
@@ -113,12 +138,17 @@ mark is still accepted at the port and is counted in ``ENQ_DROP`` or
 * a descriptor has a byte count of 0
 * a mark's class bit in ``MARK_CLASS_MASK`` is 0
 
-Dispatch to an engine needs one credit for that engine. Each intake keeps 8
-credits per engine, starts from 0 after a core reset and gets all 8 back when
-the engine's memory clear ends. Each stream is dispatched in order, so a
+Dispatch to an engine needs one credit for that engine. The descriptor
+intake keeps 12 credits per engine (``ENQ_CREDITS``) and the mark intake 8.
+Both start from 0 after a core reset and get all of them back when the
+engine's memory clear ends. Each stream is dispatched in order, so a
 descriptor whose engine has no credit holds up the descriptors behind it.
-The credit loop is 7 cycles for descriptors and 4 cycles for marks (section
-5), so 8 credits sustain one transfer a cycle to a single engine.
+
+Both credit loops are 7 cycles when the engine takes the record at once
+(sections 5.1 and 5.2). The 12 descriptor credits leave 5 cycles for
+enqueues that wait on a busy backlog bank, and 8 credits would leave only
+one. The 8 mark credits leave one cycle, and marks wait longer only when
+their lane is busy with other ops (section 6.2).
 
 2.3  Offers, sublink matching and grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,14 +163,23 @@ other.
 
 ``txs_offer_reg`` registers the four offers in the east strip.
 ``txs_sublink_match`` then removes from each offer's mask every sublink whose
-credit for the offer's class is below 4 flits, and assigns the offers in
-order of the number of sublinks left in their masks, fewest first. Ties are
-broken in a round-robin engine order that rotates every cycle. Each offer
-takes its named sublink if that one is still free, else the next free
-sublink of its mask after the named one (cyclic), else it is refused. The
-matching is greedy. It reaches four grants a cycle whenever every engine
-offers on a different sublink or every mask holds all four sublinks, but not
-for every set of masks (section 6.3).
+credit for the offer's class is below 4 flits. It sees the counters before
+the grants that the arbiters make in the same cycle, so a sublink that is
+granting to the offer's class in this cycle stays in the mask only if that
+class holds 8 flits or more (the credit hint). Returns of this cycle are not
+counted.
+
+The offers are then assigned in a fixed order. Each engine counts the
+cycles in which it offered and was not matched. An engine with 4 such
+refusals since its last match goes ahead of every other engine until it is
+matched, and cycles without an offer neither count nor clear. Among engines
+of equal standing, the offer with the fewest sublinks left in its mask goes
+first, and ties are broken in a round-robin engine order that rotates every
+cycle. Each offer takes its named sublink if that one is still free, else
+the next free sublink of its mask after the named one (cyclic), else it is
+refused. The matching is greedy. It reaches four grants a cycle whenever
+every engine offers on a different sublink or every mask holds all four
+sublinks, but not for every set of masks (section 6.3).
 
 Each ``txs_grant_arb`` checks that its assigned offer's class credit is at
 least 4 flits, whatever the offer's size, decrements the credit by the
@@ -158,11 +197,12 @@ cycle later. The grant check uses the counter's value before that cycle's
 return is added, and a grant and a return on one counter in one cycle leave
 count + returned - granted. A sum that passes ``CREDIT_LIMIT`` when a return
 is added saturates at the limit and sets the sticky
-``STATUS.credit_overflow``. A return whose class is ``NUM_CLASSES`` or more is
-ignored and sets ``STATUS.credit_class_error``.
+``STATUS.credit_overflow``. A ``CREDIT_LIMIT`` write below 4 is stored as 4,
+so that a class can always be granted again. A return whose class is
+``NUM_CLASSES`` or more is ignored and sets ``STATUS.credit_class_error``.
 
-``credit_ready`` rises when the core clear ends and falls in the first
-synchronized cycle of a core reset. Returns are ignored while it is low. The
+``credit_ready`` rises when the core clear ends and is low from the first
+cycle in which the synchronized core reset is asserted. Returns are ignored while it is low. The
 link layer then returns all of its free buffer space, and afterwards each
 flit of space as it is freed. Every class of every sublink needs at least 4
 flits of buffer in the link layer, because a grant needs a credit of 4.
@@ -184,9 +224,9 @@ and the read data and error flag are held while the acknowledge is high. The
 slave raises a new request only while it sees the acknowledge low.
 
 A synchronized copy of the core's clear-done status is kept in ``apb_clk``.
-While the core domain is in reset or clearing, the slave completes every
-access with ``apb_pslverr`` and no effect, and an access already waiting on
-the handshake completes the same way when the status falls.
+An access started while the core domain is in reset or clearing completes
+with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. Section 9 gives
+the outcome of an access that a core reset meets.
 
 ``txs_regs`` decodes the core-domain registers, runs the table commands and
 drives the register bus to the engines. The bus selects one engine with
@@ -204,14 +244,15 @@ The engine contains the following units.
 =====================  ========================================================
 Unit                   Function
 =====================  ========================================================
-``txs_eng_intake``     8-entry enqueue buffer, enqueues to the backlog banks,
-                       enqueue credit to the top
+``txs_eng_intake``     12-entry enqueue buffer, enqueues to the backlog
+                       banks, enqueue credit to the top
 ``txs_eng_backlog``    four backlog banks (bank = slot[1:0]), one
                        read-modify-write pipeline a bank, reset clear
 ``txs_eng_active``     per-class active rings, pending-push buffers, head
                        prefetch, parked bits, relinking
 ``txs_eng_rate``       two rate lanes (lane = slot[0]), mark, debit and park
-                       buffers, revisit scanner, eligibility bits
+                       buffers, revisit scanner, eligibility bits,
+                       ``debit_hold``
 ``txs_eng_sched``      visit contexts, deficit weighted round robin, token
                        and sublink checks, offer register, offers in flight
 ``txs_eng_regs``       engine registers and counters on the register bus
@@ -230,19 +271,28 @@ the other places or out of the empty state, so a ring never holds more than
 3.2  Intake
 ~~~~~~~~~~~
 
-The intake buffer holds 8 enqueues. Each cycle it sends to a backlog bank
-the oldest entry whose bank accepts an enqueue in that cycle and which has no
-older entry of the same queue waiting or in flight. A new entry can be sent
-from the engine's input register in the cycle after it arrives. An entry is
-freed, and its credit returned on ``enq_credit``, when its enqueue completes.
+The intake buffer holds 12 enqueues (``ENQ_CREDITS``). Each backlog bank
+takes at most one enqueue a cycle, so up to 4 enqueues are sent in a cycle,
+the oldest ready entry of each bank. A new record whose bank has no buffered
+candidate, and whose queue has no entry waiting, is sent straight from the
+engine's input register in the cycle after it arrives. An entry waits behind
+an older waiting entry of its queue but not behind one in flight, so
+enqueues of one queue go to their bank back to back and the bank's
+forwarding keeps their order. An entry that has waited 8 cycles holds its
+bank for enqueues in the next cycle, and the scheduler keeps its fetches and
+settles off that bank in that cycle. The credit of an accepted enqueue goes
+out on ``enq_credit`` from the bank's update stage, one cycle before its
+entry is freed.
 
-An enqueue that would take the count past 2^25 - 1 completes as refused. The
-entry returns to waiting and its wait restarts from zero, so that a queue at
-its limit cannot keep the aged-enqueue priority (section 3.3) and lock
-fetches out of its bank. Other queues pass it. Each refusal is counted in
-``ENQ_RETRY``. When all 8 entries of an engine wait on full queues, the
-engine returns no credit and the west stream waits in order until a queue
-drains.
+An enqueue that would take the count past 2^25 - 1 is refused, and so is
+every later enqueue of the same queue in the bank pipeline, so that the
+intake can retry them in order. A refused entry returns to waiting with its
+wait restarted from zero. It is held until a settle of its own queue may
+have made room, and then retries, so a full queue takes no bank cycles with
+retries and cannot keep the aged-enqueue priority. Other queues pass it.
+Each refusal is counted in ``ENQ_RETRY``. When all 12 entries of an engine
+wait on full queues, the engine returns no credit and the west stream waits
+in order until a queue drains.
 
 3.3  Backlog banks
 ~~~~~~~~~~~~~~~~~~
@@ -260,14 +310,30 @@ following:
   scheduler and changes nothing.
 * SETTLE(slot, class, granted) subtracts the bytes that a visit was granted.
   If backlog remains it pushes the queue to its ring, else the queue leaves.
+  The interim settle of a visit that goes on (section 3.6) pushes nothing.
+
+An ENQ of the queue that a SETTLE or FETCH names rides along in the same op.
+A settle takes its bytes off first, and the enqueue is checked against the
+count that remains. So a queue that is fed every cycle keeps its enqueue
+rate while it is being served.
 
 The bank serves, in this order, a SETTLE, an ENQ that has waited 8 cycles or
-more, a FETCH and any other ENQ. Every SETTLE follows a FETCH of its queue on
-the same bank, so settles never take more bank cycles than fetches. An aged
-enqueue goes before fetches and waits only for the few settles already due,
-so no stream of fetches and settles can lock enqueues out of a bank.
-Backlog is changed once per visit, with the granted total, and not once per
-grant.
+more, a FETCH and any other ENQ. The scheduler steers settles and fetches to
+different banks, so the two never meet. An aged enqueue goes before fetches
+and waits only for the settles already due, so no stream of fetches and
+settles can lock enqueues out of a bank. Writes use the macro's bit mask and
+cover the shared fields and the op's own 25-bit count. Backlog is changed
+once per visit with the granted total, and once every 64 outcomes in a long
+visit, not once per grant.
+
+A bank does one op a cycle, shared by enqueues, fetches and settles. A short
+record to an empty queue costs an ENQ, a FETCH and a SETTLE unless the
+enqueue rides along. With slots spread over the four banks (bank =
+slot[1:0]) an engine takes one enqueue a cycle (996 to 1,000 a kcycle
+measured with random slots and the top's credit loop). When every slot in
+use lies in one bank, that bank limits the engine to 725 enqueues a kcycle
+(measured). This is a bank limit, and software should spread busy
+destinations over the four values of slot[1:0].
 
 3.4  Active rings
 ~~~~~~~~~~~~~~~~~
@@ -307,29 +373,43 @@ Every op on a slot counts as a revisit of it. The lane's sources are served
 in the following order:
 
 1. an overdue revisit
-2. a debit, when the debit buffer is full or its oldest entry has waited 8
-   cycles or more
-3. a parked-revisit request
-4. a mark
+2. a debit, when 6 or more debit entries wait or the oldest has waited 8
+   cycles
+3. a mark
+4. a parked-revisit request
 5. any other debit
 6. a revisit at the normal pace
 
 The mark buffer holds up to 8 marks per lane, so the top's 8 mark credits
 fit in any split between the lanes. A mark for a slot already waiting merges
-with it and the two count as one mark op. The debit buffer holds 8 slots per
-lane, and a debit for a slot already waiting adds its bytes to that entry,
-with the sum saturating at 32,767 bytes (which drives any balance to the
-floor just as the true sum would). The scheduler launches an offer only
-while the debit buffer of the slot's lane has room for the debits of all its
-offers in flight, so no debit is ever lost. The park buffer holds 4 requests
-per lane. A request that finds it full is dropped, because the scanner
-reaches the slot within 896 cycles and relinks it then.
+with it and the two count as one mark op. Up to three mark entries can be
+freed in one cycle, so the engine counts the credits it owes and returns
+them one a cycle. A mark that finds nothing else waiting in its lane is
+taken in the cycle after it arrives.
 
-The revisit scanner keeps a pointer over the lane's 128 words. A revisit is
-overdue once 6 cycles have passed since the scanner's last op. A global
-10-bit cycle counter ``now`` stamps every op, and a recovery counter
-advances a 2-bit global epoch every ``RECOVERY_PERIOD`` cycles (1,024 at
-least).
+The debit buffer holds 8 entries per lane, and a debit for a slot already
+waiting adds its bytes to that entry. A debit is taken at most 16 cycles
+after it arrives, and at most 9 when only marks compete with it, so an entry
+merges at most 17 debits (4,352 bytes) and 13 bits hold it. The engine's
+``debit_hold`` register is high while either lane holds 4 or more debit
+entries, and the scheduler makes no new offer while it is high. At most 5
+debits can arrive after the fourth entry (that cycle's and 4 in flight), and
+from 6 entries on a debit is taken in every cycle that is not an overdue
+revisit, so a lane uses at most 7 of its 8 entries and no debit is lost.
+
+The park buffer holds 4 requests per lane. A request that finds it full is
+dropped, because the scanner reaches the slot within 896 cycles and relinks
+it then.
+
+The revisit scanner keeps a pointer over the lane's 128 words. Each word
+has two touched bits, one for the current 128-cycle window and one for the
+previous window, set by every op on the word. The scanner steps over a word
+touched in either window in a cycle that another source takes, so the step
+needs no op and costs no lane cycle. A spare cycle revisits the word anyway.
+At any other word the revisit becomes overdue after 4 busy cycles
+(``OVERDUE`` = 4) and then goes first (section 6.1). A global 10-bit cycle
+counter ``now`` stamps every op, and a recovery counter advances a 2-bit
+global epoch every ``RECOVERY_PERIOD`` cycles (1,024 at least).
 
 An op updates its word in the following order, with rates in 1/8 byte per
 cycle, alpha in 1/1024 and g = ``MARK_GAIN``.
@@ -349,7 +429,8 @@ cycle, alpha in 1/1024 and g = ``MARK_GAIN``.
 
 The slot's eligible bit is set when its token balance is 0 or more after
 the op. The 256 eligible bits are flops, all set after reset. The lane also
-keeps ``REVISIT_MAX``, the largest elapsed count seen by any op.
+keeps ``REVISIT_MAX``, the largest elapsed count seen by any op, which counts
+elapsed time modulo 1,024.
 
 3.6  Scheduler
 ~~~~~~~~~~~~~~
@@ -361,29 +442,63 @@ far enough ahead that the engine can offer once a cycle while it is
 backlogged with credit.
 
 Classes share the engine by deficit weighted round robin with a quantum per
-class (``QUANTUM[c]``). The current class offers while it has a context and a
-positive deficit. Otherwise the next class with a context gets its quantum
-added and becomes current. A class whose ring, prefetch and contexts are all
-empty at its turn has its deficit set to 0. Offer bytes are taken from the
-deficit, and a refused offer's bytes are given back.
+class (``QUANTUM[c]``), and quanta below 256 act as 256. Each class keeps a
+16-bit deficit between 0 and its quantum. Offer bytes are taken from the
+deficit, and an offer that brings it to 0 or below adds the quantum at once
+and ends the class's turn. The bytes of a refused offer are given back, with
+the sum saturating and the deficit held at its quantum, so refused offers in
+a credit outage cannot build up a deficit. A class with no queue holds its
+quantum. Between visits the current class goes on while its turn lasts.
+When the turn ends, the next ready class in round-robin order takes over in
+the same cycle, and when no other class is ready the current class goes on.
 
-A visit makes up to 4 offers of min(256, remaining) bytes from one queue
-while the queue has remaining bytes, the class has deficit and the slot is
-eligible. The usable mask is the allowed sublinks AND ``sublink_avail`` for
-the class, and the named sublink is the first set bit of the mask at or
-after ``sublink_pref`` (cyclic). A visit ends without an offer in two cases,
-and the class then hands its turn to the next class with a context and keeps
-its deficit:
+A visit offers in consecutive cycles, min(256, remaining) bytes each, from
+one queue. The usable mask of each offer is the allowed sublinks AND
+``sublink_avail`` for the class at that moment, and the named sublink is the
+first set bit of the mask at or after ``sublink_pref`` (cyclic). The visit
+ends at the first of the following:
 
-* the slot is not eligible when the visit starts, and the queue is parked
-  (its bit is set and a parked-revisit request goes to the slot's lane)
-* the mask is empty, and the queue goes to the tail of its ring
+* 4 offers made while another queue of its class is ready
+* its class's turn ended while another class is ready
+* the queue's remaining bytes all offered
+* the slot no longer eligible, as the rate lanes' results for it show
+* no usable sublink left
+
+So a visit goes on past four offers while no other queue of its class is
+ready, and past its class's turn while no other class is ready, and a lone
+queue is offered every cycle. A head that cannot offer is moved aside in the
+background and never holds the turn. If its slot is not eligible it is
+parked (its bit is set and a parked-revisit request goes to the slot's
+lane). If none of its sublinks is available it goes to the tail of its ring
+while other sublinks of its class are available, and waits while none is.
+No new offer is made while ``debit_hold`` is high.
 
 Bytes of an offer in flight are reserved against the visit's remaining bytes
 and the class deficit until the outcome returns. A granted offer sends a
 debit of its bytes to the slot's lane. When a visit has ended and all its
 outcomes are back, a granted total above 0 goes to the bank as a SETTLE, and
-a total of 0 pushes the queue to the tail of its ring directly.
+a total of 0 pushes the queue to the tail of its ring directly. A long visit
+settles its granted bytes every 64 outcomes and goes on. Such an interim
+settle neither pushes nor empties the queue, because the queue keeps the
+bytes of the visit's later offers, and the visit's final settle waits
+behind it. It lets a refused enqueue of the queue retry while the visit
+drains the queue. A refused record goes in at most 72 cycles after its
+queue has room when its visit offers every cycle and nothing else uses its
+bank.
+
+The engine unit test measured the following offer and enqueue rates.
+
+===========================================  ======================================
+Case                                         Measured
+===========================================  ======================================
+deep backlog                                 1,000 offers a kcycle
+one 64-byte record per queue                 1,000 offers a kcycle
+one queue alone                              1,000 offers a kcycle
+one queue per class                          1,000 offers a kcycle
+random slots, top's credit loop              996 to 1,000 enqueues a kcycle
+every slot in one bank                       725 enqueues a kcycle
+credit outage of class 1 for 10,000 cycles   longest gap of class-0 offers 9 cycles
+===========================================  ======================================
 
 -----------------------
 4  Memory organization
@@ -455,7 +570,7 @@ Bits      Field             Meaning
 
 After a core reset each engine writes every backlog word to 0 and every rate
 word to Rc = Rt = ``RATE_MAX`` with every other field 0, one word per bank a
-cycle for 128 cycles, and then returns its 8 enqueue and 8 mark credits, one
+cycle for 128 cycles, and then returns its 12 enqueue and 8 mark credits, one
 of each a cycle.
 
 -----------------
@@ -481,14 +596,17 @@ Edge   Stage
 2      lookup result register, drops decided (est.)
 3      dispatch register beside the engine's south pins, engine credit taken
 4      engine input register
-5      enqueue sent, backlog read address captured
+5      enqueue sent from the input register, backlog read address captured
 6      backlog word registered (est.)
-7      update register holds the new count, activation decided, entry freed
-8      word written, ``enq_credit`` register, push enters the pending-push
-       buffer
-9      top's credit input register, credit usable by the dispatch register
-       at edge 10
+7      update register holds the new count, activation decided,
+       ``enq_credit`` register
+8      word written, entry freed, push enters the pending-push buffer, top's
+       credit input register
+9      top's credit counter, usable by the dispatch register at edge 10
 =====  =====================================================================
+
+The descriptor credit loop is therefore 7 cycles, from edge 3 to edge 10.
+Dispatch and engine input registers were measured at edges 3 and 4.
 
 5.2  Mark intake and the mark-to-rate count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,7 +614,7 @@ Edge   Stage
 The mark-to-rate count runs from the ``core_clk`` edge at which ``mark_valid``
 and ``mark_ready`` are both high to the edge at which the update register
 holds the new rate word. From that edge the word is forwarded to every later
-op, so the new rate is in force. The planned edges are these.
+op, so the new rate is in force. The edges are these.
 
 =====  =====================================================================
 Edge   Stage
@@ -512,12 +630,18 @@ Edge   Stage
 8      word written into the macro, write register holds a copy
 =====  =====================================================================
 
-The planned count is 7 edges with no contention and the bound is 11. The four
-spare cycles cover an overdue revisit and up to three debits ahead of the
+The bound of 11 edges holds with no contention, which means no other op
+waiting in the mark's lane and no overdue revisit. The arbiter then takes
+the mark straight from the engine's input register, and the count is 7
+edges, as measured on an idle block. One overdue revisit ahead of the mark
+makes it 8. Parked-revisit requests rank below marks, so they never delay a
 mark. Under heavier contention the mark waits and later marks for its slot
-merge with it. The mark leaves its buffer entry at edge 5, so ``mark_credit``
-is registered at edge 5, the top registers it at edge 6 and the credit is
-used again at edge 7. The mark credit loop is therefore 4 cycles.
+merge with it.
+
+A mark taken at once frees its credit at edge 5. The engine's owed-credit
+counter takes it at edge 6 and ``mark_credit`` is registered at edge 7. The
+top registers it at edge 8 and counts it at edge 9, and the dispatch
+register can use it at edge 10. The mark credit loop is therefore 7 cycles.
 
 5.3  Offer and grant loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,10 +706,17 @@ R+2, and the push enters the pending-push buffer at R+3.
 The rate lane has the stages and forwarding of section 5.4. The arbiter
 chooses an op in the cycle before R from the sources of section 3.5, and a
 mark can be chosen straight from the engine's input register in the cycle
-after it arrives. The update stage holds the token refill, the recovery
-step, the multiplicative decrease, the average of the mark fraction and the
-debit. Its critical path runs from the forwarding multiplexer through the 12
-x 10 refill product and the 12 x 4 decrease product to the update register
+after it arrives. The forwarding selects are compared a stage ahead, so the
+update stage starts from registers.
+
+The 12 x 10 refill product is formed from the word as read (or from the
+write register, for an op 3 cycles behind) and registered with the read
+word at R+1. A word forwarded from the update register or the write register
+was updated 1 or 2 cycles before, so its refill is its rate shifted right by
+3 or 2 bits. The update stage holds the choice of source, the refill, the
+recovery step, the multiplicative decrease with its 12 x 4 product, the
+average of the mark fraction and the debit. Its critical path runs from the
+forwarding multiplexer through the decrease product to the update register
 and back, and it is the path that placed timing of the update stage at the
 slow corner must close. The lane's op result (slot and eligibility) is
 taken from the update register for relinking.
@@ -621,10 +752,13 @@ not part of the port protocol.
 6.1  Revisits
 ~~~~~~~~~~~~~
 
-A lane holds 128 words. A scanner op becomes overdue 6 cycles after the
-scanner's last op and is then served first, so the scanner takes at least
-one op in every 7 cycles. Each word is revisited at least every 128 x 7 = 896
-cycles, within the 900 cycles of 1 us at 1.111 ns.
+A lane holds 128 words. The scanner steps over a word only when an op
+touched it in the current or the previous 128-cycle window, so that word's
+last op is at most 256 cycles old. At any other word the scanner's op is
+overdue after 4 busy cycles and is then served first, so the scanner spends
+at most 5 cycles on a word. Having left a word, it is back within
+1 + 127 x 5 + 4 = 640 cycles. Every word therefore has an op at least every
+256 + 640 = 896 cycles, within the 900 cycles of 1 us at 1.111 ns.
 
 The same figure sizes two fields. The 10-bit timestamp spans 1,024 cycles,
 more than 896, so elapsed never wraps. ``RECOVERY_PERIOD`` acts as 1,024 at
@@ -635,39 +769,43 @@ and no recovery step is lost.
 ~~~~~~~~~~~~~~~
 
 A lane does one op a cycle. The worst lane is budgeted, not the average: all
-marks to one engine fall on one slot, and that slot's grants come four to a
-visit, so the four debits of a visit merge while they wait. The loads in ops
-per cycle are the following.
+marks to one engine fall on one slot, and that slot is granted while it is
+marked, so its debits merge while they wait. The loads in ops per cycle are
+the following.
 
 ============================  ========================  ======================
 Source                        Marks at 1 per 2 cycles   Marks at 1 per cycle
 ============================  ========================  ======================
-overdue revisits              1/7 = 0.143               0.143
-debits of the marked slot     1/4 = 0.250               0.250 at most
-marks                         0.500                     1 - 0.143 - 0.250 =
-                                                        0.607 at least
-total                         0.893                     1.000
+overdue revisits              1/5 = 0.200 at most       0.200 at most
+debits of the marked slot     0.250, one op per four    0.250 at most
+                              grants
+marks                         0.500                     1 - 0.200 - 0.250 =
+                                                        0.550 at least
+total                         0.950                     1.000
 ============================  ========================  ======================
 
 At one mark per two cycles, the rate at which the revisit bound is required,
-the lane needs 0.893 of its cycles and 0.107 is left for revisits at the
+the lane needs 0.950 of its cycles and 0.050 is left for revisits at the
 normal pace. At one mark per cycle, the full rate of the south port, the
-demand before merging is 1.000 + 0.143 + 0.250 = 1.393. Marks go after
+demand before merging is 1.000 + 0.200 + 0.250 = 1.450. Marks go after
 overdue revisits and aged debits, and a waiting mark absorbs the next mark
-for its slot, so at most 1 - 0.607 = 0.393 of the marks merge and each mark
-op stands for at most 1 / 0.607 = 1.65 marks. A debit waits about 8 cycles at
-most before it goes ahead of marks, so the marked slot's tokens lag its
-grants by a few cycles and the slot is still held to its rate.
-Without the aged-debit rule a slot marked every cycle would never see its
-debits, because its single merged debit entry never fills the buffer.
+for its slot, so at most 1 - 0.550 = 0.450 of the marks merge and each mark
+op stands for at most 1 / 0.550 = 1.82 marks. A debit is taken at most 9
+cycles after it arrives when only marks compete with it, so the marked
+slot's tokens lag its grants by a few cycles and the slot is still held to
+its rate. Without the aged-debit rule a slot marked every cycle would never
+see its debits, because its single merged debit entry never fills the
+buffer.
 
-One case exceeds a lane. When every grant of an engine goes to a different
-slot of one lane (every granted slot even, for example, with quanta of 256
-bytes or less so that each visit makes one offer), the lane needs 1.000 +
-0.143 = 1.143 ops a cycle. The scheduler then holds offers whose debits the
-lane could not store, so that engine offers about 0.857 a cycle and its
-marks merge and wait. Every other mix of slots and quanta stays within one
-op a cycle.
+Ops at one a cycle to different words of one lane do not merge. Marks to
+different slots of one lane, or grants each to a different slot of one
+lane, are of this kind. When they touch every word of the lane at least once
+in 129 cycles, the scanner steps over every word and the lane takes one op a
+cycle, with no shortfall of mark credit. When some words are never touched,
+each lost cycle is a revisit that those words need (0.953 marks a cycle
+measured with 8 words never marked). A lane cannot do more, because it does
+one op a cycle. For debits the scheduler then waits on ``debit_hold``, and
+for marks the credits run short and the south stream waits.
 
 6.3  Sublink matching
 ~~~~~~~~~~~~~~~~~~~~~
@@ -680,11 +818,21 @@ falls short of the best assignment is three engines with masks {0,1},
 {1,2} and {0,1}, where a tie order that gives sublink 1 to the second engine
 leaves the third refused while sublink 2 could have served the second.
 
+Fewest-first alone would starve a wider mask. With engine 0 on {0}, engine 1
+on {1} and engine 2 on {0,1}, engine 2 would be refused in every cycle. Its
+refusal count puts it first after 4 refusals, so it is matched at least
+once in every 5 cycles in that case.
+
+The credit hint is conservative. A sublink that is granting to a class in
+the cycle and holds 4 to 7 flits of it is taken out of the masks, although a
+small grant might leave 4 flits. Subtracting the flits of the grants being
+made in that cycle did not fit the cycle.
+
 ------------------
 7  Floorplan
 ------------------
 
-The top level is a rectangle of about 390 by 175 um, long side east-west. The
+The top level is a rectangle of about 2:1, long side east-west. The
 four engines stand in one row, ``u_engine_0`` in the west, with channels of
 12 um between them. Strips around the row hold the top level's logic.
 
@@ -709,32 +857,29 @@ pins facing west, the rate-state macros to the south. The logic lies between
 the columns, with the intake, backlog pipelines and rate lanes in the south
 half and the rings and scheduler in the north half.
 
-Macros in a column stand 1.2 um apart and 2.0 um from the engine edge, and
-the logic keeps 2.0 um from each macro. The height follows from the west
-column.
+The outline follows from the measured size. The logic needs the
+synthesized cell area at the starting utilization of 52%, and each macro
+column blocks its own area and a halo of 2.16 um east-west and 1.08 um
+north-south. Both columns stand on the south edge.
 
 =================================  =============================================
 Figure                             Derivation
 =================================  =============================================
 west column                        4 x 33.6 = 134.4 um of macros
 east column                        2 x 33.6 + 2 x 28.0 = 123.2 um of macros
-engine height                      134.4 + 3 x 1.2 + 2 x 2.0 = 142.0 um
-east column with gaps              123.2 + 3 x 1.2 = 126.8 um, leaving 13.2 um
-                                   of logic rows at its north end
-engine cell area (estimate)        about 5,000 scan flops at 0.365 um^2 plus
-                                   17,000 cells at about 0.115 um^2, about
-                                   3,780 um^2
-logic region at 52%                3,780 / 0.52 = 7,270 um^2
-logic width                        (7,270 - 116) / 142 = 50.4 um, the 116 um^2
-                                   being the rows north of the east column
-                                   (11.2 x 10.36 um)
-engine width                       2 x (2.0 + 8.36 + 2.0) + 50.4 = 75.1, about
-                                   75 um
+logic area                         synthesized cell area / 0.52
+engine area                        logic area plus each column's area with
+                                   its halo
+height over width                  2.1, so that a row of four engines with
+                                   the top's strips comes out at 2:1
+height                             at least the west column with its halo
 =================================  =============================================
 
-Padding of one site beside each scan flop and each cell of four or more
-inputs takes about 220 um^2 (estimate) of the 48% left free. Routing on M6
-over the engines loses every fifth track to the product rules.
+The engine is now about 40,600 cells, against the early estimate of 22,000,
+and the layout is being reshaped to that size. Padding of one site beside
+each scan flop and each cell of four or more inputs takes part of the 48%
+left free. Routing on M6 over the engines loses every fifth track to the
+product rules.
 
 7.2  Top level
 ~~~~~~~~~~~~~~
@@ -744,14 +889,14 @@ The top outline follows from the engine row and the strips.
 =================================  =============================================
 Figure                             Derivation
 =================================  =============================================
-engine row                         4 x 75 + 3 x 12 = 336 um
+engine row                         4 engine widths + 3 x 12 um
 west strip                         2.0 + 16.72 + 2.0 um for the two 256x64
                                    tables in a column (42.0 um each), plus
                                    about 9 um for both intakes, 30 um
 east strip                         24 um, so that the match stage and the four
                                    arbiters lie beside the east port
                                    registers
-width                              30 + 336 + 24 = 390 um
+width                              30 um + engine row + 24 um
 north strip                        19 um, set by wiring: at its east end it
                                    carries about 360 signals (112 offer bits,
                                    4 outcomes, 64 ``sublink_avail`` bits, 8
@@ -760,13 +905,14 @@ north strip                        19 um, set by wiring: at its east end it
                                    of a 19 um strip
 south strip                        14 um for the dispatch registers and a
                                    64-signal bus
-height                             14 + 142 + 19 = 175 um, a ratio of 2.2
+height                             14 um + engine height + 19 um at least,
+                                   raised to half the width for 2:1
 =================================  =============================================
 
-The top's own logic (about 14,000 cells, 2,400 um^2, estimate) fills about
-an eighth of the strip area, so the strips are sized by their macros, pins
-and wiring and not by cell area. The top routes on M7 over the engines,
-which route only up to M6.
+The top's own logic (8,574 cells in the trial synthesis) fills a small part
+of the strip area, so the strips are sized by their macros, pins and wiring
+and not by cell area. The top routes on M7 over the engines, which route
+only up to M6.
 
 7.3  Pins
 ~~~~~~~~~
@@ -833,8 +979,10 @@ within 30 ps of the mean arrival.
 ------------------
 
 ``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at their
-ports. Each enters a two-flop ``txs_reset_sync`` in its own domain, and every
-flop behind it has a synchronous reset or none. The engines register the
+ports. Each enters a two-flop ``txs_reset_sync`` in its own domain and reaches
+the logic only through it, and every flop behind it has a synchronous reset
+or none. The synchronized reset is asserted from the second edge of its
+clock after the port falls. The engines register the
 core reset once more at their boundary, so they enter and leave reset one
 cycle after the top's core logic. The synchronizer flops have no reset of
 their own, so both clocks must run while a reset is asserted. No port
@@ -845,22 +993,33 @@ A core reset alone has the following effects:
 * every core register and counter returns to its reset value
 * descriptors, marks, offers and grants inside the block are discarded, and
   none of them is granted afterwards
-* ``enq_ready``, ``mark_ready``, ``credit_ready`` and ``grant_valid`` are
-  low from the first synchronized reset cycle
+* ``enq_ready``, ``mark_ready`` and ``credit_ready`` are low from the first
+  cycle in which the synchronized core reset is asserted, and ``grant_valid``
+  from the cycle after (a grant made at the edge before can show in that
+  first cycle)
 * after the reset ends, both table copies are cleared in 256 cycles and the
   engine memories in 128 cycles, and the engines then return their credits
 * ``enq_ready``, ``mark_ready`` and ``credit_ready`` rise when the table
-  clear ends, about 260 cycles after ``core_rst_n`` rises
-* an APB access in progress completes with ``apb_pslverr``, and so does every
-  access until the clear ends
+  clear ends, 258 to 259 cycles after ``core_rst_n`` rises (measured)
 * credit counters restart at 0, and the link layer returns its free buffer
   space after ``credit_ready`` rises
 
-An APB reset alone leaves the core domain untouched. An access in progress
-is abandoned, and a write may or may not take effect. From the moment
-``apb_rst_n`` falls the slave drives ``apb_pready``, ``apb_pslverr`` and
-``apb_prdata`` to 0 and takes no access. The first access after the reset
-completes normally, once the slave sees the previous acknowledge low.
+An APB access keeps its outcome if its handshake on the core side completed
+before the synchronized core reset was asserted. It completes normally, and
+a write of it is then undone by the reset. An access still waiting on the
+core when the reset is asserted, or started during the reset or the clear,
+completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. A sweep of a core
+reset over 80 start points of one access gave 59 normal completions and 21
+errors.
+
+An APB reset alone leaves the core domain untouched. ``apb_pready`` is low
+from just after the second ``apb_clk`` edge after ``apb_rst_n`` falls, and
+``apb_pslverr`` and ``apb_prdata`` are 0 from the third. No transfer
+completes or starts from the third edge after the fall to the second edge
+after the rise. An access in progress is abandoned, and the core side
+finishes or drops it, so a write may or may not take effect. The first
+access after the reset completes normally, once the slave sees the previous
+acknowledge low.
 
 Each reset has the following minimum length, with both clocks running.
 
@@ -894,8 +1053,8 @@ Every flop is a scan flop. The scan plan is the following.
 =================  ========  =============================================
 Level              Chains    Contents
 =================  ========  =============================================
-engine             4         ``core_clk``, about 1,250 flops each (estimate)
-top, chains 0-2    3         ``core_clk``, about 650 flops each (estimate)
+engine             4         ``core_clk``, balanced in length
+top, chains 0-2    3         ``core_clk``, balanced in length
 top, chain 3       1         ``apb_clk``, the APB slave and its
                              synchronizers
 top ports          20        ``scan_in[3:0]`` and ``scan_out[3:0]`` for the
@@ -906,8 +1065,8 @@ top ports          20        ``scan_in[3:0]`` and ``scan_out[3:0]`` for the
 No chain mixes clocks, and no chain ends on a synchronizer's first stage. The
 RTL ties the top's own ``scan_out[3:0]`` to 0 and passes the engines' scan
 ports through, and the flow stitches the chains after placement in
-placement order. Shift runs at 100 MHz, so a load of the longest chain
-takes about 12.5 us.
+placement order. Shift runs at 100 MHz, so a load takes 10 ns for each flop
+of the longest chain.
 
 Register groups of 8 bits or more with a common enable are clocked through
 ``txs_clock_gate`` (an ICG cell). Every gate's test enable is ``scan_en``, so
@@ -948,8 +1107,9 @@ The top tree is balanced to the engines' clock pins plus that insertion, so
 that top and engine registers lie within 100 ps, the engine's own within
 80 ps and the port registers within 30 ps of the mean. Every signal between
 the levels leaves a register and enters a register. The longest such path
-(an offer from ``u_engine_0`` to the east strip, about 320 um) keeps the whole
-cycle less the uncertainty and the 100 ps of cross-level skew.
+(an offer from ``u_engine_0`` to the east strip, across the engine row)
+keeps the whole cycle less the uncertainty and the 100 ps of cross-level
+skew.
 
 11.3  IR drop
 ~~~~~~~~~~~~~
