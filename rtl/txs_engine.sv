@@ -3,8 +3,8 @@
 // ---------------------------------------------------------------------------
 
 module txs_engine #(
-  parameter int NUM_CLASSES = 4,
-  parameter int ENQ_CREDITS = 12
+  parameter int NUM_CLASSES = txs_pkg::NUM_CLASSES,
+  parameter int ENQ_CREDITS = txs_pkg::ENQ_CREDITS
 ) (
   input  logic                     core_clk,
   input  logic                     core_rst_n,

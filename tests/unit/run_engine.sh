@@ -15,7 +15,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module txs_engine_tb \
   -Mdir "$out/obj" -o txs_engine_tb \
   "$root/tests/unit/txs_engine_tb.sv" \
-  "$rtl"/txs_engine.sv "$rtl"/txs_eng_*.sv \
+  "$rtl"/txs_pkg.sv "$rtl"/txs_engine.sv "$rtl"/txs_eng_*.sv \
   "$rtl"/txs_sram_1r1w_128x64.sv "$rtl"/txs_sram_1r1w_64x64.sv \
   "$root"/sim/macros/fakeregfile_128x64.v "$root"/sim/macros/fakeregfile_64x64.v \
   > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
