@@ -28,7 +28,7 @@ runs="+test=workload +seed=1 +apb_load_period_ns=2.5
 if [ $# -gt 0 ]; then
   design="$*"
 else
-  design="$(ls rtl/*.sv) $(ls sim/macros/*.v)"
+  design="rtl/txs_pkg.sv $(ls rtl/*.sv | grep -v '/txs_pkg.sv$') $(ls sim/macros/*.v)"
 fi
 
 # The clock gate instantiates a kit cell, so the kit's sequential models come in

@@ -7,8 +7,10 @@ module txs_top_tb;
   // ---------------------------------------------------------------------------
   // Bench limits
   // ---------------------------------------------------------------------------
-  // RESET_REACH: a reset sampled low at edge t shows at the outputs
-  // registered at edge t+2 (two-flop synchronizer, then a synchronous reset).
+  // A reset sampled low at edge t is asserted at its synchronizer's output
+  // from edge t+1 (SYNC_REACH) and shows at the outputs registered at edge
+  // t+2 (RESET_REACH). Its release takes SYNC_REACH edges too.
+  localparam int  SYNC_REACH         = 1;
   localparam int  RESET_REACH        = 2;
   localparam int  CLEAR_BOUND        = 400;
   localparam int  APB_TIMEOUT        = 400;
@@ -106,7 +108,6 @@ module txs_top_tb;
   int              num_classes;
   int              trace_destination;
   bit              apb_idle_failed;
-  bit              apb_reset_released;
   int              apb_idle_breaks;
 
   txs_table_model  table_model;
@@ -207,6 +208,7 @@ module txs_top_tb;
   bit          outputs_judged;
   int          clear_cycles;
   realtime     core_assert_times [$];
+  realtime     core_sync_times [$];
   realtime     core_up_times [$];
 
   always @(posedge core_clk) begin
@@ -743,12 +745,12 @@ module txs_top_tb;
       outputs_judged = 1;
     end
 
-    // The clear ends when credit_ready rises. enq_ready and mark_ready
-    // may rise with it, never ahead of it.
+    // The clear ends at the edge at which credit_ready rises. enq_ready
+    // and mark_ready may rise with it, never ahead of it.
     if (core_phase == CORE_CLEARING && credit_ready === 1'b1) begin
       core_phase   = CORE_UP;
       clear_cycles = int'(cycle - release_edge);
-      core_up_times.push_back($realtime);
+      core_up_times.push_back(core_rise);
       if (clear_cycles > CLEAR_BOUND)
         fail($sformatf("credit_ready rose %0d cycles after the reset ended, bound %0d", clear_cycles, CLEAR_BOUND));
     end
@@ -759,11 +761,13 @@ module txs_top_tb;
     else if (core_phase == CORE_UP && credit_ready !== 1'b1)
       fail("credit_ready fell without a core reset");
 
-    if ((core_phase == CORE_RESET && cycle >= reset_edge + RESET_REACH) || core_phase == CORE_CLEARING) begin
+    // The ready outputs are low from the first cycle of the synchronized
+    // reset, in which grant_valid may still be high
+    if ((core_phase == CORE_RESET && cycle >= reset_edge + SYNC_REACH) || core_phase == CORE_CLEARING) begin
       if (enq_ready === 1'b1)  fail("enq_ready high while the core is in reset or before credit_ready rises");
       if (mark_ready === 1'b1) fail("mark_ready high while the core is in reset or before credit_ready rises");
     end
-    if (core_phase == CORE_RESET && cycle >= reset_edge + RESET_REACH && credit_ready === 1'b1)
+    if (core_phase == CORE_RESET && cycle >= reset_edge + SYNC_REACH && credit_ready === 1'b1)
       fail("credit_ready high while the core is in reset");
   endfunction
 
@@ -814,24 +818,52 @@ module txs_top_tb;
   // ---------------------------------------------------------------------------
   // APB reset tracking and slave rules
   // ---------------------------------------------------------------------------
+  // Edges sampled low in the present or last APB reset, and edges since it rose
   int apb_reset_edges;
+  int apb_reset_span;
+  int apb_release_edges;
 
   always @(posedge apb_clk) begin
-    if (!apb_rst_n) apb_reset_edges = apb_reset_edges + 1;
-    else apb_reset_edges = 0;
+    if (!apb_rst_n) begin
+      apb_reset_edges   = apb_reset_edges + 1;
+      apb_reset_span    = apb_reset_edges;
+      apb_release_edges = 0;
+    end
+    else begin
+      apb_reset_edges = 0;
+      if (apb_release_edges < 1000) apb_release_edges = apb_release_edges + 1;
+    end
   end
 
-  // The slave is idle from the moment apb_rst_n falls, and from the third
-  // edge of the reset held at power-up. The first reset that breaks this is
-  // reported, and the others are counted, so that the run goes on to its
-  // other checks.
+  // Reset edges whose rules hold for the outputs seen now, 0 outside a reset.
+  // The reset holds the slave up to the second edge after the rise.
+  function automatic int apb_reset_edges_now();
+    if (!apb_rst_n) return apb_reset_edges;
+    if (apb_release_edges <= SYNC_REACH) return apb_reset_span;
+    return 0;
+  endfunction
+
+  // A transfer may start at the next edge
+  function automatic bit apb_slave_open();
+    return apb_rst_n === 1'b1 && apb_release_edges > SYNC_REACH;
+  endfunction
+
+  // pready is low from the second edge of an APB reset, pslverr and prdata
+  // are 0 from the third, and all stay so while the reset holds the slave.
+  // The power-up reset counts from the first edge. The first reset that
+  // breaks this is reported, and the others are counted, so that the run
+  // goes on to its other checks.
   always @(negedge apb_clk) begin
-    if (apb_rst_n) apb_reset_released = 1;
-    if (bench_running && !apb_rst_n && (apb_reset_released || apb_reset_edges > RESET_REACH)) begin
-      if (!apb_idle_failed && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)) begin
+    int edges;
+    edges = apb_reset_edges_now();
+    if (bench_running && edges > 0) begin
+      if (!apb_idle_failed &&
+          ((edges >= 1 + SYNC_REACH && apb_pready !== 1'b0) ||
+           (edges >= 1 + RESET_REACH && (apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)))) begin
         if (apb_idle_breaks == 0)
-          fail($sformatf("APB outputs not idle %0d apb_clk edges into an APB reset: pready %b pslverr %b prdata %h",
-                         apb_reset_edges, apb_pready, apb_pslverr, apb_prdata));
+          fail($sformatf("APB outputs busy after edge %0d of an APB reset%s: pready %b pslverr %b prdata %h", edges,
+                         apb_rst_n ? $sformatf(" and edge %0d after its rise", apb_release_edges) : "",
+                         apb_pready, apb_pslverr, apb_prdata));
         apb_idle_failed = 1;
         apb_idle_breaks++;
       end
@@ -851,6 +883,7 @@ module txs_top_tb;
   realtime apb_last_begin;
   realtime apb_last_end;
   int      apb_abandoned;
+  int      apb_must_fail_checked;
 
   int  reset_list [$];
   bit  apb_activity_stop;
@@ -876,12 +909,16 @@ module txs_top_tb;
   // ---------------------------------------------------------------------------
   // APB master
   // ---------------------------------------------------------------------------
-  // What a transfer over [begin, end] may answer, given the core resets
+  // What a transfer from its setup edge to its pready edge may answer, given
+  // the core resets. One that starts after the synchronized reset is
+  // asserted and before the clear ends fails. One that overlaps the first
+  // cycles of a reset fails or passes as its core-side handshake met the
+  // reset, and the APB side learns of the end of the clear a few cycles late.
   function apb_expect_t apb_expectation(realtime begin_time, realtime end_time);
     realtime margin = 4.0 * apb_period_ns;
     foreach (core_assert_times[i]) begin
       realtime up = (i < core_up_times.size()) ? core_up_times[i] : 1.0e18;
-      if (begin_time >= core_assert_times[i] + 5.0 && end_time <= up) return APB_MUST_FAIL;
+      if (begin_time > core_sync_times[i] + 0.001 && begin_time < up) return APB_MUST_FAIL;
       if (end_time >= core_assert_times[i] && begin_time < up + margin) return APB_EITHER;
     end
     return APB_MUST_PASS;
@@ -898,6 +935,7 @@ module txs_top_tb;
     apb_last_error     = 0;
     apb_last_data      = 0;
     @(negedge apb_clk);
+    while (apb_rst_n === 1'b1 && !apb_slave_open()) @(negedge apb_clk);
     if (!apb_rst_n) begin
       apb_abandoned++;
       return;
@@ -949,6 +987,7 @@ module txs_top_tb;
                      access_kind(write), address, (apb_last_end - apb_last_begin) / apb_period_ns, APB_CYCLES_MAX));
     if (expected == APB_MUST_PASS && apb_last_error)
       fail($sformatf("APB %s of %h: pslverr with the core up", access_kind(write), address));
+    if (expected == APB_MUST_FAIL) apb_must_fail_checked++;
     if (expected == APB_MUST_FAIL && !apb_last_error)
       fail($sformatf("APB %s of %h: no pslverr with the core in reset or clearing", access_kind(write), address));
     if (apb_last_error && !write && apb_last_data !== 32'h0)
@@ -997,6 +1036,7 @@ module txs_top_tb;
   task core_reset_pulse(real length_ns);
     clear_of_clock_edges();
     core_assert_times.push_back($realtime);
+    core_sync_times.push_back(core_rise + 2.0 * core_period_ns);
     core_rst_n = 1'b0;
     #(length_ns);
     clear_of_clock_edges();
@@ -1485,7 +1525,8 @@ module txs_top_tb;
   endtask
 
   // Reads in the background that a reset may cut. After an abandoned
-  // transfer the next one starts in the first APB cycle after the reset.
+  // transfer the next one starts at the first edge open to it, the third
+  // after the APB reset rises.
   task apb_activity();
     apb_activity_running = 1;
     while (!apb_activity_stop) begin
@@ -1547,38 +1588,54 @@ module txs_top_tb;
     end
   endtask
 
-  // A core reset cut across an APB transfer, swept in core-cycle steps
+  // A core reset swept in core-cycle steps from one APB cycle before a
+  // transfer drives its setup phase to the end of the transfer
   task sweep_core_reset_over_transfer();
     realtime length;
+    int early;
     int steps;
     int errors = 0;
     int passes = 0;
     int passes_after_reset = 0;
+    int started_in_reset = 0;
     apb_read(REG_ID, apb_last_data);
     length = apb_last_end - apb_last_begin;
+    early = int'($floor(apb_period_ns / core_period_ns));
     steps = int'((length + apb_period_ns) / core_period_ns) + 1;
     figure("apb_transfer_ns", longint'(length));
-    for (int k = 0; k < steps; k++) begin
-      bit write = k % 2;
+    for (int k = -early; k < steps; k++) begin
+      bit write = (k + early) % 2;
+      apb_expect_t expected;
+      // The transfer drives its setup phase at the next falling edge, one
+      // APB cycle from here
+      @(negedge apb_clk);
       fork
         apb_transfer(write, write ? REG_CREDIT_LIMIT : REG_ID, 32'h123);
         begin
-          @(posedge apb_psel);
-          #(real'(k) * core_period_ns);
+          #(apb_period_ns + real'(k) * core_period_ns);
           core_reset_pulse(RESET_MIN_NS);
         end
       join
+      expected = apb_expectation(apb_last_begin, apb_last_end);
       if (!apb_last_completed)
         fail($sformatf("APB transfer cut by a core reset %0d cycles in did not complete", k));
       else if (apb_last_error) begin
         errors++;
         if (apb_last_data !== 32'h0) fail($sformatf("cut transfer: pslverr with prdata %h", apb_last_data));
+        if (expected == APB_MUST_PASS)
+          fail($sformatf("transfer that ended before a core reset %0d cycles in completed with pslverr", k));
       end
       else begin
         passes++;
         if (core_assert_times[$] < apb_last_end) passes_after_reset++;
         if (!write && apb_last_data != ID_VALUE)
           fail($sformatf("cut read of ID completed without pslverr and read %h", apb_last_data));
+      end
+      if (apb_last_completed && expected == APB_MUST_FAIL) begin
+        started_in_reset++;
+        if (!apb_last_error)
+          fail($sformatf("%s that started %0.3f ns after the synchronized core reset was asserted completed without pslverr",
+                         access_kind(write), apb_last_begin - core_sync_times[$]));
       end
       wait_core_up();
       apb_expect(REG_CREDIT_LIMIT, CREDIT_LIMIT_RESET, 32'hFFF, $sformatf("CREDIT_LIMIT after a transfer cut at step %0d", k));
@@ -1588,19 +1645,72 @@ module txs_top_tb;
     figure("cut_by_core_reset_pslverr", errors);
     figure("cut_by_core_reset_completed", passes);
     figure("cut_by_core_reset_completed_after_reset_fell", passes_after_reset);
-    if (errors == 0 || passes == 0)
-      fail($sformatf("core reset sweep: %0d transfers with pslverr and %0d without, so it missed the transfer", errors, passes));
+    figure("started_in_core_reset", started_in_reset);
+    if (errors == 0 || passes == 0 || started_in_reset == 0)
+      fail($sformatf("core reset sweep: %0d transfers with pslverr, %0d without and %0d started in the reset, so it missed the transfer",
+                     errors, passes, started_in_reset));
     apb_write(REG_SUBLINK_PREF, 32'hE4);
   endtask
 
-  // An APB reset cut across an APB transfer
+  // A write whose setup and access phases fall in an APB reset, from the
+  // edge given by `position` (0 = the third edge after the fall) up to the
+  // second edge after the rise. The slave must take none of it.
+  task apb_probe_in_reset(int position, bit [11:0] address, bit [31:0] data, output bit driven);
+    int index = 0;
+    driven = 0;
+    wait (apb_rst_n === 1'b0);
+    forever begin
+      @(negedge apb_clk);
+      if (apb_rst_n === 1'b1 && apb_release_edges >= SYNC_REACH + 1) break;
+      if (!apb_rst_n && apb_reset_edges < RESET_REACH) continue;
+      if (index == position) begin
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b1;
+        apb_paddr   = address;
+        apb_pwdata  = data;
+        driven      = 1;
+      end
+      else if (index > position)
+        apb_penable = 1'b1;
+      index++;
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr   = 12'(random32());
+    apb_pwdata  = random32();
+  endtask
+
+  task probe_apb_resets();
+    int probes = 0;
+    bit [31:0] kept = 32'h1357_9BDF;
+    apb_write(REG_TABLE_WDATA_LO, kept);
+    for (int position = 0; position < 4; position++) begin
+      bit driven;
+      fork
+        apb_reset_pulse(RESET_MIN_NS + real'(random_range(0, 1)) * apb_period_ns);
+        apb_probe_in_reset(position, REG_TABLE_WDATA_LO, ~kept, driven);
+      join
+      probes += driven;
+      apb_expect(REG_TABLE_WDATA_LO, kept, 32'hFFFF_FFFF,
+                 $sformatf("TABLE_WDATA_LO after a write driven from the edge %0d after an APB reset fell",
+                           1 + RESET_REACH + position));
+    end
+    figure("writes_driven_in_apb_reset", probes);
+    if (probes == 0) fail("no write was driven inside an APB reset");
+  endtask
+
+  // An APB reset cut across an APB transfer. An abandoned write may or may
+  // not take effect.
   task sweep_apb_reset_over_transfer();
     realtime length;
     int steps;
     int abandoned = apb_abandoned;
+    bit [7:0] held = 8'h5A;
     apb_read(REG_ID, apb_last_data);
     length = apb_last_end - apb_last_begin;
     steps = int'((length + apb_period_ns) / core_period_ns) + 1;
+    apb_write(REG_SUBLINK_PREF, 32'(held));
     for (int k = 0; k < steps; k++) begin
       bit write = k % 2;
       bit [31:0] data;
@@ -1617,8 +1727,12 @@ module txs_top_tb;
       if (!apb_last_completed || apb_last_error || data != ID_VALUE)
         fail($sformatf("first access after an APB reset at step %0d: completed %b pslverr %b data %h",
                        k, apb_last_completed, apb_last_error, data));
-      apb_write(REG_SUBLINK_PREF, 32'h5A);
-      apb_expect(REG_SUBLINK_PREF, 32'h5A, 32'hFF, $sformatf("write after an APB reset at step %0d", k));
+      apb_read(REG_SUBLINK_PREF, data);
+      if (apb_last_completed && !apb_last_error && data[7:0] != held && !(write && data[7:0] == 8'(k)))
+        fail($sformatf("SUBLINK_PREF %h after an APB reset cut a %s of %h at step %0d, expected %h%s", data[7:0],
+                       access_kind(write), 8'(k), k, held, write ? " or the written value" : ""));
+      apb_write(REG_SUBLINK_PREF, 32'(held));
+      apb_expect(REG_SUBLINK_PREF, 32'(held), 32'hFF, $sformatf("write after an APB reset at step %0d", k));
     end
     figure("cut_by_apb_reset_abandoned", apb_abandoned - abandoned);
     if (apb_abandoned - abandoned == 0) fail("APB reset sweep abandoned no transfer");
@@ -1719,6 +1833,9 @@ module txs_top_tb;
         apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "after a minimum APB reset");
     end
 
+    // Writes that the slave must not take inside an APB reset
+    probe_apb_resets();
+
     // Resets across one APB transfer in every cycle of it
     if (sweep) begin
       sweep_core_reset_over_transfer();
@@ -1731,6 +1848,7 @@ module txs_top_tb;
     wait_cycles(1500);
     drain(20000);
     check_registers();
+    figure("apb_transfers_started_in_core_reset", apb_must_fail_checked);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1749,7 +1867,9 @@ module txs_top_tb;
         apb_write(list[i].address, 32'hFFFF_FFFF);
         apb_expect(list[i].address, list[i].writable, 32'hFFFF_FFFF, $sformatf("writable bits of %h", list[i].address));
         apb_write(list[i].address, 32'h0);
-        apb_expect(list[i].address, 32'h0, 32'hFFFF_FFFF, $sformatf("cleared %h", list[i].address));
+        // CREDIT_LIMIT keeps a floor of 4 flits, the largest grant
+        apb_expect(list[i].address, list[i].address == REG_CREDIT_LIMIT ? 32'd4 : 32'h0, 32'hFFFF_FFFF,
+                   $sformatf("cleared %h", list[i].address));
         apb_write(list[i].address, list[i].reset_value);
       end
     end
@@ -2794,11 +2914,14 @@ module txs_top_tb;
     outputs_judged = 0;
     clear_cycles = 0;
     core_assert_times.push_back(0.0);
+    core_sync_times.push_back(core_high_ns + core_period_ns);
     apb_reset_edges = 0;
+    apb_reset_span = 0;
+    apb_release_edges = 0;
     apb_idle_failed = 0;
     apb_idle_breaks = 0;
-    apb_reset_released = 0;
     apb_abandoned = 0;
+    apb_must_fail_checked = 0;
     apb_last_completed = 0;
     apb_last_error = 0;
     apb_last_data = 0;

@@ -42,7 +42,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 \
   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module txs_mark_to_rate_tb -o bench --Mdir "$build/obj" \
-  "$root"/sim/cells/*.vlt "$design"/*.sv "$root"/sim/macros/*.v "$kit_sequential" \
+  "$root"/sim/cells/*.vlt "$design"/txs_pkg.sv $(ls "$design"/*.sv | grep -v /txs_pkg.sv) "$root"/sim/macros/*.v "$kit_sequential" \
   "$here/txs_mark_to_rate_tb.sv" > "$build/build.log" 2>&1 || {
   grep -m 5 '%Error' "$build/build.log" || tail -n 20 "$build/build.log"
   echo "FAIL $name: build, see $build/build.log"
