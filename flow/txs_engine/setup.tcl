@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------------------
+# setup.tcl - settings of the engine partition
+# ---------------------------------------------------------------------------
+
+set design              txs_engine
+set macro_masters       {fakeregfile_128x64 fakeregfile_64x64}
+set hardened_blocks     {}
+
+# Clocks and scan
+set clock_port_names    {core_clk}
+set scan_enable_port    scan_en
+set scan_chains         {core_clk 4}
+set scan_first_index    0
+set sync_first_stages   {}
+
+# Layers: M1 serves pin access only
+set signal_layers       M2-M6
+set trunk_layers        M5-M6
+set reserved_layer      M6
+set reserved_every      5
+set supply_top_layer    M6
+set clock_wire_layer    M5
+
+# Cells: repair may use SLVT, whose placed share is reported against the
+# specification's 28%
+set repair_vt_tags      {R L SL}
+set tap_vt_tag          R
+set tap_distance_um     20
+
+# Floorplan. Height over width of 2.1 rather than 2 lets a row of four
+# engines with the top's least strips come out at the top's 2:1.
+set utilization         0.52
+set aspect_target       2.1
+set halo_x_um           2.16
+set halo_y_um           1.08
+set backlog_pattern     *backlog*
+set rate_pattern        *rate*
+set active_pattern      *active*
+
+# Placement: density a little above the rows' fill with padding
+set place_density       0.62
+set scan_stripe_um      2.7
+set place_rc_target     0.9
+set place_setup_margin  10
+
+# Clock tree: SLVT buffers hold the insertion near the plan's 200 ps at the
+# slow corner, and leaves aim at a slew well inside sign-off's limit.
+set tree_vt_tag         SL
+set tree_least_drive    4
+set tree_max_slew_ps    50
+set tree_max_skew_ps    50
+
+# Repair after the tree, at the slow and the fast corner. The hold margin
+# covers the few picoseconds by which sign-off reads hold worse than the
+# flow's extraction, and flat timing a partition worse again.
+set tree_setup_margin   5
+set hold_margin         20
+
+# Routing: repair on global routes aims a little past zero for what the
+# detailed routes add
+set route_setup_margin  5
+set route_time_limit_s  3600

@@ -1,0 +1,150 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl - top outline, engine row, tables, pins and grid
+# ---------------------------------------------------------------------------
+
+set tap_master   [find_tap_master $tap_vt_tag]
+set site         [$tap_master getSite]
+set site_width   [to_um [$site getWidth]]
+set row_height   [to_um [$site getHeight]]
+set m4_pitch     [to_um [[routing_layer M4] getPitch]]
+set m5_pitch     [to_um [[routing_layer M5] getPitch]]
+set m6_pitch     [to_um [[routing_layer M6] getPitch]]
+set margin_x     [expr {8 * $site_width}]
+set margin_y     [expr {2 * $row_height}]
+
+# ---------------------------------------------------------------------------
+# Blocks by function
+# ---------------------------------------------------------------------------
+
+set engines          [find_macros txs_engine $engine_pattern 4]
+set descriptor_table [find_macros fakeram_256x64 $descriptor_pattern 1]
+set mark_table       [find_macros fakeram_256x64 $mark_pattern 1]
+
+lassign [macro_size [lindex $engines 0]] engine_width engine_height
+lassign [macro_size $mark_table] table_width table_height
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Engines sit on the M5 pitch and the site in x and on the M6 pitch in y,
+# so that their pins and open M6 tracks fall on the top's tracks.
+set engine_step_x [common_pitch [list $site_width $m5_pitch]]
+set engine_step_y $m6_pitch
+
+set west_strip   [expr {$halo_x_um + $table_width + $halo_x_um + $west_logic_um}]
+set row_width    [expr {4 * $engine_width + 3 * $engine_channel_um + 4 * $engine_step_x}]
+set core_width   [snap_up [expr {$west_strip + $row_width + $east_strip_um}] $engine_step_x]
+
+# Height for the aspect ratio, with room for the north and south strips
+set core_height  [expr {max($engine_height + 2 * $strip_min_um, \
+                            ($core_width + 2 * $margin_x) / $aspect_target - 2 * $margin_y)}]
+set core_height  [snap_up $core_height $row_height]
+
+set die_width    [expr {$core_width + 2 * $margin_x}]
+set die_height   [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site [$site getName] \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+make_level_tracks
+puts [format "top %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+
+# ---------------------------------------------------------------------------
+# Engine row
+# ---------------------------------------------------------------------------
+
+# u_engine_0 in the west, each next one a channel further east
+set row_y        [snap_up [expr {$margin_y + ($core_height - $engine_height) / 2}] $engine_step_y]
+set engine_x     [snap_up [expr {$margin_x + $west_strip}] $engine_step_x]
+set engine_west  $engine_x
+foreach engine $engines {
+  place_fixed_macro $engine $engine_x $row_y R0
+  set engine_x [snap_up [expr {$engine_x + $engine_width + $engine_channel_um}] $engine_step_x]
+}
+set engine_east  [expr {$engine_x - $engine_channel_um}]
+
+# ---------------------------------------------------------------------------
+# Tables
+# ---------------------------------------------------------------------------
+
+# West strip, mirrored so that the pins face the intakes. The mark copy is
+# the lower one, beside the mark pins at the west end of the south edge.
+# Table pins are M4 squares, entered along their M4 tracks: no M3 or M5
+# track may cross them.
+set table_x      [clear_pin_x [$mark_table getMaster] MY $margin_x 1 $site_width {M3 M5}]
+set mark_y       [snap_up $row_y $m4_pitch]
+place_fixed_macro $mark_table $table_x $mark_y MY
+set descriptor_y [snap_up [expr {$mark_y + $table_height + 2 * $halo_y_um + 2 * $row_height}] $m4_pitch]
+place_fixed_macro $descriptor_table $table_x $descriptor_y MY
+set tables_top   [expr {$descriptor_y + $table_height}]
+
+# ---------------------------------------------------------------------------
+# Scan registers and taps
+# ---------------------------------------------------------------------------
+
+swap_scan_flops $scan_enable_port
+insert_taps $tap_distance_um $halo_x_um $halo_y_um
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set core_top     [expr {$margin_y + $core_height}]
+set core_right   [expr {$margin_x + $core_width}]
+set middle_x     [snap_down [expr {$die_width / 2}] $m5_pitch]
+
+# Clock in the middle of the south edge, below the two inner engines
+place_pin -pin_name core_clk -layer M5 -location [list $middle_x 0] -force_to_die_boundary
+
+# Descriptors enter on the west edge above the tables, marks at the west
+# end of the south edge
+constrain_pins left [expr {$tables_top + $halo_y_um}] $core_top {enq_*}
+constrain_pins bottom $margin_x [expr {$engine_west + $engine_width / 2}] {mark_*}
+constrain_pins right $margin_y $core_top {grant_* credit_*}
+constrain_pins top $margin_x $core_right {apb_*}
+constrain_pins bottom [expr {$engine_west + $engine_width / 2}] $core_right \
+  {core_rst_n scan_en scan_in*}
+constrain_pins top $margin_x $core_right {scan_out*}
+place_pins -hor_layers M4 -ver_layers M5
+
+# ---------------------------------------------------------------------------
+# Product rules and grid
+# ---------------------------------------------------------------------------
+
+apply_product_rules
+
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_top_layer
+add_rails core
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 4.32
+
+# Least-width M7 pairs off the reserved tracks, every eighth reserved track
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 2.56 \
+  -offset [track_strap_offset M7 $reserved_every 2] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+# M9 pairs straddle each bump column, one strap on either side of its centre
+set bump_first_x [lindex [bump_grid $bump_pitch_um] 2]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $bump_pitch_um \
+  -offset [expr {$bump_first_x - 1.6}]
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Engines join on their M6 straps from the M7 straps above
+define_pdn_grid -name engines -voltage_domains CORE -macro -cells txs_engine \
+  -halo [list $halo_x_um $halo_y_um $halo_x_um $halo_y_um]
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
+
+# Table supply pins are M4 rails: M5 straps over each table reach them
+define_pdn_grid -name tables -voltage_domains CORE -macro -cells $macro_masters \
+  -halo [list $halo_x_um $halo_y_um $halo_x_um $halo_y_um]
+add_pdn_stripe -grid tables -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}
+pdngen -failed_via_report [file join $reports 2_floorplan_failed_vias.rpt]
+check_straps_off_reserved M7 $reserved_every
+report_power_sources M9 $bump_pitch_um $bump_pad_um [file join $reports power_sources.toml]

@@ -1,0 +1,70 @@
+# ---------------------------------------------------------------------------
+# setup.tcl - settings of the top level
+# ---------------------------------------------------------------------------
+
+set design              txs_top
+set macro_masters       {fakeram_256x64}
+set hardened_blocks     {txs_engine}
+
+# Clocks and scan: chains 0 to 2 on core_clk, 3 on apb_clk
+set clock_port_names    {core_clk apb_clk}
+set scan_enable_port    scan_en
+set scan_chains         {core_clk 3 apb_clk 1}
+set scan_first_index    0
+set sync_first_stages   {*first_stage*}
+
+# Layers: M1 serves pin access only, M8 and M9 carry power alone
+set signal_layers       M2-M7
+set trunk_layers        M6-M7
+set reserved_layer      M7
+set reserved_every      5
+set supply_top_layer    M9
+set clock_wire_layer    M6
+
+# Cells: repair may use SLVT, whose placed share is reported against the
+# specification's 28%
+set repair_vt_tags      {R L SL}
+set tap_vt_tag          R
+set tap_distance_um     20
+
+# Floorplan
+set aspect_target       2.0
+set engine_channel_um   8.64
+set west_logic_um       15.12
+set east_strip_um       21.6
+set strip_min_um        17.28
+set halo_x_um           2.16
+set halo_y_um           1.08
+set engine_pattern      u_engine_*
+set descriptor_pattern  *descriptor_copy*
+set mark_pattern        *mark_copy*
+
+# Resistance of M8 and M9 per micron, from the kit's extraction rules:
+# the platform gives them none, which stops the grid's drop analysis.
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Supply bumps on a square grid, power and ground by turns, each feeding
+# the M9 straps under its 16 um pad
+set bump_pitch_um       43.2
+set bump_pad_um         16.0
+
+# Placement
+set place_density       0.6
+set scan_stripe_um      5.4
+set place_rc_target     0.9
+set place_setup_margin  10
+
+# Clock trees: SLVT buffers, as in the engines, and leaves well inside
+# sign-off's slew limit. Engine and top registers must lie within 100 ps.
+set tree_vt_tag         SL
+set tree_least_drive    4
+set tree_max_slew_ps    50
+set tree_max_skew_ps    60
+
+# Repair after the tree, at the slow and the fast corner
+set tree_setup_margin   5
+set hold_margin         10
+
+# Routing
+set route_setup_margin  5
+set route_time_limit_s  3600
