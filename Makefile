@@ -1,0 +1,200 @@
+# ---------------------------------------------------------------------------
+# Makefile - build, checks and sign-off of Skink-TXS
+# ---------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+THREADS     ?= 8
+LEAK_PRICE  ?= 0.04
+BUILD       ?= build
+
+.PHONY: all
+all: synth-engine synth-top
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------------------
+# Sources and build products
+# ---------------------------------------------------------------------------
+
+files_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+ENGINE_RTL := $(call files_of,designs/txs_engine.json)
+TOP_RTL    := $(call files_of,design.json)
+
+ENGINE_SYNTH     ?= $(BUILD)/synth/txs_engine
+TOP_SYNTH        ?= $(BUILD)/synth/txs_top
+ENGINE_NETLIST    = $(ENGINE_SYNTH)/txs_engine.v
+TOP_NETLIST       = $(TOP_SYNTH)/txs_top.v
+
+ENGINE_LAYOUT     = $(BUILD)/layout/txs_engine
+TOP_LAYOUT        = $(BUILD)/layout/txs_top
+ENGINE_PLACED_DEF = $(ENGINE_LAYOUT)/placed.def
+ENGINE_PLACED_V   = $(ENGINE_LAYOUT)/placed.v
+TOP_PLACED_DEF    = $(TOP_LAYOUT)/placed.def
+
+# Layout stages: rules for the files named above, the engine's views and
+# the targets layout-engine and layout-top
+include flow/layout.mk
+
+# The project's own checks beside the sign-off command
+include scripts/checks.mk
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage depends on a stamp that holds the hash of its inputs. The stamp
+# is rewritten only when the hash changes, so a stage is redone when the
+# content of its inputs changes, not when a date does.
+hash_of = $(firstword $(shell cat $(1) /dev/null | sha256sum))
+
+define stamp
+	@mkdir -p $(@D)
+	@echo '$(1)' | cmp -s - $@ 2>/dev/null || echo '$(1)' > $@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+.PHONY: synth-engine synth-top
+synth-engine: $(ENGINE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(ENGINE_SYNTH).hash: FORCE
+	$(call stamp,$(call hash_of,$(ENGINE_RTL) constraints/txs_engine.sdc tools/synth.tcl) $(LEAK_PRICE) $(TOOL_VERSIONS))
+
+$(ENGINE_NETLIST): $(ENGINE_SYNTH).hash
+	$(call synthesize,txs_engine,$(ENGINE_SYNTH),$(ENGINE_RTL),constraints/txs_engine.sdc,,,core_rst_n)
+	python3 scripts/cell_mix.py $@ | tee $(ENGINE_SYNTH)/cell_mix.txt
+
+# The engine is a black box at the top, timed by the slow view of its
+# routed layout, so the top is synthesized after the engine's layout.
+TOP_BOX_VIEWS ?= $(ENGINE_LAYOUT)/txs_engine_slow.lib
+
+$(TOP_SYNTH).hash: FORCE $(TOP_BOX_VIEWS)
+	$(call stamp,$(call hash_of,$(TOP_RTL) constraints/txs_top.sdc tools/synth.tcl $(TOP_BOX_VIEWS)) $(LEAK_PRICE) $(TOOL_VERSIONS))
+
+$(TOP_NETLIST): $(TOP_SYNTH).hash
+	$(call synthesize,txs_top,$(TOP_SYNTH),$(TOP_RTL),constraints/txs_top.sdc,txs_engine,$(TOP_BOX_VIEWS),core_rst_n apb_rst_n)
+	python3 scripts/cell_mix.py $@ | tee $(TOP_SYNTH)/cell_mix.txt
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+.PHONY: place-engine place-top layout-engine layout-top
+place-engine: $(ENGINE_PLACED_DEF) $(ENGINE_PLACED_V)
+place-top: $(TOP_PLACED_DEF)
+
+# ---------------------------------------------------------------------------
+# Equivalence of the placed engine with its RTL
+# ---------------------------------------------------------------------------
+
+ENGINE_EQUIV ?= $(BUILD)/equiv/txs_engine
+
+.PHONY: equiv-engine
+equiv-engine: $(ENGINE_EQUIV)/passed
+
+$(ENGINE_EQUIV).hash: FORCE | $(ENGINE_PLACED_V) $(ENGINE_NETLIST)
+	$(call stamp,$(call hash_of,$(ENGINE_RTL) $(ENGINE_PLACED_V) $(ENGINE_NETLIST) $(EQUIV_SCRIPTS) tools/tools.mk) $(TOOL_VERSIONS))
+
+$(ENGINE_EQUIV)/passed: $(ENGINE_EQUIV).hash
+	$(call prove_equal,txs_engine,$(ENGINE_RTL),$(ENGINE_PLACED_V),$(ENGINE_SYNTH)/hints,$(ENGINE_EQUIV))
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Early sign-off of constraints and taps
+# ---------------------------------------------------------------------------
+
+.PHONY: early early-engine early-top
+early: early-engine early-top
+
+early-engine: $(ENGINE_PLACED_DEF)
+	signoff run -j $(THREADS) signoff/txs_engine.toml --early $(ENGINE_PLACED_DEF) --out $(BUILD)/signoff-ci/engine.early
+
+early-top: $(TOP_PLACED_DEF)
+	signoff run -j $(THREADS) signoff/txs_top.toml --early $(TOP_PLACED_DEF) --out $(BUILD)/signoff-ci/top.early
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan targets
+# ---------------------------------------------------------------------------
+
+.PHONY: check-floorplan-engine check-floorplan-top
+check_floorplan = LEVEL=$(1) DEF=$(2) ENGINE_LEF=$(ENGINE_LAYOUT)/txs_engine.lef \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-engine: $(ENGINE_PLACED_DEF)
+	$(call check_floorplan,txs_engine,$(ENGINE_PLACED_DEF))
+
+check-floorplan-top: $(TOP_PLACED_DEF)
+	$(call check_floorplan,txs_top,$(TOP_PLACED_DEF))
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# Each step runs even when an earlier one failed, and the last line counts
+# them. Mutants are left out of CI by default, since each level's run
+# takes 40 minutes to an hour against a CI budget of 20; make mutants runs
+# them, and CI_MUTANTS="mutants-top mutants-engine" puts them back. Their
+# build compiles the whole design in units of up to 12 GB each, so they
+# take MUTANT_THREADS cores and not THREADS.
+CI_MUTANTS     ?=
+MUTANT_THREADS ?= 2
+CI_STEPS = bench-top bench-engine place-engine equiv-engine early-engine \
+           place-top early-top check-floorplan-engine check-floorplan-top $(CI_MUTANTS)
+
+.PHONY: ci bench-top bench-engine mutants mutants-top mutants-engine
+mutants: mutants-engine mutants-top
+
+bench-top:
+	signoff run -j $(THREADS) signoff/txs_top.toml --only lock,design,bench --out $(BUILD)/signoff-ci/top
+
+bench-engine:
+	signoff run -j $(THREADS) signoff/txs_engine.toml --only lock,design,bench --out $(BUILD)/signoff-ci/engine
+
+mutants-top:
+	signoff run -j $(MUTANT_THREADS) signoff/txs_top.toml --only mutants --out $(BUILD)/signoff-ci/top.mutants
+
+mutants-engine:
+	signoff run -j $(MUTANT_THREADS) signoff/txs_engine.toml --only mutants --out $(BUILD)/signoff-ci/engine.mutants
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED in $$((SECONDS - start)) s"; \
+	  fi; \
+	done; \
+	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level, from a clean checkout
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff signoff-engine signoff-top
+signoff: signoff-engine signoff-top
+
+signoff-engine: layout-engine
+	signoff run -j $(THREADS) signoff/txs_engine.toml
+	$(call check_floorplan,txs_engine,$(ENGINE_PLACED_DEF))
+
+signoff-top: signoff-engine layout-top
+	signoff run -j $(THREADS) signoff/txs_top.toml
+	$(call check_floorplan,txs_top,$(TOP_PLACED_DEF))
+	$(MAKE) --no-print-directory own-checks
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/signoff-ci $(BUILD)/signoff
