@@ -1,0 +1,124 @@
+# ---------------------------------------------------------------------------
+# checks.mk - the project's own checks beside sign-off
+# ---------------------------------------------------------------------------
+
+BUILD         ?= build
+CHECKS_LAYOUT ?= $(BUILD)/layout
+CHECKS_OUT    ?= $(BUILD)/checks
+CHECK_THREADS ?= 4
+
+ifndef PNR
+include tools/tools.mk
+endif
+
+# The checks read the routed layouts as they stand and rebuild nothing.
+# Each prints FIGURE lines and ends in PASS or FAIL.
+OWN_CHECKS = scan-shift-engine scan-shift-top four-state flat-timing cell-mix \
+             mark-to-rate revisit rules-report-engine rules-report-top
+
+# Each must fail on its deliberate bad input from tests/cases
+OWN_CHECKS_BAD = scan-shift-bad four-state-bad flat-timing-bad cell-mix-bad
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+
+# ---------------------------------------------------------------------------
+# All checks, each run whatever the others gave
+# ---------------------------------------------------------------------------
+
+own-checks:
+	@failures=""; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+	    echo "own-checks: $$check passed in $$(($$(date +%s) - start)) s"; \
+	  else \
+	    failures="$$failures $$check"; echo "own-checks: $$check FAILED in $$(($$(date +%s) - start)) s"; \
+	  fi; \
+	done; \
+	[ -z "$$failures" ] || { echo "FAIL own-checks:$$failures"; exit 1; }; \
+	echo "PASS own-checks"
+
+own-checks-bad:
+	@failures=""; \
+	for check in $(OWN_CHECKS_BAD); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+	    failures="$$failures $$check"; echo "own-checks-bad: $$check passed a bad input"; \
+	  else \
+	    echo "own-checks-bad: $$check failed on its bad input, as it must"; \
+	  fi; \
+	done; \
+	[ -z "$$failures" ] || { echo "FAIL own-checks-bad:$$failures"; exit 1; }; \
+	echo "PASS own-checks-bad"
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain of the routed netlists
+# ---------------------------------------------------------------------------
+
+scan-shift-engine:
+	LAYOUT=$(CHECKS_LAYOUT) CHECKS=$(CHECKS_OUT) scripts/scan_shift/run.sh txs_engine
+
+scan-shift-top:
+	LAYOUT=$(CHECKS_LAYOUT) CHECKS=$(CHECKS_OUT) scripts/scan_shift/run.sh txs_top
+
+scan-shift-bad:
+	LAYOUT=$(CHECKS_LAYOUT) CHECKS=$(CHECKS_OUT) scripts/scan_shift/run.sh txs_engine --bad
+
+# ---------------------------------------------------------------------------
+# Control outputs of the top RTL after reset, in four states
+# ---------------------------------------------------------------------------
+
+four-state:
+	CHECKS=$(CHECKS_OUT) tools/four_state.sh
+
+four-state-bad:
+	CHECKS=$(CHECKS_OUT) tools/four_state.sh --bad
+
+# ---------------------------------------------------------------------------
+# Flat timing and skew, one session a mode and corner
+# ---------------------------------------------------------------------------
+
+FLAT_RUNS = func-slow func-fast shift-slow shift-fast
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+flat-timing-%:
+	@mkdir -p $(CHECKS_OUT)/flat_timing
+	@status=0; \
+	SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_LAYOUT=$(CHECKS_LAYOUT) \
+	  $(PNR) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS_OUT)/flat_timing/$*.log 2>&1 \
+	  || status=$$?; \
+	grep -E '^(FIGURE|FAIL|PASS)' $(CHECKS_OUT)/flat_timing/$*.log || tail -5 $(CHECKS_OUT)/flat_timing/$*.log; \
+	exit $$status
+
+flat-timing-bad:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-func-slow \
+	  FLAT_EXTRA=tests/cases/flat_timing_late_clock.tcl CHECKS_OUT=$(CHECKS_OUT)/bad
+
+# ---------------------------------------------------------------------------
+# Threshold-voltage mix, instances and macros of the final layouts
+# ---------------------------------------------------------------------------
+
+cell-mix:
+	python3 scripts/cell_mix.py --levels $(CHECKS_LAYOUT)/txs_top/final.def $(CHECKS_LAYOUT)/txs_engine/final.def
+
+cell-mix-bad:
+	python3 scripts/cell_mix.py --levels tests/cases/cell_mix_slvt.def tests/cases/cell_mix_slvt.def
+
+# ---------------------------------------------------------------------------
+# Bounds of the rate lanes, and the product rules of each level
+# ---------------------------------------------------------------------------
+
+mark-to-rate:
+	tests/mark_to_rate/run.sh
+
+revisit:
+	tests/revisit/run.sh
+
+rules-report-engine rules-report-top: rules-report-%:
+	@mkdir -p $(CHECKS_OUT)/rules
+	@status=0; \
+	LEVEL=txs_$* RULES_DB=$(CHECKS_LAYOUT)/txs_$*/6_final.odb RULES_REPORT=$(CHECKS_OUT)/rules/txs_$*.rpt \
+	  $(PNR) -threads $(CHECK_THREADS) -exit scripts/rules_report.tcl > $(CHECKS_OUT)/rules/txs_$*.log 2>&1 \
+	  || status=$$?; \
+	cat $(CHECKS_OUT)/rules/txs_$*.rpt 2>/dev/null || tail -5 $(CHECKS_OUT)/rules/txs_$*.log; \
+	exit $$status
