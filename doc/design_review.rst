@@ -162,10 +162,15 @@ numbers refer to it.
      - medium
      - A sublink has credit when its class holds at least 4 flits, whatever
        the offer's size, in the arbiters, the matching stage and
-       ``sublink_avail``. Still open: four-flit offers starve beside one-flit
-       grants when the link returns one flit a cycle.
+       ``sublink_avail``. That alone left four-flit offers starved beside
+       four-flit grants of another engine when the link returns one flit a
+       cycle, so an engine refused for credit now has 4 flits kept for it
+       in the matching stage until it returns. The same check failed at 2
+       of 40 other seeds, on a queue that shares its engine with 16 others,
+       and stays open.
      - bench run test=cases (small grants beside a four-flit offer with
-       one-flit returns), which still fails
+       one-flit returns, longest wait 860 cycles); sublink matching unit
+       test
    * - 16. Linked active lists cannot supply a new queue every cycle,
        because each new head needs a next-pointer read of the one before.
      - high
