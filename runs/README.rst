@@ -1,0 +1,98 @@
+.. ---------------------------------------------------------------------------
+.. README.rst - table of layout and sign-off runs
+.. ---------------------------------------------------------------------------
+
+======
+Runs
+======
+
+The following table lists each run that reached a layout stage or a sign-off
+verdict. Slack is at the slow corner (SS) for setup and the fast corner (FF)
+for hold. Figures on paths through the register files and tables rest on
+their typical-only timing views and are estimates. Each record named in the
+last column gives the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS / TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - trial synthesis
+     - both
+     - synthesis
+     - +3 / 0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - engine 38,532 cells, top 8,574
+     - trial_synthesis.rst
+   * - engine place 1
+     - engine
+     - placement
+     - +17.4 / 0
+     - n/a
+     - 0.10 (placement)
+     - n/a
+     - 108.0 x 135.5 um, 52.5% rows
+     - engine_place_1.rst
+   * - top place 1
+     - top
+     - stopped at placement (unconstrained reset ports)
+     - +30.3 / 0 (patched constraints)
+     - n/a
+     - n/a
+     - n/a
+     - 518 x 259 um
+     - top_place_1.rst
+   * - engine route 1
+     - engine
+     - GDS
+     - +25.9 / 0
+     - +17.3
+     - 0
+     - 0
+     - 87.9 x 183.9 um, 56.7% rows
+     - engine_route_1.rst
+   * - top route 1
+     - top
+     - GDS (outside make)
+     - +52.3 / 0
+     - +9.5
+     - 0
+     - 0
+     - 438.0 x 219.5 um
+     - top_route_1.rst
+   * - engine sign-off 1
+     - engine
+     - whole sign-off
+     - +35.9 / 0
+     - +13.7
+     - 0
+     - 0
+     - 86.8 x 181.7 um, 60.4%
+     - engine_signoff_1.rst
+   * - engine sign-off 2
+     - engine
+     - layout, logic, timing and deck groups
+     - +23.9 / 0
+     - +12.9
+     - 0
+     - 0
+     - 86.8 x 181.7 um
+     - engine_signoff_2.rst
+   * - top groups 1
+     - top
+     - timing, layout, logic and deck groups
+     - +55.7 / 0
+     - +10.0
+     - 0
+     - 0
+     - 433.7 x 217.4 um
+     - top_groups_1.rst
