@@ -62,6 +62,8 @@ Each open item stands in `signoff/pending` with its figure and reason.
 - The engine's record row (`runs/signoff.csv`) needs a whole run with `--record`.
 - Four-flit offers beside one-flit grants (second review, small grants): the bench run passes at its seed, but the
   same check failed at 2 of 40 other seeds, on a queue that shares its engine with 16 others.
+- The engine intake reads its 12-entry buffer with a 4-bit index, so an out-of-range read is X in the RTL; the
+  equivalence proof therefore takes an X of the RTL as any value. The read wants a bound in the next RTL change.
 - Engine enqueues with every slot in one backlog bank are limited to 725 a kcycle (one bank op a cycle).
 
 ## Closed
