@@ -96,3 +96,52 @@ last column gives the paths, the diagnosis and the fix.
      - 0
      - 433.7 x 217.4 um
      - top_groups_1.rst
+   * - own checks 1
+     - both
+     - own checks on the second layout
+     - +22.7 / 0 (flat)
+     - +9.5 (flat)
+     - n/a
+     - n/a
+     - 204,162 instances
+     - own_checks_1.rst
+   * - top IR group
+     - top
+     - static drop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9.15% drop (limit 1.5%)
+     - top_groups_1.rst
+   * - mutants top, engine
+     - both
+     - mutants only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top 26/30, 10/20; engine 18/30, 12/20
+     - top_groups_1.rst, engine_signoff_1.rst
+   * - CI trial 1
+     - engine
+     - failed at the equivalence proof
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_trials.rst
+   * - CI trial 2
+     - both
+     - CI passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_trials.rst
+
+The routed pictures of the engine and the top (clock nets shown) are
+txs_engine.png here and doc/txs_top.png, and short sign-off excerpts of each level are
+txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt.

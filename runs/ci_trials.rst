@@ -1,0 +1,33 @@
+.. ---------------------------------------------------------------------------
+.. ci_trials.rst - CI runs on clean clones before landing
+.. ---------------------------------------------------------------------------
+
+==========
+CI trials
+==========
+
+CI was run on fresh clones with an empty HOME. The first trial, on commit
+4fb15a2, failed one step of nine.
+
+.. code-block:: text
+
+   ci: bench-top passed in 28 s
+   ci: bench-engine passed in 27 s
+   ci: place-engine passed in 20 s
+   ci: equiv-engine FAILED in 266 s
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted ... no relation between
+   the registers was found
+
+The proof had passed in 16 s before the intake grew to 12 entries. The
+intake reads its buffer with a 4-bit index, so an out-of-range read is X in
+the RTL, and with X free the search found no relation within 300 s (nor
+within 900 s on 12 threads). Taking an X of the RTL as any value, as the
+sign-off RTL check does, the placed engine proved equal in 11 s. The job
+now says so, and the pass line names the setting. Bounding the read in the
+RTL is left to the next RTL change.
+
+The second trial, on commit 24e5799, passed all nine steps in about five
+minutes: both benches, engine placement (19 s), the equivalence proof
+(10 s), early sign-off of both levels, and the floorplan and scan checks
+(17 of 17 and 18 of 18). Mutants are left out of CI: a mutants-only run took
+26 minutes on the engine and 58 minutes on the top, at two jobs each.

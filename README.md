@@ -16,7 +16,7 @@ Not signed off. Both levels reach a routed, DRC-clean GDS from `make`, and the e
 run, which left the misses listed below. The top level has had its timing, layout, logic and deck groups run, not
 yet a whole run. The layouts behind the figures were built by make from commit `400a632` (the RTL is that of `bd14233`); the
 structure, crossings and power groups of the top were rerun with the configuration of `8f0ecd1`. Each row names its
-run, recorded in `runs/`.
+run, recorded in `runs/` (own checks in `runs/own_checks_1.rst`).
 
 The following table gives each target of the requirements against what was measured.
 
