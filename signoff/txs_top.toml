@@ -115,8 +115,8 @@ reason = "registers are word aligned, and bits 31 to 29 of the enqueue record ar
 # Power
 # ---------------------------------------------------------------------------
 
-# Activity of the workload run's measured window, as the bench prints it
-# The workload loads its table with the APB clock at its signed-off 10 ns
+# Activity of the workload run's measured window, as the bench prints it,
+# with the table loaded at the APB clock's signed-off 10 ns
 [power]
 workload = "+test=workload +seed=1"
 from_ns = "window_start_ns"
