@@ -164,11 +164,17 @@ module txs_eng_intake #(
 
   // A bank reads an enqueue's bytes and links from its entry when it works
   // out the new count. A record sent straight from the input register has
-  // its entry written by then.
+  // its entry written by then. An index past the last entry reads zero.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      lookup_bytes[b] = entry_bytes[lookup_entry[b]];
-      lookup_links[b] = entry_links[lookup_entry[b]];
+      lookup_bytes[b] = '0;
+      lookup_links[b] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (lookup_entry[b] == ENTRY_W'(i)) begin
+          lookup_bytes[b] = entry_bytes[i];
+          lookup_links[b] = entry_links[i];
+        end
+      end
     end
   end
 
