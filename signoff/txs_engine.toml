@@ -5,6 +5,10 @@
 include = "signoff/txs_engine.limits.toml"
 design  = "designs/txs_engine.json"
 
+# Build folder, which a working run may point elsewhere
+[vars]
+build = "build"
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
@@ -99,6 +103,6 @@ to_ns   = "window_end_ns"
 # ---------------------------------------------------------------------------
 
 [files]
-synth = "build/synth/txs_engine/txs_engine.v"
-def   = "build/layout/txs_engine/final.def"
-gds   = "build/layout/txs_engine/final.gds"
+synth = "$build/synth/txs_engine/txs_engine.v"
+def   = "$build/layout/txs_engine/final.def"
+gds   = "$build/layout/txs_engine/final.gds"

@@ -5,6 +5,10 @@
 include = "signoff/txs_top.limits.toml"
 design  = "design.json"
 
+# Build folder, which a working run may point elsewhere
+[vars]
+build = "build"
+
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
@@ -54,9 +58,9 @@ model = ["sim/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "txs_engine"
-lef  = "build/layout/txs_engine/txs_engine.lef"
-gds  = "build/layout/txs_engine/final.gds"
-lib  = { slow = "build/layout/txs_engine/txs_engine_slow.lib", typical = "build/layout/txs_engine/txs_engine_typical.lib", fast = "build/layout/txs_engine/txs_engine_fast.lib" }
+lef  = "$build/layout/txs_engine/txs_engine.lef"
+gds  = "$build/layout/txs_engine/final.gds"
+lib  = { slow = "$build/layout/txs_engine/txs_engine_slow.lib", typical = "$build/layout/txs_engine/txs_engine_typical.lib", fast = "$build/layout/txs_engine/txs_engine_fast.lib" }
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -127,6 +131,6 @@ to_ns   = "window_end_ns"
 # ---------------------------------------------------------------------------
 
 [files]
-synth = "build/synth/txs_top/txs_top.v"
-def   = "build/layout/txs_top/final.def"
-gds   = "build/layout/txs_top/final.gds"
+synth = "$build/synth/txs_top/txs_top.v"
+def   = "$build/layout/txs_top/final.def"
+gds   = "$build/layout/txs_top/final.gds"
