@@ -52,7 +52,8 @@ endef
 # so it runs in the resolved folder with its inputs in in/. Scan outputs
 # come off both designs and scan_en is held low by the job.
 #
-# prove_equal(top, RTL sources, netlist, synthesis hints, work folder)
+# prove_equal(top, RTL sources, netlist, synthesis hints, work folder,
+#             black boxes, clocks)
 define prove_equal
 	rm -rf $(5)
 	mkdir -p $(5)/in/lib
@@ -60,12 +61,12 @@ define prove_equal
 	  case $$view in *.gz) gunzip -c $$view ;; *) cat $$view ;; esac > $(5)/in/lib/$$(basename $$view .gz); \
 	done
 	gatesyn ref --top $(1) $(foreach view,$(KIT_SS_LIBS) $(KIT_MACRO_LIBS),--lib $(view)) \
-	  --remove-port scan_out \
+	  $(foreach box,$(6),--blackbox $(box)) --remove-port scan_out \
 	  --findings $(5)/in/findings.txt -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 \
 	  || { tail -20 $(5)/ref.log; exit 1; }
 	python3 tools/eqcheck/drop_port.py scan_out < $(3) > $(5)/in/net.v
 	cp -r $(4) $(5)/in/hints
-	python3 tools/eqcheck/job.py $(1) $(5)/in/lib $(THREADS) > $(5)/job.yaml
+	python3 tools/eqcheck/job.py $(1) $(5)/in/lib $(THREADS) '$(or $(7),core_clk)' > $(5)/job.yaml
 	cd "$$(realpath $(5))" && eqcheck --config job.yaml > check.log 2>&1; \
 	  status=$$?; tail -15 check.log; exit $$status
 endef
