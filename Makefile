@@ -108,6 +108,21 @@ $(ENGINE_EQUIV)/passed: $(ENGINE_EQUIV).hash
 	$(call prove_equal,txs_engine,$(ENGINE_RTL),$(ENGINE_PLACED_V),$(ENGINE_SYNTH)/hints,$(ENGINE_EQUIV))
 	touch $@
 
+# The top's final netlist against its RTL, with the engines as black boxes.
+# Sign-off's RTL check cannot pair the registers of the matching stage by
+# name, and this proof stands for them.
+TOP_EQUIV ?= $(BUILD)/equiv/txs_top
+
+.PHONY: equiv-top
+equiv-top: $(TOP_EQUIV)/passed
+
+$(TOP_EQUIV).hash: FORCE | $(TOP_LAYOUT)/final.v $(TOP_NETLIST)
+	$(call stamp,$(call hash_of,$(TOP_RTL) $(TOP_LAYOUT)/final.v $(TOP_NETLIST) $(EQUIV_SCRIPTS) tools/tools.mk) $(TOOL_VERSIONS))
+
+$(TOP_EQUIV)/passed: $(TOP_EQUIV).hash
+	$(call prove_equal,txs_top,$(TOP_RTL),$(TOP_LAYOUT)/final.v,$(TOP_SYNTH)/hints,$(TOP_EQUIV),txs_engine,core_clk apb_clk)
+	touch $@
+
 # ---------------------------------------------------------------------------
 # Early sign-off of constraints and taps
 # ---------------------------------------------------------------------------
@@ -147,10 +162,10 @@ check-floorplan-top: $(TOP_PLACED_DEF)
 # take MUTANT_THREADS cores and not THREADS.
 CI_MUTANTS     ?=
 MUTANT_THREADS ?= 2
-CI_STEPS = bench-top bench-engine place-engine equiv-engine early-engine \
-           place-top early-top check-floorplan-engine check-floorplan-top $(CI_MUTANTS)
+CI_STEPS = bench-top bench-engine coverage-top coverage-engine place-engine equiv-engine \
+           early-engine place-top early-top check-floorplan-engine check-floorplan-top $(CI_MUTANTS)
 
-.PHONY: ci bench-top bench-engine mutants mutants-top mutants-engine
+.PHONY: ci bench-top bench-engine coverage-top coverage-engine mutants mutants-top mutants-engine
 mutants: mutants-engine mutants-top
 
 bench-top:
@@ -158,6 +173,12 @@ bench-top:
 
 bench-engine:
 	signoff run -j $(THREADS) signoff/txs_engine.toml --only lock,design,bench --out $(BUILD)/signoff-ci/engine
+
+coverage-top:
+	signoff run -j $(THREADS) signoff/txs_top.toml --only coverage --out $(BUILD)/signoff-ci/top.coverage
+
+coverage-engine:
+	signoff run -j $(THREADS) signoff/txs_engine.toml --only coverage --out $(BUILD)/signoff-ci/engine.coverage
 
 mutants-top:
 	signoff run -j $(MUTANT_THREADS) signoff/txs_top.toml --only mutants --out $(BUILD)/signoff-ci/top.mutants
