@@ -72,6 +72,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains stitched after global placement"
 
+# The RTL check does not pair the matching stage's two-dimensional register
+# arrays with their netlist names. make equiv-top proves the final netlist
+# equal to the RTL, these registers included.
+[[retimed]]
+registers = ["u_sublink_match.*"]
+reason    = "named apart from the RTL by synthesis; proved by the equivalence check of the final netlist (make equiv-top)"
+
 # ---------------------------------------------------------------------------
 # Clock domain crossings
 # ---------------------------------------------------------------------------
