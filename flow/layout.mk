@@ -3,9 +3,10 @@
 # ---------------------------------------------------------------------------
 
 # The router's command is $(PNR), set with the other tools. Each run takes
-# LAYOUT_THREADS threads.
+# LAYOUT_THREADS threads. The results repeat exactly at one thread count,
+# and the signed-off layouts were made at this one.
 BUILD                  ?= build
-LAYOUT_THREADS         ?= 4
+LAYOUT_THREADS         ?= 8
 ENGINE_LAYOUT          ?= $(BUILD)/layout/txs_engine
 TOP_LAYOUT             ?= $(BUILD)/layout/txs_top
 ENGINE_NETLIST         ?= $(BUILD)/synth/txs_engine/txs_engine.v
@@ -27,7 +28,7 @@ KIT_LAYOUT_TECH         = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 # The kit's register files have an abstract and no layout
 GDS_ALLOW_EMPTY        ?= fake.*
-LAYOUT_SCRIPTS          = $(wildcard flow/lib/*.tcl)
+LAYOUT_SCRIPTS          = $(wildcard flow/lib/*.tcl) flow/lib/merge_gds.py scripts/rules_report.tcl
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -46,13 +47,16 @@ endef
 #              stage of the rules report, DEF of the picture, its view,
 #              layouts of hardened blocks)
 define layout_rules
-$(2)/2_floorplan.odb: $(3) constraints/$(1).sdc $(LAYOUT_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(4)
+$(2)/layout.hash: FORCE $(3) $(4)
+	$$(call stamp,$$(call hash_of,$(3) constraints/$(1).sdc $(LAYOUT_SCRIPTS) $(wildcard flow/$(1)/*.tcl) $(4) $(5) $(10)) $(LAYOUT_THREADS))
+
+$(2)/2_floorplan.odb: $(2)/layout.hash
 	$$(call run_stage,$(1),$(2),$(3),floorplan,2_floorplan,$(6),$(2)/2_floorplan.odb $(2)/2_floorplan.def)
 
 $(2)/3_2_place.odb: $(2)/2_floorplan.odb
 	$$(call run_stage,$(1),$(2),$(3),place,3_place,$(6),$(2)/3_*_*.*)
 
-$(2)/4_clock.odb: $(2)/3_2_place.odb flow/$(1)/clock.tcl
+$(2)/4_clock.odb: $(2)/3_2_place.odb
 	$$(call run_stage,$(1),$(2),$(3),clock,4_clock,$(6) CORNERS='$(REPAIR_CORNERS)',$(2)/4_clock.odb $(2)/4_clock.def $(2)/4_clock.v)
 
 $(2)/5_1_global_route.odb: $(2)/4_clock.odb
@@ -69,7 +73,7 @@ $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/6_final.odb
 	cp $(2)/6_final.v $(2)/final.v
 	cp $(2)/6_final.spef $(2)/final.spef
 
-$(2)/final.gds: $(2)/final.def flow/lib/merge_gds.py $(10)
+$(2)/final.gds: $(2)/final.def
 	klayout -zz -r flow/lib/merge_gds.py -rd tech=$(KIT_LAYOUT_TECH) -rd design_def=$(2)/final.def \
 	  -rd top=$(1) -rd lefs='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(5)' -rd cells='$(KIT_CELL_GDS) $(10)' \
 	  -rd empty='$(GDS_ALLOW_EMPTY)' -rd out=$(2)/final.partial.gds > $(2)/gds.log 2>&1 \
@@ -80,13 +84,13 @@ $(2)/placed.def $(2)/placed.v &: $(2)/3_2_place.odb
 	cp $(2)/3_2_place.def $(2)/placed.def
 	cp $(2)/3_2_place.v $(2)/placed.v
 
-$(2)/reports/rules.rpt: $(2)/$(7).odb scripts/rules_report.tcl
+$(2)/reports/rules.rpt: $(2)/$(7).odb
 	LEVEL=$(1) RULES_DB=$(2)/$(7).odb RULES_REPORT=$$@.new \
 	  $(PNR) -threads $(LAYOUT_THREADS) -exit scripts/rules_report.tcl > $(2)/rules.log 2>&1 \
 	  || { tail -20 $(2)/rules.log; exit 1; }
 	mv $$@.new $$@
 
-$(2)/layout.png: $(2)/$(8) flow/lib/picture.tcl
+$(2)/layout.png: $(2)/$(8)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2)/$(8) PICTURE_PNG=$$@ PICTURE_VIEW=$(9) \
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(1)) PICTURE_LEFS='$(5)' \
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(2)/picture.log 2>&1 \
@@ -107,11 +111,11 @@ $(eval $(call layout_rules,txs_top,$(TOP_LAYOUT),$(TOP_NETLIST),$(ENGINE_LAYOUT_
 
 # Each corner's timing view is written in a session of its own, so that no
 # other corner's delays leak into it.
-$(ENGINE_LAYOUT)/txs_engine.lef: $(ENGINE_LAYOUT)/$(ENGINE_ABSTRACT_SOURCE).odb flow/lib/abstract.tcl
+$(ENGINE_LAYOUT)/txs_engine.lef: $(ENGINE_LAYOUT)/$(ENGINE_ABSTRACT_SOURCE).odb
 	$(call run_stage,txs_engine,$(ENGINE_LAYOUT),$(ENGINE_NETLIST),abstract,abstract_lef,\
 	  ABSTRACT_VIEW=lef ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_SOURCE),$@)
 
-$(ENGINE_LAYOUT)/txs_engine_%.lib: $(ENGINE_LAYOUT)/$(ENGINE_ABSTRACT_SOURCE).odb flow/lib/abstract.tcl
+$(ENGINE_LAYOUT)/txs_engine_%.lib: $(ENGINE_LAYOUT)/$(ENGINE_ABSTRACT_SOURCE).odb
 	$(call run_stage,txs_engine,$(ENGINE_LAYOUT),$(ENGINE_NETLIST),abstract,abstract_$*,\
 	  ABSTRACT_VIEW=liberty ABSTRACT_SOURCE=$(ENGINE_ABSTRACT_SOURCE) CORNERS=$*,$@)
 
