@@ -123,6 +123,15 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - top 26/30, 10/20; engine 18/30, 12/20
      - top_groups_1.rst, engine_signoff_1.rst
+   * - engine sign-off 3
+     - engine
+     - whole sign-off with record
+     - +37.7 / 0
+     - +8.8
+     - 0
+     - 0
+     - 86.8 x 181.4 um
+     - engine_signoff_3.rst
    * - CI trial 1
      - engine
      - failed at the equivalence proof

@@ -1,0 +1,73 @@
+name,figure,value
+txs_engine,bench_apb_transfer_ns,50
+txs_engine,bench_apb_transfers_started_in_core_reset,5
+txs_engine,bench_blocked_head_other_grants_per_kcycle,1000
+txs_engine,bench_burst_fall_bound,90176
+txs_engine,bench_burst_fall_bytes,15104
+txs_engine,bench_burst_recovery_bound,13312
+txs_engine,bench_burst_recovery_cycles,3648
+txs_engine,bench_busy_bank_enqueue_to_grant_cycles,33
+txs_engine,bench_clear_cycles,258
+txs_engine,bench_colliding_sublinks_grants_per_kcycle,4000
+txs_engine,bench_cut_by_apb_reset_abandoned,46
+txs_engine,bench_cut_by_core_reset_completed,34
+txs_engine,bench_cut_by_core_reset_completed_after_reset_fell,29
+txs_engine,bench_cut_by_core_reset_pslverr,30
+txs_engine,bench_cycles,34079
+txs_engine,bench_enq_per_kcycle,1000
+txs_engine,bench_enq_per_kcycle_beside_full_queue,1000
+txs_engine,bench_enq_per_kcycle_credit_withheld,1000
+txs_engine,bench_enq_per_kcycle_filling,1000
+txs_engine,bench_enq_per_kcycle_table_writes,994
+txs_engine,bench_enq_stall_cycles,500
+txs_engine,bench_enq_stall_release_cycles,160
+txs_engine,bench_four_flit_drain_cycles,6815
+txs_engine,bench_four_flit_engine1_granted,64
+txs_engine,bench_four_flit_engine1_offers,339
+txs_engine,bench_four_flit_longest_wait_cycles,860
+txs_engine,bench_four_flit_one_flit_grants,763
+txs_engine,bench_four_flit_other_engine_grants,61
+txs_engine,bench_four_flit_same_engine_grants,59
+txs_engine,bench_four_grant_cycles_per_kcycle,1000
+txs_engine,bench_full_queue_release_cycles,558
+txs_engine,bench_grants_per_kcycle,4000
+txs_engine,bench_lone_destination_bytes_per_kcycle,256000
+txs_engine,bench_mark_lane_revisit_max_cycles,369
+txs_engine,bench_mark_stall_cycles,831
+txs_engine,bench_marked_every_cycle_bound,41472
+txs_engine,bench_marked_every_cycle_bytes,0
+txs_engine,bench_marked_every_cycle_mark_ops,1651
+txs_engine,bench_marks_per_kcycle,1000
+txs_engine,bench_marks_per_kcycle_table_writes,998
+txs_engine,bench_nominations_per_kcycle,1000
+txs_engine,bench_one_class_enq_per_kcycle,1000
+txs_engine,bench_one_class_nominations_per_kcycle,1000
+txs_engine,bench_one_slot_marks_nominations_per_kcycle,1000
+txs_engine,bench_one_slot_marks_revisit_max_cycles,442
+txs_engine,bench_rate_limited_engine_grants_per_kcycle,957
+txs_engine,bench_rate_limited_full_destination_grants_per_kcycle,706
+txs_engine,bench_rate_limited_marked_bound,445536
+txs_engine,bench_rate_limited_marked_bytes,256768
+txs_engine,bench_rate_limited_reference_grants_per_kcycle,920
+txs_engine,bench_revisit_max_cycles,407
+txs_engine,bench_single_mark_fall_bound,118528
+txs_engine,bench_single_mark_fall_bytes,74496
+txs_engine,bench_single_mark_recovery_cycles,2112
+txs_engine,bench_single_record_nominations_per_kcycle,1000
+txs_engine,bench_started_in_core_reset,13
+txs_engine,bench_starved_class_beside_grants_per_kcycle,4000
+txs_engine,bench_window_end_ns,29927
+txs_engine,bench_window_start_ns,25483
+txs_engine,bench_writes_driven_in_apb_reset,4
+txs_engine,cell_area_um2,7184.24
+txs_engine,core_area_um2,15505.2
+txs_engine,die_area_um2,15754.8
+txs_engine,excepted_endpoints,0
+txs_engine,exceptions,1
+txs_engine,hold_slack_ns,0.008756
+txs_engine,period_ns,1.111
+txs_engine,power_mw,77.0427
+txs_engine,setup_slack_ns,0.037737
+txs_engine,synth_cells,40855
+txs_engine,timed_endpoints,39314
+txs_engine,wire_length_um,279958
