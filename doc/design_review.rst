@@ -91,7 +91,7 @@ numbers refer to it.
      - rate unit tests (mark and debit one, two and three cycles apart),
        bench run test=review_rate (marks meeting debits of the same slot,
        against the model), placed timing of the rate lane's update stage at
-       the slow corner
+       the slow corner (+61.1 ps, engine sign-off 3 in runs/)
    * - 8. Two next-pointer writes meet on one active-list macro. A rotation
        writes next[T] = H while an activation of the same class writes
        next[H] = S.
@@ -129,6 +129,8 @@ numbers refer to it.
        tree balanced to the engines' clock pins, and port registers within
        30 ps of the mean (section 11.2).
      - skew scripts after clock tree synthesis at both levels and flat
+       (own checks record in runs/: 24.8 ps in an engine, 32.6 ps across
+       the hierarchy at SS)
    * - 12. A class head whose allowed sublinks have no credit blocks its
        class, and its class keeps the turn while it rotates.
      - high

@@ -62,3 +62,11 @@ Hold at FF is thinner than before, +8.8 ps on the path from
 ``u_active.ring_write_slot[5]`` into a ring macro's write data. Flat timing
 across the hierarchy reads hold inside a block a few picoseconds worse than
 the block alone, so this margin is checked again there.
+
+The rate lanes' update stage, which the design review asked to be timed
+after placement, was read on this layout's final database at SS with
+``scripts/rate_update_timing.tcl`` (the flow's parasitics, OCV and
+uncertainty of the constraints). Its worst path runs from
+``update_word[35]`` through the update logic back into ``update_word[34]``
+at +61.1 ps in lane 0 and +61.8 ps in lane 1. The worst path of the whole
+engine is the rate macro's read into ``fetch_refill`` at +37.7 ps.
