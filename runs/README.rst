@@ -132,6 +132,15 @@ last column gives the paths, the diagnosis and the fix.
      - 0
      - 86.8 x 181.4 um
      - engine_signoff_3.rst
+   * - top grid 1
+     - top
+     - power and drop groups on the new grid
+     - +57.2 / 0 (flow)
+     - +9.2 (flow)
+     - 0
+     - n/a
+     - 1.16% VDD, 1.18% VSS drop
+     - top_grid_1.rst
    * - CI trial 1
      - engine
      - failed at the equivalence proof

@@ -160,12 +160,177 @@ proc track_strap_offset {layer_name every skip} {
 }
 
 # ---------------------------------------------------------------------------
+# Top grid over the engines
+# ---------------------------------------------------------------------------
+
+# Boxes of an instance's supply pins on one net and layer
+proc supply_pin_boxes {inst net_name layer_name} {
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne $net_name} {
+      continue
+    }
+    foreach pair [$iterm getGeometries] {
+      lassign $pair layer box
+      if {[$layer getName] eq $layer_name} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Centres across the layer of those pins
+proc supply_pin_centres {inst net_name layer_name} {
+  set horizontal [expr {[[routing_layer $layer_name] getDirection] eq "HORIZONTAL"}]
+  set centres {}
+  foreach box [supply_pin_boxes $inst $net_name $layer_name] {
+    lassign $box x_min y_min x_max y_max
+    if {$horizontal} {
+      lappend centres [expr {($y_min + $y_max) / 2}]
+    } else {
+      lappend centres [expr {($x_min + $x_max) / 2}]
+    }
+  }
+  return [lsort -integer -unique $centres]
+}
+
+# Width, spacing, pitch and core offset of pairs that fill each period of
+# the engines' pin pairs, with the layer's wide spacing on both sides. The
+# power strap lies just below each power pin and the ground strap just
+# above the ground pin beside it, so that the vias down to a pin are a
+# fraction of a micron from the vias up to its strap.
+proc pin_pair_straps {insts pin_layer_name layer_name} {
+  set layer [routing_layer $layer_name]
+  set power [supply_pin_centres [lindex $insts 0] VDD $pin_layer_name]
+  set ground [supply_pin_centres [lindex $insts 0] VSS $pin_layer_name]
+  foreach inst $insts {
+    if {[supply_pin_centres $inst VDD $pin_layer_name] ne $power} {
+      error "[$inst getName] has its $pin_layer_name pins out of step with the other engines"
+    }
+  }
+  set period [expr {[lindex $power 1] - [lindex $power 0]}]
+  set spacing [$layer getSpacing [expr {$period / 4}] $period]
+  set width [expr {$period / 2 - $spacing}]
+  if {[$layer getSpacing $width $period] != $spacing} {
+    error "$layer_name pairs of [to_um $width] um need another spacing than [to_um $spacing] um"
+  }
+  set pair_centre [expr {([lindex $power 0] + [lindex $ground 0]) / 2}]
+  set power_centre [expr {$pair_centre - $spacing / 2 - $width / 2}]
+  set core [[block] getCoreArea]
+  set offset [expr {($power_centre - [$core yMin]) % $period}]
+  return [lmap value [list $width $spacing $period $offset] {to_um $value}]
+}
+
+# Least-width straps on every free track over each engine: power on the
+# second and fourth track after a reserved one and ground on the first and
+# third, as in the core grid's pattern. They run half a pin period past the
+# first and last pin rows, clear of the signal pins on the engine's edges,
+# with a via onto each pin of their net and the grid builder's own via
+# array into each upper strap of their net.
+proc add_engine_track_straps {insts layer_name pin_layer_name upper_name every} {
+  set layer [routing_layer $layer_name]
+  set down_via [[ord::get_db_tech] findVia [via_name $pin_layer_name $layer_name]]
+  set half [expr {[$layer getWidth] / 2}]
+  set reach [expr {[[$down_via getBBox] getDX] / 2}]
+  set taken [concat [strap_centres VDD $layer_name] [strap_centres VSS $layer_name]]
+  set tracks [layer_tracks $layer]
+  foreach net_name {VDD VSS} {
+    set up_via($net_name) [crossing_via $net_name $layer_name $upper_name]
+    set upper($net_name) [strap_boxes $net_name $upper_name]
+  }
+  set straps 0
+  set vias 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set rows {}
+    foreach net_name {VDD VSS} {
+      set pins($net_name) [supply_pin_boxes $inst $net_name $pin_layer_name]
+      set rows [concat $rows [supply_pin_centres $inst $net_name $pin_layer_name]]
+    }
+    set rows [lsort -integer $rows]
+    set reach_y [expr {([lindex $rows 2] - [lindex $rows 0]) / 2}]
+    set low [expr {[lindex $rows 0] - $reach_y}]
+    set high [expr {[lindex $rows end] + $reach_y}]
+    set index 0
+    foreach x $tracks {
+      set slot [expr {$index % $every}]
+      incr index
+      if {$slot == 0 || $x - $half < [$box xMin] || $x + $half > [$box xMax]} {
+        continue
+      }
+      if {[lsearch -exact -integer $taken $x] >= 0} {
+        continue
+      }
+      set net_name [expr {$slot % 2 ? "VSS" : "VDD"}]
+      set swire [odb::dbSWire_create [[block] findNet $net_name] ROUTED]
+      odb::dbSBox_create $swire $layer [expr {$x - $half}] $low [expr {$x + $half}] $high STRIPE
+      incr straps
+      foreach pin $pins($net_name) {
+        lassign $pin x_min y_min x_max y_max
+        if {$x - $reach >= $x_min && $x + $reach <= $x_max} {
+          odb::dbSBox_create $swire $down_via $x [expr {($y_min + $y_max) / 2}] STRIPE
+          incr vias
+        }
+      }
+      foreach strap $upper($net_name) {
+        lassign $strap strap_low strap_high
+        if {$strap_low >= $low && $strap_high <= $high} {
+          odb::dbSBox_create $swire $up_via($net_name) $x [expr {($strap_low + $strap_high) / 2}] STRIPE
+          incr vias
+        }
+      }
+    }
+  }
+  puts "$straps $layer_name straps over the engines with $vias vias"
+}
+
+# The via that the grid builder put where straps of one net on two layers cross
+proc crossing_via {net_name lower_name upper_name} {
+  set net [[block] findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] eq $lower_name && [[$via getTopLayer] getName] eq $upper_name} {
+        return $via
+      }
+    }
+  }
+  error "no via from $lower_name to $upper_name on $net_name"
+}
+
+proc via_name {lower_name upper_name} {
+  return VIA[string index $lower_name end][string index $upper_name end]
+}
+
+# Lower and upper edges of the horizontal straps of one net on a layer
+proc strap_boxes {net_name layer_name} {
+  set net [[block] findNet $net_name]
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      lappend boxes [list [$box yMin] [$box yMax]]
+    }
+  }
+  return [lsort -unique $boxes]
+}
+
+# ---------------------------------------------------------------------------
 # Supply bumps
 # ---------------------------------------------------------------------------
 
 # Bumps stand on a square grid centred on the core, power and ground by
-# turns, and each feeds the top-layer straps of its net under its pad. The
-# feed points go to sign-off's power sources.
+# turns in both directions.
 proc bump_grid {pitch} {
   set core [[block] getCoreArea]
   set columns [expr {int([to_um [$core dx]] / $pitch)}]
@@ -175,39 +340,77 @@ proc bump_grid {pitch} {
   return [list $columns $rows $first_x $first_y]
 }
 
+# Top-layer pairs in step with the bump columns: a column's centre falls
+# between the straps of a pair, so that a pad of either net covers the
+# same number of straps of its own net. Returns spacing, pitch and offset.
+proc bump_column_straps {layer_name width pitch} {
+  set layer [routing_layer $layer_name]
+  set spacing [to_um [$layer getSpacing [to_dbu $width] [to_dbu $pitch]]]
+  set pairs [expr {int($pitch / (2 * ($width + $spacing)))}]
+  set strap_pitch [expr {$pitch / $pairs}]
+  set strap_spacing [expr {$strap_pitch / 2 - $width}]
+  set first_x [lindex [bump_grid $pitch] 2]
+  set offset [expr {fmod($first_x - $strap_pitch / 4, $strap_pitch)}]
+  if {$offset < $width / 2} {
+    set offset [expr {$offset + $strap_pitch}]
+  }
+  return [list $strap_spacing $strap_pitch $offset]
+}
+
+# Each bump feeds the straps of its net that lie wholly under its pad, at
+# both ends of the pad and at its middle. The feed points go to sign-off's
+# power sources, one line a bump.
 proc report_power_sources {layer_name pitch pad file} {
   set core [[block] getCoreArea]
   lassign [bump_grid $pitch] columns rows first_x first_y
   set x0 [expr {[to_um [$core xMin]] + $first_x}]
   set y0 [expr {[to_um [$core yMin]] + $first_y}]
-  set points [dict create VDD {} VSS {}]
-  set bumps 0
+  set lines [dict create VDD {} VSS {}]
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
       set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
       set x [expr {$x0 + $column * $pitch}]
       set y [expr {$y0 + $row * $pitch}]
-      set fed 0
-      foreach centre [strap_centres $net_name $layer_name] {
+      set points {}
+      foreach strap [strap_widths $net_name $layer_name] {
+        lassign $strap centre width
         set strap_x [to_um $centre]
-        if {abs($strap_x - $x) <= $pad / 2} {
-          foreach dy [list [expr {-$pad / 2}] 0 [expr {$pad / 2}]] {
-            dict lappend points $net_name [format {["%s", %.3f, %.3f]} $layer_name $strap_x [expr {$y + $dy}]]
-          }
-          incr fed
+        set half [expr {[to_um $width] / 2}]
+        if {abs($strap_x - $x) + $half > $pad / 2} {
+          continue
+        }
+        foreach point_y [list [expr {$y - $pad / 2 + $half}] $y [expr {$y + $pad / 2 - $half}]] {
+          lappend points [format {["%s", %.3f, %.3f]} $layer_name $strap_x $point_y]
         }
       }
-      if {$fed == 0} {
+      if {$points eq {}} {
         error "bump at $x $y finds no $net_name strap on $layer_name under its pad"
       }
-      incr bumps
+      dict lappend lines $net_name "  [join $points {, }],"
     }
   }
   set channel [open $file w]
-  puts $channel "# $bumps bumps, pitch $pitch um, pad $pad um"
+  puts $channel [format "# %d bumps, pitch %.1f um, pad %.1f um" [expr {$columns * $rows}] $pitch $pad]
   foreach net_name {VDD VSS} {
-    puts $channel "sources.$net_name = \[[join [dict get $points $net_name] {, }]\]"
+    puts $channel "sources.$net_name = \["
+    puts $channel [join [dict get $lines $net_name] "\n"]
+    puts $channel "\]"
   }
   close $channel
-  puts "$bumps supply bumps written to $file"
+  puts "[expr {$columns * $rows}] supply bumps written to $file"
+}
+
+# Centre and width of each vertical strap of one net on a layer
+proc strap_widths {net_name layer_name} {
+  set net [[block] findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box getDX]]
+    }
+  }
+  return [lsort -unique $straps]
 }

@@ -117,17 +117,25 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_top_layer
 add_rails core
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.16
+
+# M5 every 5.4 um: at 10.8 um the rails beside the engines ran up to 10 um
+# past their last strap.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.16
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 4.32
 
 # Least-width M7 pairs off the reserved tracks, every eighth reserved track
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 2.56 \
   -offset [track_strap_offset M7 $reserved_every 2] -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-# M9 pairs straddle each bump column, one strap on either side of its centre
-set bump_first_x [lindex [bump_grid $bump_pitch_um] 2]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $bump_pitch_um \
-  -offset [expr {$bump_first_x - 1.6}]
+
+# M8 pairs in step with the engines' M6 pin pairs
+lassign [pin_pair_straps $engines M6 M8] m8_width m8_spacing m8_pitch m8_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
+  -pitch $m8_pitch -offset $m8_offset -starts_with POWER
+
+# M9 pairs in step with the bump columns
+lassign [bump_column_straps M9 $m9_width_um $bump_pitch_um] m9_spacing m9_pitch m9_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width_um -spacing $m9_spacing \
+  -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
@@ -146,5 +154,9 @@ add_pdn_stripe -grid tables -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -of
 add_pdn_connect -grid tables -layers {M4 M5}
 add_pdn_connect -grid tables -layers {M5 M6}
 pdngen -failed_via_report [file join $reports 2_floorplan_failed_vias.rpt]
+
+# The engines draw about 5 W/mm2 through least-width M6 pins, so every
+# free M7 track over them carries a strap.
+add_engine_track_straps $engines M7 M6 M8 $reserved_every
 check_straps_off_reserved M7 $reserved_every
 report_power_sources M9 $bump_pitch_um $bump_pad_um [file join $reports power_sources.toml]

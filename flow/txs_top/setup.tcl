@@ -44,9 +44,10 @@ set mark_pattern        *mark_copy*
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Supply bumps on a square grid, power and ground by turns, each feeding
-# the M9 straps under its 16 um pad
-set bump_pitch_um       43.2
+# the M9 straps of its net under its 16 um pad
+set bump_pitch_um       32.4
 set bump_pad_um         16.0
+set m9_width_um         1.6
 
 # Placement
 set place_density       0.6
