@@ -14,10 +14,10 @@ endif
 # The checks read the routed layouts as they stand and rebuild nothing.
 # Each prints FIGURE lines and ends in PASS or FAIL.
 OWN_CHECKS = scan-shift-engine scan-shift-top four-state flat-timing cell-mix \
-             mark-to-rate revisit rules-report-engine rules-report-top
+             mark-to-rate revisit rules-report-engine rules-report-top power-sources
 
 # Each must fail on its deliberate bad input from tests/cases
-OWN_CHECKS_BAD = scan-shift-bad four-state-bad flat-timing-bad cell-mix-bad
+OWN_CHECKS_BAD = scan-shift-bad four-state-bad flat-timing-bad cell-mix-bad power-sources-bad
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
@@ -103,6 +103,18 @@ cell-mix:
 
 cell-mix-bad:
 	python3 scripts/cell_mix.py --levels tests/cases/cell_mix_slvt.def tests/cases/cell_mix_slvt.def
+
+# ---------------------------------------------------------------------------
+# Bump feed points in the top's configuration
+# ---------------------------------------------------------------------------
+
+# The configuration holds a copy of the points that the top's floorplan
+# writes, which must follow any change of the outline or the bumps.
+power-sources:
+	python3 scripts/check_sources.py signoff/txs_top.toml $(CHECKS_LAYOUT)/txs_top/reports/power_sources.toml
+
+power-sources-bad:
+	python3 scripts/check_sources.py signoff/txs_top.toml tests/cases/power_sources_moved.toml
 
 # ---------------------------------------------------------------------------
 # Bounds of the rate lanes, and the product rules of each level
