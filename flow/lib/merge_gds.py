@@ -60,8 +60,11 @@ def merge(tech_file, def_file, top_name, lef_files, cell_files, empty_pattern, o
             print(f"error: {cell.name} is placed nowhere")
             faults += 1
 
+    # No time stamps, so that the same layout gives the same file
     if faults == 0:
-        merged.write(out_file)
+        options = pya.SaveLayoutOptions()
+        options.gds2_write_timestamps = False
+        merged.write(out_file, options)
         print(f"wrote {out_file}: {merged.cells()} cells")
     return faults
 
