@@ -875,8 +875,8 @@ height over width                  2.1, so that a row of four engines with
 height                             at least the west column with its halo
 =================================  =============================================
 
-The engine is now about 40,600 cells, against the early estimate of 22,000,
-and the layout is being reshaped to that size. Padding of one site beside
+The engine is about 40,900 synthesized cells, against the early estimate of
+22,000, and its outline from that size is 86.832 x 181.440 um. Padding of one site beside
 each scan flop and each cell of four or more inputs takes part of the 48%
 left free. Routing on M6 over the engines loses every fifth track to the
 product rules.
@@ -942,9 +942,32 @@ engine      north                 ``nom_*``, ``nom_granted``,
 ~~~~~~~~~~~~~~~
 
 M8 and M9 carry power at the top level. Each engine has its rails on M1 and
-straps on M5 and M6, and the top grid reaches the engines' M6 straps through
-via stacks on M7. The macros draw 3 mW per 1R1W macro and 4 mW per 256x64
-macro, 24 mW of macros in each engine and 8 mW at the top.
+M2, straps on M5, and its supply pins on M6 as least-width pairs between
+the reserved tracks, one pair every 40 tracks. The macros draw 3 mW per
+1R1W macro and 4 mW per 256x64 macro, 24 mW of macros in each engine and
+8 mW at the top. An engine draws about 110 mA at 0.7 V, near 5 W/mm2 over
+its outline, and sign-off takes that current at the middle of each M6 pin.
+The top grid is built to carry it there, as the following table shows.
+
+=========  =====================================================================
+Layer      Top-level grid
+=========  =====================================================================
+M5         0.12 um pairs every 5.4 um
+M6         0.288 um pairs every 10.8 um outside the engines
+M7         least-width straps on each of the four free tracks of every five
+           over the engines, least-width pairs every 2.56 um elsewhere, none
+           on a reserved track
+M8         0.78 um pairs every 2.56 um, in step with the engines' pin pairs
+M9         1.6 um pairs every 5.4 um, three straps of a net under each pad
+=========  =====================================================================
+
+The supply bumps stand on a square array of 32.4 um pitch, centred on the
+core, 13 columns by 6 rows, with power and ground alternating in both
+directions (39 of each). Each 16 um pad feeds the M9 straps of its net
+under it, which gives about 12 mA for each power bump. The floorplan writes
+the feed points, and sign-off takes them as its power sources. A study of
+the floorplan with sign-off's layer resistances read a drop of about 1.6%
+at a pitch of 43.2 um, above the top's share of 1.5%, and 1.1% at 32.4 um.
 
 ------------------
 8  Clocks
