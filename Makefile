@@ -211,7 +211,7 @@ signoff-engine: layout-engine
 	signoff run -j $(THREADS) signoff/txs_engine.toml
 	$(call check_floorplan,txs_engine,$(ENGINE_PLACED_DEF))
 
-signoff-top: signoff-engine layout-top
+signoff-top: signoff-engine layout-top equiv-top
 	signoff run -j $(THREADS) signoff/txs_top.toml
 	$(call check_floorplan,txs_top,$(TOP_PLACED_DEF))
 	$(MAKE) --no-print-directory own-checks
