@@ -65,7 +65,8 @@
       "+test=review_load +seed=6",
       "+test=review_rate +seed=7",
       "+test=review_rate +seed=17",
-      "+test=cases +seed=8 +apb_load_period_ns=2.5"
+      "+test=cases +seed=8 +apb_load_period_ns=2.5",
+      "+test=lanes +seed=9 +apb_load_period_ns=2.5"
     ]
   },
   "spec": null,

@@ -23,7 +23,8 @@ runs="+test=workload +seed=1 +apb_load_period_ns=2.5
 +test=review_load +seed=6
 +test=review_rate +seed=7
 +test=review_rate +seed=17
-+test=cases +seed=8 +apb_load_period_ns=2.5"
++test=cases +seed=8 +apb_load_period_ns=2.5
++test=lanes +seed=9 +apb_load_period_ns=2.5"
 
 if [ $# -gt 0 ]; then
   design="$*"

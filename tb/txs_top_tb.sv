@@ -14,7 +14,7 @@ module txs_top_tb;
   localparam int  RESET_REACH        = 2;
   localparam int  CLEAR_BOUND        = 400;
   localparam int  APB_TIMEOUT        = 400;
-  localparam int  ERROR_LIMIT        = 20;
+  localparam int  ERROR_LIMIT        = 1;
   localparam real RESET_MIN_NS       = 40.0;
   localparam int  FULL_RATE_PERMILLE = 950;
   localparam int  PROGRESS_LIMIT     = 6000;
@@ -319,6 +319,7 @@ module txs_top_tb;
   longint window_enq;
   longint window_marks;
   longint window_bytes_destination [DESTINATIONS];
+  longint window_bytes_engine_class [ENGINES][PORT_CLASSES];
   longint window_grants_destination [DESTINATIONS];
   longint first_grant_cycle [DESTINATIONS];
   longint grant_cycles_with_four;
@@ -331,6 +332,8 @@ module txs_top_tb;
     grant_cycles_with_four = 0;
     for (int e = 0; e < ENGINES; e++) window_grants_engine[e] = 0;
     for (int c = 0; c < PORT_CLASSES; c++) window_grants_class[c] = 0;
+    for (int e = 0; e < ENGINES; e++)
+      for (int c = 0; c < PORT_CLASSES; c++) window_bytes_engine_class[e][c] = 0;
     for (int d = 0; d < DESTINATIONS; d++) begin
       window_bytes_destination[d]  = 0;
       window_grants_destination[d] = 0;
@@ -716,6 +719,7 @@ module txs_top_tb;
         window_grants_engine[engine]++;
         window_grants_class[traffic_class]++;
         window_bytes_destination[destination] += bytes;
+        window_bytes_engine_class[engine][traffic_class] += bytes;
         window_grants_destination[destination]++;
         if (first_grant_cycle[destination] < 0) first_grant_cycle[destination] = cycle;
         last_grant_cycle = cycle;
@@ -1413,7 +1417,7 @@ module txs_top_tb;
     longint    fewest;
     realtime   window_begin_ns;
 
-    cycle_limit = 250000;
+    cycle_limit = 80000;
     window  = 4000;
     prefill = 1200;
     void'($value$plusargs("window=%d", window));
@@ -1740,6 +1744,9 @@ module txs_top_tb;
   endtask
 
   task test_resets();
+    int stale [$];
+    longint start;
+    longint waiting;
     longint grants_before;
     real length;
     bit [31:0] data;
@@ -1751,7 +1758,14 @@ module txs_top_tb;
     bring_up();
     reset_list.delete();
     map_slots(4'hF, 0, 8, 4'hF, reset_list);
+    map_slots(4'hF, 252, 4, 4'hF, stale);
     table_flush();
+
+    // The last slots that the rate clear writes, cut to their floor
+    for (int e = 0; e < ENGINES; e++) set_engine_register(e, ENG_MARK_GAIN, 1);
+    for (int k = 0; k < 20; k++)
+      foreach (stale[i]) mark_now(stale[i], 0);
+    wait_sources_empty();
 
     // Core reset alone in mid-traffic
     move_registers_off_reset();
@@ -1777,6 +1791,20 @@ module txs_top_tb;
     wait_cycles(20);
     check_registers();
     table_restore();
+
+    // Every rate word starts again at RATE_MAX, so each of these slots
+    // drains at the engine's offer rate
+    foreach (stale[i]) enqueue_now(stale[i], 0, 16384);
+    wait_sources_empty();
+    start = cycle;
+    do begin
+      wait_cycles(16);
+      waiting = 0;
+      foreach (stale[i]) waiting += queues.waiting(stale[i], 0);
+    end while (waiting > 0 && cycle - start < 4000);
+    figure("cut_slots_after_reset_drain_cycles", cycle - start);
+    check_at_most("cycles to grant 64 KB to each engine's last four slots, cut to their floor before a core reset",
+                  cycle - start, 400);
 
     // APB reset alone in mid-traffic: the core carries on
     set_credit_limit(3000);
@@ -1979,7 +2007,7 @@ module txs_top_tb;
     int invalidated [$];
     int spare_slot [ENGINES];
 
-    cycle_limit = 300000;
+    cycle_limit = 150000;
     link_defaults();
     link_init_hold = 1;
     bring_up();
@@ -2044,10 +2072,10 @@ module txs_top_tb;
   // Limits: a queue at its 25-bit count, credit counters at CREDIT_LIMIT
   // ---------------------------------------------------------------------------
   // 512 records of 65535 bytes leave 511 bytes of room below the limit
-  task fill_queue_to_limit(int destination, int traffic_class, ref int others[$]);
+  task fill_queues_to_limit(ref int full[$], input int traffic_class, ref int others[$]);
     int records = int'(BACKLOG_LIMIT / 65535);
     for (int i = 0; i < records; i++) begin
-      enqueue_now(destination, traffic_class, 65535);
+      foreach (full[k]) enqueue_now(full[k], traffic_class, 65535);
       for (int k = 0; k < 3; k++)
         enqueue_now(others[random_range(0, others.size() - 1)], random_range(1, num_classes - 1), random_range(64, 512));
     end
@@ -2062,33 +2090,42 @@ module txs_top_tb;
   task test_limits();
     int list [$];
     int others [$];
-    int big;
+    int full [$];
+    int full_engines [$];
     longint retry_first;
     longint completed;
     longint start;
+    bit done;
+    int short;
+    longint short_count;
     int c1;
 
-    cycle_limit = 300000;
+    cycle_limit = 60000;
     link_defaults();
     link_init_hold = 1;
     bring_up();
     map_slots(4'hF, 0, 8, 4'hF, list);
     table_flush();
-    big = destination_of(0, 5);
-    foreach (list[i]) if (list[i] != big) others.push_back(list[i]);
 
-    // Class 0 credit stays with the link, so the queue cannot drain
+    // Full queues in banks 1 and 3 of engine 0 and bank 1 of engine 2
+    full = '{destination_of(0, 5), destination_of(0, 7), destination_of(2, 5)};
+    full_engines = '{0, 2};
+    foreach (list[i]) if (!(list[i] inside {full})) others.push_back(list[i]);
+
+    // Class 0 credit stays with the link, so the queues cannot drain
     link_set_withhold(0, 1);
     link_release_initial();
     while (!link_idle()) wait_cycles(8);
     window_begin();
-    fill_queue_to_limit(big, 0, others);
+    fill_queues_to_limit(full, 0, others);
     wait_sources_empty();
     figure("enq_per_kcycle_filling", per_kcycle(window_enq));
 
-    // Two more records for the full queue wait while other queues keep their rate
-    enqueue_now(big, 0, 1024);
-    enqueue_now(big, 0, 1024);
+    // Two more records for each full queue wait while other queues keep their rate
+    foreach (full[k]) begin
+      enqueue_now(full[k], 0, 1024);
+      enqueue_now(full[k], 0, 1024);
+    end
     enq_destinations = others;
     enq_classes.delete();
     for (int c = 1; c < num_classes; c++) enq_classes.push_back(c);
@@ -2100,26 +2137,50 @@ module txs_top_tb;
     window_begin();
     wait_cycles(2000);
     figure("enq_per_kcycle_beside_full_queue", per_kcycle(window_enq));
-    check_at_least("descriptors per 1000 cycles beside a full queue", per_kcycle(window_enq), FULL_RATE_PERMILLE);
+    check_at_least("descriptors per 1000 cycles beside full queues", per_kcycle(window_enq), FULL_RATE_PERMILLE);
+
+    // Two queues of engine 0 at the full rate beside its waiting records
+    enq_destinations = '{destination_of(0, 1), destination_of(0, 2)};
+    enq_classes = '{1};
+    wait_cycles(50);
+    window_begin();
+    wait_cycles(1000);
+    figure("enq_per_kcycle_two_queues_beside_full_queue", per_kcycle(window_enq));
+    check_at_least("descriptors per 1000 cycles to two queues of engine 0 beside its full queues", per_kcycle(window_enq),
+                   FULL_RATE_PERMILLE);
     traffic_stop();
     wait_sources_empty();
     wait_cycles(200);
     expected_retry_zero = 0;
-    engine_counter(0, ENG_ENQ_RETRY, retry_first);
-    engine_counter(0, ENG_ENQUEUES, completed);
-    if (retry_first == 0) fail("ENQ_RETRY of engine 0 is 0 with a queue at its limit");
-    if (completed != count_enq_engine[0] - 2)
-      fail($sformatf("engine 0 ENQUEUES %0d with two records waiting, expected %0d", completed, count_enq_engine[0] - 2));
+    foreach (full_engines[k]) begin
+      int e = full_engines[k];
+      int waiting = e == 0 ? 4 : 2;
+      engine_counter(e, ENG_ENQ_RETRY, retry_first);
+      engine_counter(e, ENG_ENQUEUES, completed);
+      if (retry_first == 0) fail($sformatf("ENQ_RETRY of engine %0d is 0 with a queue at its limit", e));
+      if (completed != count_enq_engine[e] - waiting)
+        fail($sformatf("engine %0d ENQUEUES %0d with %0d records waiting, expected %0d", e, completed, waiting,
+                       count_enq_engine[e] - waiting));
+    end
 
     // Room is granted, and the waiting records go in
     link_set_withhold(0, 0);
     start = cycle;
     do begin
       wait_cycles(500);
-      engine_counter(0, ENG_ENQUEUES, completed);
-    end while (completed != count_enq_engine[0] && cycle - start < 10000);
-    if (completed != count_enq_engine[0])
-      fail($sformatf("waiting records never completed: ENQUEUES %0d, expected %0d", completed, count_enq_engine[0]));
+      done = 1;
+      foreach (full_engines[k]) begin
+        engine_counter(full_engines[k], ENG_ENQUEUES, completed);
+        if (done && completed != count_enq_engine[full_engines[k]]) begin
+          done = 0;
+          short = full_engines[k];
+          short_count = completed;
+        end
+      end
+    end while (!done && cycle - start < 10000);
+    if (!done)
+      fail($sformatf("waiting records never completed: ENQUEUES of engine %0d %0d, expected %0d", short,
+                     short_count, count_enq_engine[short]));
     figure("full_queue_release_cycles", cycle - start);
     clean_slate();
 
@@ -2176,7 +2237,7 @@ module txs_top_tb;
     longint start;
     int worst;
 
-    cycle_limit = 300000;
+    cycle_limit = 130000;
     enq_stall_cycles = 0;
     mark_stall_cycles = 0;
     link_defaults();
@@ -2308,7 +2369,7 @@ module txs_top_tb;
     rate_state_t starts [$];
     txs_rate_envelope envelope;
 
-    cycle_limit = 400000;
+    cycle_limit = 100000;
     link_defaults();
     bring_up();
     map_slots(4'hF, 0, 16, 4'hF, list);
@@ -2480,7 +2541,7 @@ module txs_top_tb;
     txs_rate_envelope burst;
     txs_rate_envelope single;
 
-    cycle_limit = 400000;
+    cycle_limit = 100000;
     link_defaults();
     bring_up();
 
@@ -2637,7 +2698,7 @@ module txs_top_tb;
     rate_state_t starts [$];
     txs_rate_envelope envelope;
 
-    cycle_limit = 400000;
+    cycle_limit = 170000;
     link_defaults();
     link_init_hold = 1;
     bring_up();
@@ -2667,17 +2728,35 @@ module txs_top_tb;
     drain(20000);
     check_registers();
 
+    // Short records to slots of one backlog bank, which fetches, settles and
+    // enqueues share, so ended visits wait for their settles
+    for (int e = 0; e < ENGINES; e++) begin
+      narrow.delete();
+      for (int slot = 0; slot < 64; slot += 4) narrow.push_back(destination_of(e, slot));
+      enq_destinations = narrow;
+      enq_bytes_low  = 64;
+      enq_bytes_high = 320;
+      enq_generate   = 1;
+      window_begin();
+      wait_cycles(1500);
+      figure($sformatf("engine_%0d_one_bank_enq_per_kcycle", e), per_kcycle(window_enq));
+    end
+    drain(20000);
+    check_registers();
+
     // A class head whose only allowed sublink has no credit
     only0 = destination_of(0, 0);
     table_stage(only0, 1, 0, 0, 4'b0001);
     for (int slot = 1; slot < 16; slot++) table_stage(destination_of(0, slot), 1, 0, slot, 4'b1110);
     table_flush();
-    link_withhold[0][0] = 1;
-    for (int k = 0; k < 32; k++) enqueue_now(only0, 0, 4096);
+    for (int c = 0; c < num_classes; c++) begin
+      link_withhold[0][c] = 1;
+      for (int k = 0; k < 8; k++) enqueue_now(only0, c, 4096);
+    end
     narrow.delete();
     for (int slot = 1; slot < 16; slot++) narrow.push_back(destination_of(0, slot));
     enq_destinations = narrow;
-    enq_classes = '{0};
+    all_classes(enq_classes);
     enq_bytes_low  = 1024;
     enq_bytes_high = 4096;
     enq_interval   = 8;
@@ -2689,7 +2768,7 @@ module txs_top_tb;
     check_at_least("engine 0 grants per 1000 cycles beside a head without credit",
                    per_kcycle(window_grants_engine[0]), FULL_RATE_PERMILLE);
     if (window_grants_destination[only0] != 0) fail("a destination allowed only sublink 0 granted without its credit");
-    link_withhold[0][0] = 0;
+    for (int c = 0; c < num_classes; c++) link_withhold[0][c] = 0;
     enq_interval = 0;
     drain(30000);
     check_registers();
@@ -2742,6 +2821,35 @@ module txs_top_tb;
     check_at_least("grants per 1000 cycles with colliding allowed sublinks", per_kcycle(window_grants),
                    ENGINES * FULL_RATE_PERMILLE);
     drain(40000);
+    check_registers();
+
+    // Two engines prefer sublink 0, and the one with the wider mask, matched
+    // last, leaves it for sublink 3, the last of its mask after the named
+    // one. Each engine takes that place in turn.
+    narrow.delete();
+    for (int slot = 0; slot < 4; slot++)
+      for (int e = 0; e < ENGINES; e++) narrow.push_back(destination_of(e, slot));
+    enq_destinations = narrow;
+    enq_generate = 1;
+    for (int wide = 0; wide < ENGINES; wide++) begin
+      bit [7:0] preferred = '0;
+      for (int k = 1; k < ENGINES; k++) preferred[2 * ((wide + k) % ENGINES) +: 2] = 2'(k - 1);
+      apb_write(REG_SUBLINK_PREF, 32'(preferred));
+      for (int slot = 0; slot < 4; slot++)
+        for (int k = 0; k < ENGINES; k++) begin
+          int e = (wide + k) % ENGINES;
+          table_stage(destination_of(e, slot), 1, e, slot, k == 0 ? 4'b1001 : 4'(1 << (k - 1)));
+        end
+      table_flush();
+      wait_cycles(600);
+      window_begin();
+      wait_cycles(1000);
+      figure($sformatf("engine_%0d_wrapped_sublink_grants_per_kcycle", wide), per_kcycle(window_grants));
+      check_at_least($sformatf("grants per 1000 cycles with engine %0d on the last sublink of its mask", wide),
+                     per_kcycle(window_grants), ENGINES * FULL_RATE_PERMILLE);
+    end
+    drain(40000);
+    apb_write(REG_SUBLINK_PREF, 32'hE4);
     check_registers();
 
     // Small grants beside a four-flit offer when the link returns one flit at a time
@@ -2849,6 +2957,291 @@ module txs_top_tb;
     wait_cycles(1000);
     drain(20000);
     check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Class shares, rate accounting and the revisit scanner
+  // ---------------------------------------------------------------------------
+  // Deficit weighted round robin: with every class of engine 0 backlogged,
+  // each class takes bytes in proportion to its quantum (at least 256). A
+  // quantum of 257 leaves a class one byte past each 256-byte offer, so it
+  // keeps its share only if a turn's overrun is carried into the next.
+  task class_shares();
+    int     list [$];
+    int     quanta [2][PORT_CLASSES];
+    longint weight_sum;
+    longint total;
+    longint expected;
+    longint slack;
+
+    list.delete();
+    map_slots(4'b0001, 0, 8, 4'hF, list);
+    table_flush();
+    foreach (list[i])
+      for (int c = 0; c < num_classes; c++)
+        for (int k = 0; k < 2; k++) enqueue_now(list[i], c, 65535);
+    wait_sources_empty();
+
+    // Two sets, so that every class has a quantum well above 256 in one
+    quanta = '{'{257, 1000, 2600, 100, 2048, 2048, 2048, 2048}, '{2600, 100, 257, 1000, 2048, 2048, 2048, 2048}};
+    for (int set = 0; set < 2; set++) begin
+      weight_sum = 0;
+      for (int c = 0; c < num_classes; c++) begin
+        set_engine_register(0, ENG_QUANTUM + 8'(4 * c), quanta[set][c]);
+        weight_sum += quanta[set][c] < 256 ? 256 : quanta[set][c];
+      end
+      wait_cycles(100);
+      window_begin();
+      wait_cycles(2000);
+
+      total = 0;
+      for (int c = 0; c < num_classes; c++) total += window_bytes_engine_class[0][c];
+      figure($sformatf("class_share_%0d_bytes_per_kcycle", set), per_kcycle(total));
+      check_at_least("engine 0 bytes per 1000 cycles with every class backlogged", per_kcycle(total), 250 * FULL_RATE_PERMILLE);
+      slack = total / 40 + 512;
+      for (int c = 0; c < num_classes; c++) begin
+        expected = (total * (quanta[set][c] < 256 ? 256 : quanta[set][c])) / weight_sum;
+        figure($sformatf("class_share_%0d_class_%0d_bytes", set, c), window_bytes_engine_class[0][c]);
+        if (window_bytes_engine_class[0][c] < expected - slack || window_bytes_engine_class[0][c] > expected + slack)
+          fail($sformatf("class %0d of engine 0 took %0d of %0d bytes with quantum %0d, expected %0d +- %0d",
+                         c, window_bytes_engine_class[0][c], total, quanta[set][c], expected, slack));
+      end
+    end
+    clean_slate();
+  endtask
+
+  // Two destinations of engine 0, slot 4 in lane 0 and slot 1 in lane 1,
+  // each marked sixteen times and then kept backlogged. With no increase and
+  // a recovery period longer than the check, each keeps the rate that its
+  // marks left, and over a long window it is granted that rate give or take
+  // its bucket, the overshoot of a visit and a relink. Slot 0 of lane 0 runs
+  // at full rate beside slot 4 in its class, so their visits alternate and
+  // their debits meet in the lane.
+  task rate_accounting();
+    int          marked [$];
+    int          feeder;
+    int          marks = 16;
+    int          cycles = 12000;
+    int          rate;
+    longint      expected;
+    longint      bytes;
+    bit [31:0]   data;
+    rate_state_t state;
+
+    feeder = destination_of(0, 0);
+    marked = '{destination_of(0, 4), destination_of(0, 1)};
+    table_stage(feeder, 1, 0, 0, 4'hF);
+    foreach (marked[i]) table_stage(marked[i], 1, 0, marked[i] / ENGINES, 4'hF);
+    table_flush();
+    set_engine_register(0, ENG_RECOVERY_PERIOD, 65535);
+    set_engine_register(0, ENG_FAST_STAGES, 7);
+    set_engine_register(0, ENG_RATE_INCREASE, 0);
+
+    // The new period starts at the next epoch, at most 2048 cycles away
+    wait_cycles(2100);
+
+    // Marks in pairs on consecutive cycles, each taken by an idle lane in the
+    // cycle after it arrives, so none merges and the second sees the first
+    marks_unmerged = 1;
+    for (int k = 0; k < marks / 2; k++)
+      foreach (marked[i]) begin
+        mark_now(marked[i], 0);
+        mark_now(marked[i], 0);
+        wait_sources_empty();
+        wait_cycles(8);
+      end
+    wait_cycles(20);
+    apb_read(engine_register(0, ENG_MARKS), data);
+    if (data != 32'(marks * marked.size()))
+      fail($sformatf("engine 0 MARKS %0d after %0d marks that cannot merge", data, marks * marked.size()));
+    state = rate_initial(rate_params[0]);
+    for (int k = 0; k < marks; k++) state = rate_mark(state, rate_params[0]);
+    rate = state.current;
+
+    foreach (marked[i])
+      for (int k = 0; k < 4; k++) enqueue_now(marked[i], i, 65535);
+    enq_destinations = '{feeder};
+    enq_classes = '{0};
+    enq_bytes_low  = 4096;
+    enq_bytes_high = 4096;
+    enq_interval   = 16;
+    enq_generate   = 1;
+    wait_cycles(200);
+    window_begin();
+    wait_cycles(cycles);
+    expected = (longint'(rate) * cycles) / 8;
+    figure("marked_rate", rate);
+    figure("marked_rate_expected_bytes", expected);
+    foreach (marked[i]) begin
+      bytes = window_bytes_destination[marked[i]];
+      figure($sformatf("marked_rate_slot_%0d_bytes", marked[i] / ENGINES), bytes);
+      check_at_most($sformatf("bytes in %0d cycles to slot %0d of engine 0 after %0d marks", cycles, marked[i] / ENGINES, marks),
+                    bytes, expected + rate_params[0].bucket + 16 * GRANT_BYTES_MAX);
+      check_at_least($sformatf("bytes in %0d cycles to slot %0d of engine 0 after %0d marks", cycles, marked[i] / ENGINES, marks),
+                     bytes, expected - rate_params[0].bucket - 16 * GRANT_BYTES_MAX);
+    end
+    enq_interval = 0;
+    marks_unmerged = 0;
+    clean_slate();
+  endtask
+
+  // Marks at one per cycle to eight words of lane 0 of one engine. Every other
+  // word of the lane is revisited only when its revisit is overdue, after 4
+  // busy cycles, so the scanner spends 5 cycles on each of them and a word
+  // is back within 1 + 127 x 5 + 4 = 640 cycles.
+  localparam int SCAN_BACK_CYCLES = 640;
+
+  task scanner_under_marks(int engine, ref int marked[$]);
+    bit [31:0] first;
+    bit [31:0] again;
+    bit [31:0] idle;
+
+    marks_unmerged = 1;
+    mark_destinations = marked;
+    mark_classes = '{0};
+    mark_sequential = 1;
+    mark_next_index = 0;
+    mark_permille = 1000;
+    mark_generate = 1;
+
+    // Words touched before the marks started may be passed over once
+    wait_cycles(2 * SCAN_BACK_CYCLES);
+    apb_write(engine_register(engine, ENG_REVISIT_MAX), 32'h0);
+    wait_cycles(SCAN_BACK_CYCLES + 100);
+    apb_read(engine_register(engine, ENG_REVISIT_MAX), first);
+    figure($sformatf("engine_%0d_saturated_revisit_max_cycles", engine), first[9:0]);
+    if (first[9:0] > SCAN_BACK_CYCLES + 4 || first[9:0] < SCAN_BACK_CYCLES / 2)
+      fail($sformatf("engine %0d REVISIT_MAX %0d with lane 0 busy on eight words, expected about %0d", engine,
+                     first[9:0], SCAN_BACK_CYCLES));
+
+    mark_generate = 0;
+    mark_sequential = 0;
+    wait (!mark_presenting);
+
+    // In an idle lane the scanner takes every cycle, 128 cycles a round, and
+    // a write to another register clears nothing
+    wait_cycles(2 * SCAN_BACK_CYCLES);
+    apb_write(engine_register(engine, ENG_QUANTUM), 32'd2048);
+    apb_read(engine_register(engine, ENG_REVISIT_MAX), again);
+    if (again[9:0] < first[9:0])
+      fail($sformatf("engine %0d REVISIT_MAX fell from %0d to %0d across a write to QUANTUM[0]", engine, first[9:0], again[9:0]));
+    apb_write(engine_register(engine, ENG_REVISIT_MAX), 32'h0);
+    wait_cycles(400);
+    apb_read(engine_register(engine, ENG_REVISIT_MAX), idle);
+    figure($sformatf("engine_%0d_idle_revisit_max_cycles", engine), idle[9:0]);
+    if (idle[9:0] > 2 * 128 + 4)
+      fail($sformatf("engine %0d REVISIT_MAX %0d in idle lanes after a clear, was %0d under marks", engine, idle[9:0], first[9:0]));
+  endtask
+
+  // Marks at one per cycle to every word of lane 0 in turn: the scanner steps
+  // over each touched word, so the lane takes a mark in every cycle
+  task marks_on_every_word(int engine, ref int every[$]);
+    marks_unmerged = 1;
+    mark_destinations = every;
+    mark_classes = '{0};
+    mark_sequential = 1;
+    mark_next_index = 0;
+    mark_permille = 1000;
+    mark_generate = 1;
+    wait_cycles(300);
+    window_begin();
+    wait_cycles(1000);
+    figure($sformatf("engine_%0d_every_word_marks_per_kcycle", engine), per_kcycle(window_marks));
+    check_at_least($sformatf("marks per 1000 cycles to every word of lane 0 of engine %0d in turn", engine),
+                   per_kcycle(window_marks), FULL_RATE_PERMILLE);
+    mark_generate = 0;
+    mark_sequential = 0;
+    wait (!mark_presenting);
+  endtask
+
+  // Marks at one per cycle to a destination in lane 1 that is granted every
+  // cycle: its debits still reach the lane
+  task marks_with_debits_lane_1();
+    int          marked;
+    int          full_rate;
+    longint      bytes;
+    longint      bound;
+    rate_state_t starts [$];
+    txs_rate_envelope envelope;
+
+    marked = destination_of(0, 21);
+    table_stage(marked, 1, 0, 21, 4'hF);
+    table_flush();
+    for (int c = 0; c < num_classes; c++)
+      for (int k = 0; k < 4; k++) enqueue_now(marked, c, 4096);
+    enq_destinations = '{marked};
+    all_classes(enq_classes);
+    enq_bytes_low  = 1024;
+    enq_bytes_high = 1024;
+    enq_interval   = 4;
+    enq_generate   = 1;
+    wait_cycles(500);
+    mark_destinations = '{marked};
+    all_classes(mark_classes);
+    mark_permille = 1000;
+    mark_generate = 1;
+    wait_cycles(1024);
+    window_begin();
+    wait_cycles(1024);
+    bytes = window_bytes_destination[marked];
+    envelope = new(rate_params[0]);
+    starts.push_back(rate_initial(rate_params[0]));
+    envelope.burst(starts, 16, 2);
+    full_rate = 0;
+    foreach (envelope.outcomes[i])
+      if (envelope.outcomes[i].target > full_rate) full_rate = envelope.outcomes[i].target;
+    bound = rate_window_bound(rate_params[0], full_rate, 1024);
+    figure("lane_1_marked_every_cycle_bytes", bytes);
+    check_at_most("bytes in 1024 cycles to a lane 1 destination marked every cycle", bytes, bound);
+    enq_interval = 0;
+    clean_slate();
+  endtask
+
+  task test_lanes();
+    int every [$];
+    int marked [ENGINES][$];
+    int pairs [$];
+
+    cycle_limit = 130000;
+    link_defaults();
+    bring_up();
+
+    class_shares();
+    rate_accounting();
+    marks_with_debits_lane_1();
+
+    // Every even slot of engine 0, and eight even slots of each other engine,
+    // marked in pairs whose lane words differ in one bit
+    pairs = '{0, 16, 2, 18, 4, 20, 6, 22};
+    for (int i = 0; i < 128; i++) begin
+      int slot = 32 * (i / 16) + pairs[i % 8] + 8 * ((i / 8) % 2);
+      table_stage(i, 1, 0, slot, 4'hF);
+      every.push_back(i);
+      if (i < 8) marked[0].push_back(i);
+    end
+    for (int e = 1; e < ENGINES; e++)
+      foreach (pairs[k]) begin
+        int d = 128 + 8 * (e - 1) + k;
+        table_stage(d, 1, e, pairs[k], 4'hF);
+        marked[e].push_back(d);
+      end
+    table_flush();
+    for (int e = 0; e < ENGINES; e++) scanner_under_marks(e, marked[e]);
+
+    // The same destinations on the even slots of each engine in turn
+    for (int e = 1; e < ENGINES; e++)
+      foreach (marked[e][k]) table_stage(marked[e][k], 0, e, pairs[k], 4'hF);
+    table_flush();
+    for (int e = 0; e < ENGINES; e++) begin
+      if (e > 0) begin
+        foreach (every[i]) table_stage(every[i], 1, e, table_model.current[every[i]].slot, 4'hF);
+        table_flush();
+      end
+      marks_on_every_word(e, every);
+    end
+    wait_cycles(40);
+    check_registers();
+    marks_unmerged = 0;
   endtask
 
   endclass
@@ -2984,6 +3377,7 @@ module txs_top_tb;
       "review_load":  bench.test_review_load();
       "review_rate":  bench.test_review_rate();
       "cases":        bench.test_cases();
+      "lanes":        bench.test_lanes();
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();
