@@ -155,13 +155,13 @@ check-floorplan-top: $(TOP_PLACED_DEF)
 # ---------------------------------------------------------------------------
 
 # Each step runs even when an earlier one failed, and the last line counts
-# them. Mutants are left out of CI by default, since each level's run
-# takes 40 minutes to an hour against a CI budget of 20; make mutants runs
-# them, and CI_MUTANTS="mutants-top mutants-engine" puts them back. Their
-# build compiles the whole design in units of up to 12 GB each, so they
-# take MUTANT_THREADS cores and not THREADS.
-CI_MUTANTS     ?=
-MUTANT_THREADS ?= 2
+# them. The mutant runs take most of the time: 14 minutes for the engine and
+# 30 for the top at 3 cores, against a CI aim of 20 minutes for everything.
+# Their build compiles the mutated design in units of up to 13 GB each, so
+# they take MUTANT_THREADS cores and not THREADS, and CI_MUTANTS= leaves
+# them out of a quick local run.
+CI_MUTANTS     ?= mutants-engine mutants-top
+MUTANT_THREADS ?= 3
 CI_STEPS = bench-top bench-engine coverage-top coverage-engine place-engine equiv-engine \
            early-engine place-top early-top check-floorplan-engine check-floorplan-top $(CI_MUTANTS)
 

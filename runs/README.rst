@@ -141,6 +141,15 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - 1.16% VDD, 1.18% VSS drop
      - top_grid_1.rst
+   * - mutants 2
+     - both
+     - mutants only, new bench checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - engine 27/30, 16/20; top 29/30, 16/20
+     - mutants_2.rst
    * - CI trial 1
      - engine
      - failed at the equivalence proof
