@@ -150,6 +150,15 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - engine 27/30, 16/20; top 29/30, 16/20
      - mutants_2.rst
+   * - engine sign-off 4
+     - engine
+     - whole sign-off, SIGNOFF PASS
+     - +37.7 / 0
+     - +8.8
+     - 0
+     - 0
+     - 86.8 x 181.4 um
+     - engine_signoff_4.rst
    * - CI trial 1
      - engine
      - failed at the equivalence proof

@@ -1,42 +1,79 @@
 name,figure,value
 txs_engine,bench_apb_transfer_ns,50
-txs_engine,bench_apb_transfers_started_in_core_reset,5
+txs_engine,bench_apb_transfers_started_in_core_reset,4
 txs_engine,bench_blocked_head_other_grants_per_kcycle,1000
 txs_engine,bench_burst_fall_bound,90176
 txs_engine,bench_burst_fall_bytes,15104
 txs_engine,bench_burst_recovery_bound,13312
 txs_engine,bench_burst_recovery_cycles,3648
 txs_engine,bench_busy_bank_enqueue_to_grant_cycles,33
+txs_engine,bench_class_share_0_bytes_per_kcycle,256000
+txs_engine,bench_class_share_0_class_0_bytes,31744
+txs_engine,bench_class_share_0_class_1_bytes,124160
+txs_engine,bench_class_share_0_class_2_bytes,324352
+txs_engine,bench_class_share_0_class_3_bytes,31744
+txs_engine,bench_class_share_1_bytes_per_kcycle,256000
+txs_engine,bench_class_share_1_class_0_bytes,323072
+txs_engine,bench_class_share_1_class_1_bytes,32000
+txs_engine,bench_class_share_1_class_2_bytes,32000
+txs_engine,bench_class_share_1_class_3_bytes,124928
 txs_engine,bench_clear_cycles,258
 txs_engine,bench_colliding_sublinks_grants_per_kcycle,4000
 txs_engine,bench_cut_by_apb_reset_abandoned,46
-txs_engine,bench_cut_by_core_reset_completed,34
-txs_engine,bench_cut_by_core_reset_completed_after_reset_fell,29
-txs_engine,bench_cut_by_core_reset_pslverr,30
+txs_engine,bench_cut_by_core_reset_completed,35
+txs_engine,bench_cut_by_core_reset_completed_after_reset_fell,30
+txs_engine,bench_cut_by_core_reset_pslverr,29
+txs_engine,bench_cut_slots_after_reset_drain_cycles,272
 txs_engine,bench_cycles,34079
+txs_engine,bench_engine_0_every_word_marks_per_kcycle,1000
+txs_engine,bench_engine_0_idle_revisit_max_cycles,128
+txs_engine,bench_engine_0_one_bank_enq_per_kcycle,726
+txs_engine,bench_engine_0_saturated_revisit_max_cycles,608
+txs_engine,bench_engine_0_wrapped_sublink_grants_per_kcycle,4000
+txs_engine,bench_engine_1_every_word_marks_per_kcycle,1000
+txs_engine,bench_engine_1_idle_revisit_max_cycles,128
+txs_engine,bench_engine_1_one_bank_enq_per_kcycle,727
+txs_engine,bench_engine_1_saturated_revisit_max_cycles,608
+txs_engine,bench_engine_1_wrapped_sublink_grants_per_kcycle,4000
+txs_engine,bench_engine_2_every_word_marks_per_kcycle,1000
+txs_engine,bench_engine_2_idle_revisit_max_cycles,128
+txs_engine,bench_engine_2_one_bank_enq_per_kcycle,729
+txs_engine,bench_engine_2_saturated_revisit_max_cycles,608
+txs_engine,bench_engine_2_wrapped_sublink_grants_per_kcycle,4000
+txs_engine,bench_engine_3_every_word_marks_per_kcycle,1000
+txs_engine,bench_engine_3_idle_revisit_max_cycles,128
+txs_engine,bench_engine_3_one_bank_enq_per_kcycle,724
+txs_engine,bench_engine_3_saturated_revisit_max_cycles,608
+txs_engine,bench_engine_3_wrapped_sublink_grants_per_kcycle,4000
 txs_engine,bench_enq_per_kcycle,1000
 txs_engine,bench_enq_per_kcycle_beside_full_queue,1000
 txs_engine,bench_enq_per_kcycle_credit_withheld,1000
 txs_engine,bench_enq_per_kcycle_filling,1000
 txs_engine,bench_enq_per_kcycle_table_writes,994
+txs_engine,bench_enq_per_kcycle_two_queues_beside_full_queue,1000
 txs_engine,bench_enq_stall_cycles,500
 txs_engine,bench_enq_stall_release_cycles,160
-txs_engine,bench_four_flit_drain_cycles,6815
+txs_engine,bench_four_flit_drain_cycles,6742
 txs_engine,bench_four_flit_engine1_granted,64
-txs_engine,bench_four_flit_engine1_offers,339
-txs_engine,bench_four_flit_longest_wait_cycles,860
-txs_engine,bench_four_flit_one_flit_grants,763
+txs_engine,bench_four_flit_engine1_offers,372
+txs_engine,bench_four_flit_longest_wait_cycles,1061
+txs_engine,bench_four_flit_one_flit_grants,757
 txs_engine,bench_four_flit_other_engine_grants,61
 txs_engine,bench_four_flit_same_engine_grants,59
 txs_engine,bench_four_grant_cycles_per_kcycle,1000
-txs_engine,bench_full_queue_release_cycles,558
+txs_engine,bench_full_queue_release_cycles,621
 txs_engine,bench_grants_per_kcycle,4000
+txs_engine,bench_lane_1_marked_every_cycle_bytes,0
 txs_engine,bench_lone_destination_bytes_per_kcycle,256000
 txs_engine,bench_mark_lane_revisit_max_cycles,369
 txs_engine,bench_mark_stall_cycles,831
 txs_engine,bench_marked_every_cycle_bound,41472
 txs_engine,bench_marked_every_cycle_bytes,0
-txs_engine,bench_marked_every_cycle_mark_ops,1651
+txs_engine,bench_marked_every_cycle_mark_ops,1644
+txs_engine,bench_marked_rate,115
+txs_engine,bench_marked_rate_expected_bytes,172500
+txs_engine,bench_marked_rate_slot_1_bytes,172544
+txs_engine,bench_marked_rate_slot_4_bytes,173056
 txs_engine,bench_marks_per_kcycle,1000
 txs_engine,bench_marks_per_kcycle_table_writes,998
 txs_engine,bench_nominations_per_kcycle,1000
