@@ -204,6 +204,8 @@ ci:
 # Sign-off of every level, from a clean checkout
 # ---------------------------------------------------------------------------
 
+# The top's whole run builds its mutated design as the mutants step of CI
+# does. At 8 cores, beside a CI run, those builds ran out of 47 GB.
 .PHONY: signoff signoff-engine signoff-top
 signoff: signoff-engine signoff-top
 
@@ -212,7 +214,7 @@ signoff-engine: layout-engine
 	$(call check_floorplan,txs_engine,$(ENGINE_PLACED_DEF))
 
 signoff-top: signoff-engine layout-top equiv-top
-	signoff run -j $(THREADS) signoff/txs_top.toml
+	signoff run -j $(MUTANT_THREADS) signoff/txs_top.toml
 	$(call check_floorplan,txs_top,$(TOP_PLACED_DEF))
 	$(MAKE) --no-print-directory own-checks
 
