@@ -129,8 +129,8 @@ numbers refer to it.
        tree balanced to the engines' clock pins, and port registers within
        30 ps of the mean (section 11.2).
      - skew scripts after clock tree synthesis at both levels and flat
-       (own checks record in runs/: 24.8 ps in an engine, 32.6 ps across
-       the hierarchy at SS)
+       (own checks, second run, in runs/: 30.3 ps in an engine, 53.2 ps
+       across the hierarchy at SS)
    * - 12. A class head whose allowed sublinks have no credit blocks its
        class, and its class keeps the turn while it rotates.
      - high

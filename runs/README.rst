@@ -159,6 +159,24 @@ last column gives the paths, the diagnosis and the fix.
      - 0
      - 86.8 x 181.4 um
      - engine_signoff_4.rst
+   * - top groups 2
+     - top
+     - logic, timing, layout and deck groups on the new grid
+     - +75.1 / 0
+     - +7.7
+     - 0
+     - 0
+     - 433.7 x 217.4 um
+     - top_signoff_1.rst
+   * - own checks 2
+     - both
+     - own checks on the final layouts
+     - +22.3 / 0 (flat)
+     - +7.8 (flat)
+     - n/a
+     - n/a
+     - 207,946 instances
+     - own_checks_2.rst
    * - CI trial 1
      - engine
      - failed at the equivalence proof
