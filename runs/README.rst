@@ -166,7 +166,7 @@ last column gives the paths, the diagnosis and the fix.
      - +7.7
      - 0
      - 0
-     - 433.7 x 217.4 um
+     - 433.7 x 217.1 um
      - top_signoff_1.rst
    * - own checks 2
      - both
