@@ -9,6 +9,8 @@ import sys
 SLVT_LIMIT_PCT = 28.0
 MACROS_EXPECTED = 34
 INSTANCES_ESTIMATE = 102000
+# Twice the estimate, as the level limits set their cell ceilings
+INSTANCES_CEILING = 2 * INSTANCES_ESTIMATE
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
 MACRO = re.compile(r"^fake")
@@ -85,6 +87,9 @@ def levels(top_path, engine_path):
             passed = False
     print(f"FIGURE engine_copies {copies}")
     print(f"FIGURE placed_instances {total['instances']} (estimate {INSTANCES_ESTIMATE})")
+    if total["instances"] > INSTANCES_CEILING:
+        print(f"FAIL cell_mix: {total['instances']} placed instances, ceiling {INSTANCES_CEILING}")
+        passed = False
     print(f"FIGURE physical_cells {total['physical']}")
     print(f"FIGURE macros {total['macro']}")
     if total["macro"] != MACROS_EXPECTED:
