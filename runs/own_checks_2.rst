@@ -54,6 +54,11 @@ new check of the bump feed points included.
      - 351 a net, equal to the floorplan's report
      - all 351 moved by one bump pitch
 
+The cell mix check printed the placed instance count without judging it.
+After this run it was given a ceiling of 204,000, twice the estimate of
+102,000, and on these layouts it now fails at 207,946; the miss stands in
+the pending list.
+
 The skew across the hierarchy grew from 32.6 ps to 53.2 ps at SS with the
 new grid and the rebuilt engine, within its limit of 100 ps. Hold at FF in
 flat timing is +7.8 ps, a little under the engine's own +8.8 ps, as flat
