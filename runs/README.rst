@@ -177,6 +177,15 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - 207,946 instances
      - own_checks_2.rst
+   * - top sign-off 1
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +75.1 / 0
+     - +7.7
+     - 0
+     - 0
+     - 433.7 x 217.1 um
+     - top_signoff_1.rst
    * - CI trial 1
      - engine
      - failed at the equivalence proof

@@ -108,3 +108,113 @@ txs_engine,setup_slack_ns,0.037737
 txs_engine,synth_cells,40855
 txs_engine,timed_endpoints,39314
 txs_engine,wire_length_um,279958
+txs_top,bench_apb_transfer_ns,50
+txs_top,bench_apb_transfers_started_in_core_reset,4
+txs_top,bench_blocked_head_other_grants_per_kcycle,1000
+txs_top,bench_burst_fall_bound,90176
+txs_top,bench_burst_fall_bytes,15104
+txs_top,bench_burst_recovery_bound,13312
+txs_top,bench_burst_recovery_cycles,3648
+txs_top,bench_busy_bank_enqueue_to_grant_cycles,33
+txs_top,bench_class_share_0_bytes_per_kcycle,256000
+txs_top,bench_class_share_0_class_0_bytes,31744
+txs_top,bench_class_share_0_class_1_bytes,124160
+txs_top,bench_class_share_0_class_2_bytes,324352
+txs_top,bench_class_share_0_class_3_bytes,31744
+txs_top,bench_class_share_1_bytes_per_kcycle,256000
+txs_top,bench_class_share_1_class_0_bytes,323072
+txs_top,bench_class_share_1_class_1_bytes,32000
+txs_top,bench_class_share_1_class_2_bytes,32000
+txs_top,bench_class_share_1_class_3_bytes,124928
+txs_top,bench_clear_cycles,258
+txs_top,bench_colliding_sublinks_grants_per_kcycle,4000
+txs_top,bench_cut_by_apb_reset_abandoned,46
+txs_top,bench_cut_by_core_reset_completed,35
+txs_top,bench_cut_by_core_reset_completed_after_reset_fell,30
+txs_top,bench_cut_by_core_reset_pslverr,29
+txs_top,bench_cut_slots_after_reset_drain_cycles,272
+txs_top,bench_cycles,34079
+txs_top,bench_engine_0_every_word_marks_per_kcycle,1000
+txs_top,bench_engine_0_idle_revisit_max_cycles,128
+txs_top,bench_engine_0_one_bank_enq_per_kcycle,726
+txs_top,bench_engine_0_saturated_revisit_max_cycles,608
+txs_top,bench_engine_0_wrapped_sublink_grants_per_kcycle,4000
+txs_top,bench_engine_1_every_word_marks_per_kcycle,1000
+txs_top,bench_engine_1_idle_revisit_max_cycles,128
+txs_top,bench_engine_1_one_bank_enq_per_kcycle,727
+txs_top,bench_engine_1_saturated_revisit_max_cycles,608
+txs_top,bench_engine_1_wrapped_sublink_grants_per_kcycle,4000
+txs_top,bench_engine_2_every_word_marks_per_kcycle,1000
+txs_top,bench_engine_2_idle_revisit_max_cycles,128
+txs_top,bench_engine_2_one_bank_enq_per_kcycle,729
+txs_top,bench_engine_2_saturated_revisit_max_cycles,608
+txs_top,bench_engine_2_wrapped_sublink_grants_per_kcycle,4000
+txs_top,bench_engine_3_every_word_marks_per_kcycle,1000
+txs_top,bench_engine_3_idle_revisit_max_cycles,128
+txs_top,bench_engine_3_one_bank_enq_per_kcycle,724
+txs_top,bench_engine_3_saturated_revisit_max_cycles,608
+txs_top,bench_engine_3_wrapped_sublink_grants_per_kcycle,4000
+txs_top,bench_enq_per_kcycle,1000
+txs_top,bench_enq_per_kcycle_beside_full_queue,1000
+txs_top,bench_enq_per_kcycle_credit_withheld,1000
+txs_top,bench_enq_per_kcycle_filling,1000
+txs_top,bench_enq_per_kcycle_table_writes,994
+txs_top,bench_enq_per_kcycle_two_queues_beside_full_queue,1000
+txs_top,bench_enq_stall_cycles,500
+txs_top,bench_enq_stall_release_cycles,160
+txs_top,bench_four_flit_drain_cycles,6742
+txs_top,bench_four_flit_engine1_granted,64
+txs_top,bench_four_flit_engine1_offers,372
+txs_top,bench_four_flit_longest_wait_cycles,1061
+txs_top,bench_four_flit_one_flit_grants,757
+txs_top,bench_four_flit_other_engine_grants,61
+txs_top,bench_four_flit_same_engine_grants,59
+txs_top,bench_four_grant_cycles_per_kcycle,1000
+txs_top,bench_full_queue_release_cycles,621
+txs_top,bench_grants_per_kcycle,4000
+txs_top,bench_lane_1_marked_every_cycle_bytes,0
+txs_top,bench_lone_destination_bytes_per_kcycle,256000
+txs_top,bench_mark_lane_revisit_max_cycles,369
+txs_top,bench_mark_stall_cycles,831
+txs_top,bench_marked_every_cycle_bound,41472
+txs_top,bench_marked_every_cycle_bytes,0
+txs_top,bench_marked_every_cycle_mark_ops,1644
+txs_top,bench_marked_rate,115
+txs_top,bench_marked_rate_expected_bytes,172500
+txs_top,bench_marked_rate_slot_1_bytes,172544
+txs_top,bench_marked_rate_slot_4_bytes,173056
+txs_top,bench_marks_per_kcycle,1000
+txs_top,bench_marks_per_kcycle_table_writes,998
+txs_top,bench_nominations_per_kcycle,1000
+txs_top,bench_one_class_enq_per_kcycle,1000
+txs_top,bench_one_class_nominations_per_kcycle,1000
+txs_top,bench_one_slot_marks_nominations_per_kcycle,1000
+txs_top,bench_one_slot_marks_revisit_max_cycles,442
+txs_top,bench_rate_limited_engine_grants_per_kcycle,957
+txs_top,bench_rate_limited_full_destination_grants_per_kcycle,706
+txs_top,bench_rate_limited_marked_bound,445536
+txs_top,bench_rate_limited_marked_bytes,256768
+txs_top,bench_rate_limited_reference_grants_per_kcycle,920
+txs_top,bench_revisit_max_cycles,407
+txs_top,bench_single_mark_fall_bound,118528
+txs_top,bench_single_mark_fall_bytes,74496
+txs_top,bench_single_mark_recovery_cycles,2112
+txs_top,bench_single_record_nominations_per_kcycle,1000
+txs_top,bench_started_in_core_reset,13
+txs_top,bench_starved_class_beside_grants_per_kcycle,4000
+txs_top,bench_window_end_ns,29927
+txs_top,bench_window_start_ns,25483
+txs_top,bench_writes_driven_in_apb_reset,4
+txs_top,cell_area_um2,2111.87
+txs_top,core_area_um2,93498.6
+txs_top,die_area_um2,94153.7
+txs_top,excepted_endpoints,324
+txs_top,exceptions,9
+txs_top,hold_slack_ns,0.007704
+txs_top,max_delays_ns,1.111
+txs_top,period_ns,1.111
+txs_top,power_mw,325.465
+txs_top,setup_slack_ns,0.075059
+txs_top,synth_cells,9624
+txs_top,timed_endpoints,8652
+txs_top,wire_length_um,193966
