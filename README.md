@@ -14,11 +14,12 @@ registers are in [doc/interface.rst](doc/interface.rst), and the design review i
 
 Both levels give SIGNOFF PASS in a whole sign-off run: the engine partition (`runs/engine_signoff_4.rst`) and the
 top level with its four engines (`runs/top_signoff_1.rst`). The design is not yet signed off as a whole, because one
-of the project's own checks fails: the placed instance count is over its ceiling (Open items). The RTL is frozen at commit `d28fc72`
-(`runs/rtl_freeze.rst`); after it, an RTL change needs a reason from a report, a review finding or a failing test.
-The figures below come from the layouts that make builds at commit `1e7b1b0` (the RTL, constraints and layout
-scripts have not changed since), the engine's whole run on the files of `9d196e6` and the top's on those of `b29d36c`. Each row names its run,
-recorded in `runs/`.
+of the project's own checks fails: the placed instance count is over its ceiling (Open items).
+
+The RTL is frozen at commit `d28fc72` (`runs/rtl_freeze.rst`). After it, an RTL change needs a reason from a report,
+a review finding or a failing test. The figures below come from the layouts that make builds at commit `1e7b1b0`
+(the RTL, constraints and layout scripts have not changed since), from the engine's whole run on the files of
+`9d196e6` and from the top's on those of `b29d36c`. Each row names its run, recorded in `runs/`.
 
 The following table gives each target of the requirements against what was measured.
 
@@ -63,6 +64,8 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
 - Hold at FF is the thinnest margin: +8.8 ps in the engine, +7.7 ps at the top and +7.8 ps in flat timing.
 - CI runs the mutants of both levels, which take about 45 of its minutes against an aim of 20 (`runs/mutants_2.rst`).
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`.
+- `make signoff` has not yet been run whole from a clean checkout. Each of its parts (both layouts by make, the
+  equivalence proof of the top, both whole sign-off runs and the own checks) was run on the layouts that make built.
 
 ## Closed
 
