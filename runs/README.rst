@@ -205,6 +205,25 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - ci_trials.rst
 
+   * - CI trial 3
+     - both
+     - CI passed, mutants left out
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 of 11 steps, 8 min
+     - ci_trials.rst
+   * - CI trial 4
+     - both
+     - CI passed with mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 steps, 49 min
+     - ci_trials.rst
+
 The routed pictures of the engine and the top (clock nets shown) are
 txs_engine.png here and doc/txs_top.png, and short sign-off excerpts of each level are
 txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt.

@@ -31,3 +31,11 @@ minutes: both benches, engine placement (19 s), the equivalence proof
 (10 s), early sign-off of both levels, and the floorplan and scan checks
 (17 of 17 and 18 of 18). Mutants are left out of CI: a mutants-only run took
 26 minutes on the engine and 58 minutes on the top, at two jobs each.
+
+Two more trials ran on fresh clones with an empty HOME. The third, on
+commit ``359b180`` with the mutant steps left out (``CI_MUTANTS=``), passed
+11 of 11 steps in 8 minutes, coverage of both levels included (43 s and
+44 s). The fourth, on commit ``1d67b37``, ran all 13 steps with the mutants
+of both levels at 3 cores and passed in 49 minutes: engine mutants 851 s,
+top mutants 1560 s, both passing their bars. CI therefore takes about two
+and a half times its aim of 20 minutes, almost all of it in the mutant runs.

@@ -62,7 +62,8 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
 - Engine enqueues with every slot in one backlog bank are limited to about 725 a kcycle (one bank op a cycle); the
   bench measures 727.
 - Hold at FF is the thinnest margin: +8.8 ps in the engine, +7.7 ps at the top and +7.8 ps in flat timing.
-- CI runs the mutants of both levels, which take about 45 of its minutes against an aim of 20 (`runs/mutants_2.rst`).
+- CI runs the mutants of both levels and took 49 minutes on a clean clone against an aim of 20, 40 of them in the
+  mutant runs (`runs/ci_trials.rst`).
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`.
 - `make signoff` has not yet been run whole from a clean checkout. Each of its parts (both layouts by make, the
   equivalence proof of the top, both whole sign-off runs and the own checks) was run on the layouts that make built.
