@@ -177,6 +177,15 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - 207,946 instances
      - own_checks_2.rst
+   * - top sign-off attempt
+     - top
+     - killed by the system for memory (8 cores, beside a CI trial)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_signoff_1.rst
    * - top sign-off 1
      - top
      - whole sign-off, SIGNOFF PASS
