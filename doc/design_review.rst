@@ -168,11 +168,12 @@ numbers refer to it.
        four-flit grants of another engine when the link returns one flit a
        cycle, so an engine refused for credit now has 4 flits kept for it
        in the matching stage until it returns. The same check failed at 2
-       of 40 other seeds, on a queue that shares its engine with 16 others,
-       and stays open.
+       of 40 other seeds, on a queue that shares its engine with 16 others:
+       it was served throughout but had not drained in the bench's window
+       of 10,000 cycles. The row stays open.
      - bench run test=cases (small grants beside a four-flit offer with
        one-flit returns, longest wait 860 cycles); sublink matching unit
-       test
+       test; the record of the cases run at seeds 20 to 59
    * - 16. Linked active lists cannot supply a new queue every cycle,
        because each new head needs a next-pointer read of the one before.
      - high

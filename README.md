@@ -58,7 +58,9 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
 
 - Placed instances: 207,946 against about 102,000, over the own check's ceiling of twice the estimate.
 - Four-flit offers beside one-flit grants (second review, small grants): the bench run passes at its seed, but the
-  same check failed at 2 of 40 other seeds, on a queue that shares its engine with 16 others.
+  same check failed at seeds 34 and 45 of seeds 20 to 59 (`runs/cases_seeds_1.rst`). At both the queue that shares
+  its engine with 16 others was served throughout (longest wait 1,102 and 1,304 cycles, bound 2,000) but still held
+  about 4 and 8 of its 64 records when the bench's 10,000-cycle drain window closed.
 - Engine enqueues with every slot in one backlog bank are limited to about 725 a kcycle (one bank op a cycle); the
   bench measures 727.
 - Hold at FF is the thinnest margin: +8.8 ps in the engine, +7.7 ps at the top and +7.8 ps in flat timing.
