@@ -50,7 +50,12 @@ The following table gives each target of the requirements against what was measu
 
 The instance count is about twice the estimate of the requirements. The trial synthesis (`runs/trial_synthesis.rst`)
 kept four classes because the 34-macro memory plan needs them, each engine synthesizes to about 40,900 cells against
-its estimate of 22,000, and the specification records the measured sizes.
+its estimate of 22,000, and the specification records the measured sizes. Counted on the engine's final DEF (built by
+make at commit `ec5e321`), its 47,481 placed instances hold 9,018 scan registers, 2,849 hold buffers, 2,440 repair
+buffers, 754 clock buffers and 9,165 INVx1 cells, of which 5,138 are driven straight from a register's output: the
+kit's scan register has only an inverted output (QN), and synthesis keeps each register's polarity so that the
+equivalence proof and the sign-off RTL check can pair it with the RTL. Neither the inverters nor the hold buffers
+have been taken out; the count stays a listed miss.
 
 ## Open items
 
