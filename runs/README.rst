@@ -233,6 +233,25 @@ last column gives the paths, the diagnosis and the fix.
      - 13 of 13 steps, 49 min
      - ci_trials.rst
 
+   * - clean sign-off 1
+     - both
+     - make signoff from a clean clone, both SIGNOFF PASS, cell mix fails
+     - +37.7 / 0 engine, +75.1 / 0 top
+     - +8.8 engine, +7.7 top
+     - 0
+     - 0
+     - 108 min in all
+     - clean_signoff_1.rst
+   * - cases seeds 1
+     - both
+     - bench, test=cases at seeds 20 to 59, 38 of 40 pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cases_seeds_1.rst
+
 The routed pictures of the engine and the top (clock nets shown) are
 txs_engine.png here and doc/txs_top.png, and short sign-off excerpts of each level are
 txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt.

@@ -19,7 +19,9 @@ of the project's own checks fails: the placed instance count is over its ceiling
 The RTL is frozen at commit `d28fc72` (`runs/rtl_freeze.rst`). After it, an RTL change needs a reason from a report,
 a review finding or a failing test. The figures below come from the layouts that make builds at commit `1e7b1b0`
 (the RTL, constraints and layout scripts have not changed since), from the engine's whole run on the files of
-`9d196e6` and from the top's on those of `b29d36c`. Each row names its run, recorded in `runs/`.
+`9d196e6` and from the top's on those of `b29d36c`. Each row names its run, recorded in `runs/`. `make signoff` from
+a clean clone of commit `ec5e321` (`runs/clean_signoff_1.rst`, 108 minutes) rebuilt both levels and gave the same
+figures: SIGNOFF PASS at both levels, and every own check passing but the cell mix.
 
 The following table gives each target of the requirements against what was measured.
 
@@ -72,8 +74,6 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
 - CI runs the mutants of both levels and took 49 minutes on a clean clone against an aim of 20, 40 of them in the
   mutant runs (`runs/ci_trials.rst`).
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`.
-- `make signoff` has not yet been run whole from a clean checkout. Each of its parts (both layouts by make, the
-  equivalence proof of the top, both whole sign-off runs and the own checks) was run on the layouts that make built.
 
 ## Closed
 
@@ -82,7 +82,8 @@ frozen; the reference model and the self-checking bench (12 runs, 31 s together,
 mark-to-rate and revisit simulations; constraints for `func` and `shift`; the layout flow from floorplan to GDS at
 both levels with the product rules applied by script; the top's power grid fed at a stated bump array; scan (4
 chains an engine, 20 at the top), checked by a shift simulation through every chain; a four-state simulation with no
-unknown control output after reset; flat timing across the hierarchy; coverage and mutants of both levels in CI.
+unknown control output after reset; flat timing across the hierarchy; coverage and mutants of both levels in CI; `make signoff` run whole
+from a clean checkout (`runs/clean_signoff_1.rst`).
 
 ## Build and test
 
