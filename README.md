@@ -82,8 +82,8 @@ frozen; the reference model and the self-checking bench (12 runs, 31 s together,
 mark-to-rate and revisit simulations; constraints for `func` and `shift`; the layout flow from floorplan to GDS at
 both levels with the product rules applied by script; the top's power grid fed at a stated bump array; scan (4
 chains an engine, 20 at the top), checked by a shift simulation through every chain; a four-state simulation with no
-unknown control output after reset; flat timing across the hierarchy; coverage and mutants of both levels in CI; `make signoff` run whole
-from a clean checkout (`runs/clean_signoff_1.rst`).
+unknown control output after reset; flat timing across the hierarchy; coverage and mutants of both levels in CI;
+`make signoff` run whole from a clean checkout (`runs/clean_signoff_1.rst`).
 
 ## Build and test
 
