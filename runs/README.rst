@@ -233,6 +233,24 @@ last column gives the paths, the diagnosis and the fix.
      - 13 of 13 steps, 49 min
      - ci_trials.rst
 
+   * - CI trial 5
+     - both
+     - CI passed, mutants left out
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 of 11 steps, 344 s of steps
+     - ci_trials.rst
+   * - clean sign-off 1, first attempt
+     - both
+     - stopped at synthesis in 0.3 s, FLOW_HOME unset
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clean_signoff_1.rst
    * - clean sign-off 1
      - both
      - make signoff from a clean clone, both SIGNOFF PASS, cell mix fails

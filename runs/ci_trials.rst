@@ -39,3 +39,8 @@ commit ``359b180`` with the mutant steps left out (``CI_MUTANTS=``), passed
 of both levels at 3 cores and passed in 49 minutes: engine mutants 851 s,
 top mutants 1560 s, both passing their bars. CI therefore takes about two
 and a half times its aim of 20 minutes, almost all of it in the mutant runs.
+
+A fifth trial ran on a fresh clone of commit ``fab9b2e`` with an empty HOME
+and the mutant steps left out (``CI_MUTANTS=``): 11 of 11 steps passed, in
+344 s of steps. Since the fourth trial only records, the README and the
+pending list had changed, so the mutant steps were not run again.

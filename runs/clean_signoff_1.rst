@@ -12,7 +12,11 @@ sign-off run at 8 cores, the floorplan check of each level, the equivalence
 proof of the top's final netlist, the top's whole sign-off run at 3 cores and
 the project's own checks. It took 107 min 58 s and ended with exit status 2,
 from the one own check that fails. The verdict lines are in
-``clean_signoff_1_excerpt.txt``.
+``clean_signoff_1_excerpt.txt``. A first attempt in an environment emptied
+by ``env -i`` stopped at the engine's synthesis after 0.3 s, since
+``FLOW_HOME``, which locates the kit, was unset; the README lists the kit at
+``$FLOW_HOME/platforms/asap7`` as a requirement, and the run above had it
+set.
 
 =============================  ===============================================
 Step                           Result
