@@ -242,6 +242,15 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - 11 of 11 steps, 344 s of steps
      - ci_trials.rst
+   * - CI trial 6
+     - both
+     - CI passed, mutants left out
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 of 11 steps, 321 s of steps
+     - ci_trials.rst
    * - clean sign-off 1, first attempt
      - both
      - stopped at synthesis in 0.3 s, FLOW_HOME unset

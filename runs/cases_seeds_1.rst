@@ -7,8 +7,9 @@ Cases run, 40 more seeds
 =========================
 
 The bench's ``test=cases`` run (``+apb_load_period_ns=2.5``) was run at seeds
-20 to 59 on the RTL of commit ``9d196e6`` (unchanged since the freeze), in
-Verilator, built by ``tb/run.sh``. 38 ended in BENCH PASS and 2 in BENCH FAIL,
+20 to 59 on commit ``ec5e321`` (the RTL as frozen at ``d28fc72``, the bench as
+last changed at ``9d196e6``), in Verilator, with the bench that ``tb/run.sh``
+builds, run directly with each seed. 38 ended in BENCH PASS and 2 in BENCH FAIL,
 both on the same check:
 
     BENCH FAIL: 1 errors in test cases, first: four-flit offers starved beside one-flit grants

@@ -42,5 +42,10 @@ and a half times its aim of 20 minutes, almost all of it in the mutant runs.
 
 A fifth trial ran on a fresh clone of commit ``fab9b2e`` with an empty HOME
 and the mutant steps left out (``CI_MUTANTS=``): 11 of 11 steps passed, in
-344 s of steps. Since the fourth trial only records, the README and the
-pending list had changed, so the mutant steps were not run again.
+344 s of steps. Since commit ``ec5e321``, whose CI run with the mutants
+passed, only records and the README had changed, so the mutant steps were
+not run again.
+
+A sixth trial, the same way on commit ``39f40b3`` after the pending list
+gained the row for the cases run's other seeds, passed 11 of 11 steps in
+321 s of steps.
