@@ -32,3 +32,9 @@ macro_mw = { fakeregfile_128x64 = 3.0, fakeregfile_64x64 = 3.0 }
 [[goal]]
 figure = "bench_nominations_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: the frozen netlist's cell area at the starting
+# utilization of 52% with both macro columns, 86.832 x 181.440 um
+[[goal]]
+figure = "die_area_um2"
+max = 15800

@@ -99,3 +99,9 @@ min = 1000
 [[goal]]
 figure = "bench_marks_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: four engines at their frozen outline in one row,
+# channels of 12 um at most and the top's strips, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 94400
