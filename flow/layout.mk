@@ -65,7 +65,10 @@ $(2)/5_1_global_route.odb: $(2)/4_clock.odb
 $(2)/5_2_route.odb: $(2)/5_1_global_route.odb
 	$$(call run_stage,$(1),$(2),$(3),route,5_2_route,$(6) CORNERS='$(REPAIR_CORNERS)',$(2)/5_2_route.odb $(2)/5_2_route.def)
 
-$(2)/6_final.odb: $(2)/5_2_route.odb
+$(2)/5_3_eco.odb: $(2)/5_2_route.odb
+	$$(call run_stage,$(1),$(2),$(3),eco,5_3_eco,$(6) CORNERS='$(REPAIR_CORNERS)',$(2)/5_3_eco.odb $(2)/5_3_eco.def)
+
+$(2)/6_final.odb: $(2)/5_3_eco.odb
 	$$(call run_stage,$(1),$(2),$(3),final,6_final,$(6) CORNERS='$(REPAIR_CORNERS)',$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef)
 
 $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/6_final.odb

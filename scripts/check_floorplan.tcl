@@ -36,6 +36,7 @@ if {$level eq "txs_engine"} {
   set reserved_layer   M6
   set chain_count      4
   set chain_clocks     {core_clk core_clk core_clk core_clk}
+  set frozen_outline   {86.832 181.440}
   set start_utilization 0.52
   set utilization_band {0.50 0.62}
   set pin_sides {
@@ -49,6 +50,7 @@ if {$level eq "txs_engine"} {
   set reserved_layer   M7
   set chain_count      20
   set chain_clocks     {core_clk core_clk core_clk apb_clk}
+  set frozen_outline   {433.728 217.080}
   set start_utilization ""
   set utilization_band {}
   set pin_sides {
@@ -140,14 +142,14 @@ verdict settings/trunk_layers [expr {[split [setting trunk_layers] -] eq $trunk_
 verdict settings/reserved_tracks \
   [expr {[setting reserved_layer] eq $reserved_layer && [setting reserved_every] == $reserved_every}] \
   "every [setting reserved_every] track of [setting reserved_layer] reserved, target every $reserved_every of $reserved_layer"
-if {$start_utilization ne ""} {
-  verdict settings/utilization [expr {abs([setting utilization] - $start_utilization) < 1e-6}] \
-    "floorplan sized for [setting utilization], target $start_utilization"
-}
 
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
+
+lassign $frozen_outline frozen_width frozen_height
+verdict outline/frozen [expr {abs($die_width - $frozen_width) < 0.0005 && abs($die_height - $frozen_height) < 0.0005}] \
+  [format "%.3f x %.3f um, frozen outline %.3f x %.3f um" $die_width $die_height $frozen_width $frozen_height]
 
 set aspect [expr {$die_width / $die_height}]
 if {$level eq "txs_engine"} {

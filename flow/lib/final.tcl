@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
 read_libraries
-read_stage 5_2_route
+read_stage 5_3_eco
 set ::clock_tree_built 1
 read_constraints
 

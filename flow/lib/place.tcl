@@ -31,9 +31,12 @@ buffer_ports
 # ---------------------------------------------------------------------------
 
 # Padding and the reserved M6 tracks take room that the placer does not see
-# from cell areas alone, so it is steered by global routes as well.
+# from cell areas alone, so it is steered by global routes as well. The
+# placer's own buffering, done while cells are still spread, would stay in
+# the netlist: about 2,400 buffers an engine, half of them with no limit
+# left to serve once placed. Repair below buffers the settled placement.
 global_placement -timing_driven -routability_driven -density $place_density \
-  -routability_target_rc_metric $place_rc_target
+  -routability_target_rc_metric $place_rc_target -keep_resize_below_overflow 0
 
 estimate_parasitics -placement
 repair_design

@@ -31,28 +31,29 @@ set column_base  [snap_up $margin_y $m4_pitch]
 set west_column  [expr {4 * $wide_height}]
 set east_column  [expr {2 * $wide_height + 2 * $narrow_height}]
 
+# The outline is the one frozen with the RTL, so that later netlists fit
+# inside it. Utilization follows from the netlist.
+set die_width    $die_width_um
+set die_height   $die_height_um
+set core_width   [expr {$die_width - 2 * $margin_x}]
+set core_height  [expr {$die_height - 2 * $margin_y}]
+if {$core_height < $column_base - $margin_y + max($west_column, $east_column) + $halo_y_um} {
+  error "core of $core_height um is lower than its macro columns"
+}
+
 # Both columns stand on the south edge and end below the north edge, so
 # their rows are lost over their own height alone, halo included.
 set cell_area    [scan_cell_area]
 set west_blocked [expr {($wide_width + $halo_x_um) * ($west_column + $halo_y_um)}]
 set east_blocked [expr {(max($wide_width, $narrow_width) + $halo_x_um) * ($east_column + $halo_y_um)}]
-set core_area    [expr {$cell_area / $utilization + $west_blocked + $east_blocked}]
+set utilization  [expr {$cell_area / ($core_width * $core_height - $west_blocked - $east_blocked)}]
 
-# Height over width at the aspect target, for the starting utilization
-set core_width   [snap_up [expr {sqrt($core_area / $aspect_target)}] $site_width]
-set core_height  [snap_up [expr {$core_area / $core_width}] $row_height]
-if {$core_height < $column_base - $margin_y + max($west_column, $east_column) + $halo_y_um} {
-  error "core of $core_height um is lower than its macro columns"
-}
-
-set die_width    [expr {$core_width + 2 * $margin_x}]
-set die_height   [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site [$site getName] \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 make_level_tracks
-puts [format "engine %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2" \
-  $die_width $die_height $core_width $core_height $cell_area]
+puts [format "engine %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $cell_area [expr {100 * $utilization}]]
 
 # ---------------------------------------------------------------------------
 # Macro columns

@@ -27,10 +27,10 @@ set repair_vt_tags      {R L SL}
 set tap_vt_tag          R
 set tap_distance_um     20
 
-# Floorplan. Height over width of 2.1 rather than 2 lets a row of four
-# engines with the top's least strips come out at the top's 2:1.
-set utilization         0.52
-set aspect_target       2.1
+# Floorplan: the outline frozen with the RTL, the netlist of then at 52%
+# with both macro columns
+set die_width_um        86.832
+set die_height_um       181.440
 set halo_x_um           2.16
 set halo_y_um           1.08
 set backlog_pattern     *backlog*
@@ -50,11 +50,11 @@ set tree_least_drive    4
 set tree_max_slew_ps    50
 set tree_max_skew_ps    50
 
-# Repair after the tree, at the slow and the fast corner. The hold margin
-# covers the few picoseconds by which sign-off reads hold worse than the
-# flow's extraction, and flat timing a partition worse again.
+# Repair after the tree, at the slow and the fast corner. Hold is repaired
+# to a small margin on estimated wires here and to its final margin on
+# extracted wires once routed (eco.tcl).
 set tree_setup_margin   5
-set hold_margin         20
+set hold_margin         5
 
 # Routing: repair on global routes aims a little past zero for what the
 # detailed routes add

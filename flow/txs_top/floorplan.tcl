@@ -32,17 +32,21 @@ lassign [macro_size $mark_table] table_width table_height
 set engine_step_x [common_pitch [list $site_width $m5_pitch]]
 set engine_step_y $m6_pitch
 
+# The outline is the one frozen with the RTL. The engine row and both
+# strips must still fit across it.
+set die_width    $die_width_um
+set die_height   $die_height_um
+set core_width   [expr {$die_width - 2 * $margin_x}]
+set core_height  [expr {$die_height - 2 * $margin_y}]
 set west_strip   [expr {$halo_x_um + $table_width + $halo_x_um + $west_logic_um}]
 set row_width    [expr {4 * $engine_width + 3 * $engine_channel_um + 4 * $engine_step_x}]
-set core_width   [snap_up [expr {$west_strip + $row_width + $east_strip_um}] $engine_step_x]
+if {$west_strip + $row_width + $east_strip_um > $core_width + 1e-6} {
+  error "engine row and strips need [expr {$west_strip + $row_width + $east_strip_um}] um of a $core_width um core"
+}
+if {$engine_height + 2 * $strip_min_um > $core_height + 1e-6} {
+  error "engines and strips need [expr {$engine_height + 2 * $strip_min_um}] um of a $core_height um core"
+}
 
-# Height for the aspect ratio, with room for the north and south strips
-set core_height  [expr {max($engine_height + 2 * $strip_min_um, \
-                            ($core_width + 2 * $margin_x) / $aspect_target - 2 * $margin_y)}]
-set core_height  [snap_up $core_height $row_height]
-
-set die_width    [expr {$core_width + 2 * $margin_x}]
-set die_height   [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site [$site getName] \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -27,8 +27,10 @@ set repair_vt_tags      {R L SL}
 set tap_vt_tag          R
 set tap_distance_um     20
 
-# Floorplan
-set aspect_target       2.0
+# Floorplan: the outline frozen with the RTL, four engines in a row with
+# the top's strips at about 2:1
+set die_width_um        433.728
+set die_height_um       217.080
 set engine_channel_um   8.64
 set west_logic_um       15.12
 set east_strip_um       21.6
@@ -62,9 +64,10 @@ set tree_least_drive    4
 set tree_max_slew_ps    50
 set tree_max_skew_ps    60
 
-# Repair after the tree, at the slow and the fast corner
+# Repair after the tree, at the slow and the fast corner, with the final
+# hold repair on extracted wires once routed (eco.tcl)
 set tree_setup_margin   5
-set hold_margin         10
+set hold_margin         5
 
 # Routing
 set route_setup_margin  5
