@@ -43,10 +43,16 @@ Grant rate                         1 a cycle per sublink, 4 a cycle in all
 Mark to new rate in force          7 cycles (measured), 11 at most, with
                                    no contention
 Revisit of every destination       at most 896 cycles (under 1 us)
-Top level cells                    8,574 (trial synthesis), 2 macros
-Engine cells                       about 40,600, 8 macros
+Top level cells                    9,577 synthesized, 16,967 placed,
+                                   2 macros
+Engine cells                       40,863 synthesized, 44,801 placed,
+                                   8 macros
+Placed instances                   196,171 (top and four engines)
 Macros                             34
-Engine outline                     from the measured size (section 7.1)
+Engine outline                     86.832 x 181.440 um, frozen with the
+                                   RTL (section 7.1)
+Top outline                        433.728 x 217.080 um, frozen with the
+                                   RTL (section 7.2)
 =================================  ==========================================
 
 Port fields carry a 3-bit class so that a later memory plan can take up to
@@ -73,8 +79,10 @@ Two classes would save 34,872 cells of the 162,702 but no macro. One ring
 macro of each engine would then hold nothing and half of each backlog
 macro's words would go unused, so the 34-macro plan would no longer serve.
 The early estimates (engine 22,000, top 14,000, unique 36,000, about
-102,000 placed) are replaced by the measured sizes, from which the engine
-outline follows (section 7.1).
+102,000 placed) are replaced by the measured sizes of the layouts built at
+commit ``ac2ce72`` (run record "Placed instances, by kind and cause"). The
+engine outline was derived from the engine's size at RTL freeze and is held
+since (section 7.1).
 
 -----------------
 2  Top level
@@ -187,6 +195,15 @@ offer's flits and registers the grant at the east pins, all in one cycle, so
 the next grant sees the new count. A grant costs ceil(bytes / 64) flits. The
 outcome of every offer returns to its engine 4 cycles after the engine
 launched it.
+
+An engine whose offer is refused because no sublink of its mask has 4 flits
+for its class waits on that class and those sublinks until it is matched.
+While it waits, 4 flits there are kept for it: another engine's offer is
+matched on that sublink and class only with 8 flits or more and no grant to
+the class in that cycle. The wait ends when the engine is matched, or after
+31 cycles in which that credit is ready and the engine offers nothing of
+that class there. Waits are served in the order in which they began, the
+lower engine first.
 
 2.4  Credit
 ~~~~~~~~~~~
@@ -472,6 +489,19 @@ parked (its bit is set and a parked-revisit request goes to the slot's
 lane). If none of its sublinks is available it goes to the tail of its ring
 while other sublinks of its class are available, and waits while none is.
 No new offer is made while ``debit_hold`` is high.
+
+A queue whose allowed sublinks are short of credit while other sublinks of
+its class have credit therefore goes to the tail of its ring whenever it
+heads it, and is served only if it heads the ring when its credit returns.
+Its share of its engine's grants equals that of the other queues of its ring
+only on average, and its wait is not bounded while those queues are fed
+faster than their sublinks serve them. A queue alone on its sublinks is
+granted at least once every 32 cycles when the link frees each flit within 6
+cycles of its grant and returns one flit a cycle: 17 cycles for 4 flits to
+return and be granted (section 5.3), and 15 for the next visit after the
+last outcome, the settle in its bank and the push to an offer (sections 2.3,
+5.4 and 5.6). Such a queue drains within 32 x (ceil(bytes / 256) + 1)
+cycles.
 
 Bytes of an offer in flight are reserved against the visit's remaining bytes
 and the class deficit until the outcome returns. A granted offer sends a
@@ -857,7 +887,9 @@ pins facing west, the rate-state macros to the south. The logic lies between
 the columns, with the intake, backlog pipelines and rate lanes in the south
 half and the rings and scheduler in the north half.
 
-The outline follows from the measured size. The logic needs the
+The outline was derived from the measured size at RTL freeze and is now a
+stated figure of the floorplan, so that later netlists fit inside it. The
+logic needs the
 synthesized cell area at the starting utilization of 52%, and each macro
 column blocks its own area and a halo of 2.16 um east-west and 1.08 um
 north-south. Both columns stand on the south edge.
@@ -884,7 +916,8 @@ product rules.
 7.2  Top level
 ~~~~~~~~~~~~~~
 
-The top outline follows from the engine row and the strips.
+The top outline was derived from the engine row and the strips at RTL
+freeze and is held at 433.728 x 217.080 um since.
 
 =================================  =============================================
 Figure                             Derivation

@@ -14,10 +14,12 @@ endif
 # The checks read the routed layouts as they stand and rebuild nothing.
 # Each prints FIGURE lines and ends in PASS or FAIL.
 OWN_CHECKS = scan-shift-engine scan-shift-top four-state flat-timing cell-mix \
-             mark-to-rate revisit rules-report-engine rules-report-top power-sources
+             mark-to-rate revisit rules-report-engine rules-report-top power-sources \
+             one-bank
 
 # Each must fail on its deliberate bad input from tests/cases
-OWN_CHECKS_BAD = scan-shift-bad four-state-bad flat-timing-bad cell-mix-bad power-sources-bad
+OWN_CHECKS_BAD = scan-shift-bad four-state-bad flat-timing-bad cell-mix-bad power-sources-bad \
+                 one-bank-bad
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
@@ -134,3 +136,15 @@ rules-report-engine rules-report-top: rules-report-%:
 	  || status=$$?; \
 	cat $(CHECKS_OUT)/rules/txs_$*.rpt 2>/dev/null || tail -5 $(CHECKS_OUT)/rules/txs_$*.log; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Enqueue rate into one backlog bank, in the bench's cases run
+# ---------------------------------------------------------------------------
+
+one-bank:
+	CHECKS=$(CHECKS_OUT) scripts/one_bank.sh
+
+# The bad input is judged at 700 a kcycle, a bound that the design meets, so
+# that only the halved enqueue rate can fail it.
+one-bank-bad:
+	CHECKS=$(CHECKS_OUT) scripts/one_bank.sh --bound 700 --bad

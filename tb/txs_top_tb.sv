@@ -2694,9 +2694,18 @@ module txs_top_tb;
     longint gap;
     longint last_big;
     int full_rate;
+    int one_bank_bound;
+    longint one_bank_rate [ENGINES];
+    bit four_flit_left;
+    bit others;
     bit [31:0] data;
     rate_state_t starts [$];
     txs_rate_envelope envelope;
+
+    // One-bank enqueue bound, judged only when asked for
+    one_bank_bound = 0;
+    if ($test$plusargs("one_bank_check")) one_bank_bound = 1000;
+    void'($value$plusargs("one_bank_check=%d", one_bank_bound));
 
     cycle_limit = 170000;
     link_defaults();
@@ -2739,8 +2748,13 @@ module txs_top_tb;
       enq_generate   = 1;
       window_begin();
       wait_cycles(1500);
-      figure($sformatf("engine_%0d_one_bank_enq_per_kcycle", e), per_kcycle(window_enq));
+      one_bank_rate[e] = per_kcycle(window_enq);
+      figure($sformatf("engine_%0d_one_bank_enq_per_kcycle", e), one_bank_rate[e]);
     end
+    if (one_bank_bound > 0)
+      for (int e = 0; e < ENGINES; e++)
+        check_at_least($sformatf("engine %0d descriptors per 1000 cycles to slots of one backlog bank", e),
+                       one_bank_rate[e], one_bank_bound);
     drain(20000);
     check_registers();
 
@@ -2896,7 +2910,31 @@ module txs_top_tb;
     figure("four_flit_engine1_offers", data);
     apb_read(engine_register(1, ENG_GRANTED), data);
     figure("four_flit_engine1_granted", data);
-    if (queues.waiting(big, 0) > 0 || queues.waiting(big_same, 0) > 0)
+    four_flit_left = queues.waiting(big, 0) > 0 || queues.waiting(big_same, 0) > 0;
+
+    // Once the one-flit stream stops, engine 0's four-flit queue is served
+    // at the latest when it is alone on sublink 0, and alone it takes a
+    // grant at least every 32 cycles: 17 for 4 flits to return and be
+    // granted, 15 for its next visit.
+    traffic_stop();
+    wait_sources_empty();
+    start = cycle;
+    others = 1;
+    while (others && queues.waiting(big_same, 0) > 0 && cycle - start <= 30000) begin
+      wait_cycles(1);
+      others = queues.waiting(big, 0) > 0;
+      foreach (narrow[i]) if (queues.waiting(narrow[i], 0) > 0) others = 1;
+    end
+    figure("four_flit_stopped_shared_cycles", cycle - start);
+    if (others && queues.waiting(big_same, 0) > 0) fail("other queues of sublink 0 still hold bytes after 30000 cycles");
+    bound = 32 * ((queues.waiting(big_same, 0) + 255) / 256 + 1);
+    start = cycle;
+    while (queues.waiting(big_same, 0) > 0 && cycle - start <= bound) wait_cycles(1);
+    figure("four_flit_alone_drain_cycles", cycle - start);
+    figure("four_flit_alone_drain_bound", bound);
+    check_at_most("cycles for engine 0's four-flit queue to drain once alone on its sublink", cycle - start, bound);
+
+    if (four_flit_left)
       fail("four-flit offers starved beside one-flit grants");
     check_at_most("cycles between grants of four-flit offers", gap, 2000);
     drain(30000);
