@@ -37,6 +37,7 @@ TOP_PLACED_DEF    = $(TOP_LAYOUT)/placed.def
 # Layout stages: rules for the files named above, the engine's views and
 # the targets layout-engine and layout-top
 include flow/layout.mk
+include flow/views.mk
 
 # The project's own checks beside the sign-off command
 include scripts/checks.mk

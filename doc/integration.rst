@@ -1,0 +1,506 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst - integration notes for the chip team
+.. ---------------------------------------------------------------------------
+
+===============================
+Skink-TXS integration notes
+===============================
+
+``txs_top`` is a hard block of ASAP7 that the die places eight times, once
+per scale-up port. Each copy contains four placements of the hardened engine
+``txs_engine`` and two 256x64 destination tables, routes its signals on M2 to
+M7 and carries its own power grid on M8 and M9, fed from a bump array above
+it. The die's routing reaches its signal pins at the four edges, its clocks
+and resets, its scan ports and its supply bumps, and may pass over it on
+every fifth M7 track.
+
+Figures come from two sources. Tables marked *make views* are written from
+the final databases that ``make views`` names in its manifest, and change
+with every layout. Sign-off figures name their run in the runs table.
+
+--------------------
+1  Outlines
+--------------------
+
+Both levels are rectangles with the origin at the lower left corner. The
+outlines are the following.
+
+==============  ======================  ============  ========================
+Level           Outline (um)            Area (um2)    Source
+==============  ======================  ============  ========================
+``txs_top``     433.728 x 217.080       94,154        top floorplan log,
+                                                      make views
+top core        432.864 x 216.000 at    93,499        top floorplan log
+                (0.432, 0.540)
+``txs_engine``  86.832 x 181.440        15,755        engine abstract,
+                                                      make views
+==============  ======================  ============  ========================
+
+The engines stand in one row at R0, ``u_engine_0`` in the west, with 8.64 um
+channels between them. Their lower left corners are listed below
+(top floorplan log, make views).
+
+==============  ===================
+Instance        Lower left (um)
+==============  ===================
+``u_engine_0``  (36.720, 17.856)
+``u_engine_1``  (132.192, 17.856)
+``u_engine_2``  (227.664, 17.856)
+``u_engine_3``  (323.136, 17.856)
+==============  ===================
+
+-----------------------------------------
+2  Orientation, placement grid, keep-out
+-----------------------------------------
+
+The following rules hold for placing ``txs_top`` in the die.
+
+=====================  =======================================================
+Rule                   Value
+=====================  =======================================================
+Orientation            R0 only. Pin sides, reserved tracks and the bump array
+                       are given for R0, and no flipped or turned copy has
+                       been checked.
+Placement grid         x on a multiple of 0.192 um, the common pitch of M5
+                       and M7, and y on a multiple of 0.048 um, the M4
+                       pitch, so that the pins and the reserved M7 tracks
+                       fall on the die's tracks of the kit's pattern
+Routing over the top   M7 on the reserved tracks only (section 7). M1 to M6,
+                       M8 and M9 are closed.
+Cell keep-out          2.16 um east and west, 1.08 um north and south, the
+                       halo that the top keeps around its own engines, so
+                       that the edge pins stay reachable
+=====================  =======================================================
+
+The top places each engine on a multiple of 0.432 um in x (site and M5
+pitch) and of 0.064 um in y (M6 pitch), so that the engine's pins and open
+M6 tracks meet the top's tracks.
+
+--------------------
+3  Pins
+--------------------
+
+3.1  Pins by edge
+~~~~~~~~~~~~~~~~~
+
+Signal pins are 24 nm by 84 nm shapes at the outline, on M5 at the north and
+south edges and on M4 at the east and west edges. The pin tables
+``doc/pins_txs_top.csv`` and ``doc/pins_txs_engine.csv`` give every port
+with its edge, layer, offset along the edge and direction. The top's ports
+fall on its edges as follows (make views).
+
+==========  ===============================================  =====  ==========
+Edge        Ports                                            Count  Clock
+==========  ===============================================  =====  ==========
+west        ``enq_*``                                        34     core_clk
+south       ``mark_*``, at the west end                      15     core_clk
+south       ``core_clk``, ``core_rst_n``, ``scan_en``,       23     core_clk
+            ``scan_in``
+east        ``grant_*`` (92), ``credit_*`` (29)              121    core_clk
+north       ``apb_*`` (81), ``apb_clk``, ``apb_rst_n``       83     apb_clk
+north       ``scan_out``                                     20     both
+==========  ===============================================  =====  ==========
+
+The clock and reset pins stand at the following offsets from the west end of
+their edge (make views). Their neighbours are in the pin tables.
+
+==============  =====  ==========
+Port            Edge   Offset (um)
+==============  =====  ==========
+``core_clk``    south  216.876
+``core_rst_n``  south  162.156
+``scan_en``     south  173.388
+``apb_clk``     north  165.036
+``apb_rst_n``   north  157.164
+==============  =====  ==========
+
+3.2  Budgets
+~~~~~~~~~~~~
+
+Port budgets are external delays counted from the mean clock arrival at the
+top's registers, as sign-off reads them from ``constraints/txs_top.sdc``.
+Every minimum delay is 0. The functional budgets below agree with the
+specification, section 11.1, and leave the time shown inside the block
+after the 30 ps setup uncertainty.
+
+================  ========  =============  ==============  ==================
+Ports             Clock     Input (ps)     Output (ps)     Left inside (ps)
+================  ========  =============  ==============  ==================
+east              core_clk  720            720             361
+west              core_clk  500            450             581 in, 631 out
+south             core_clk  440            440             641
+north (APB)       apb_clk   5,000          5,000           4,970
+scan, func mode   own       100            100
+every port,       own       5,000          5,000
+shift mode
+================  ========  =============  ==============  ==================
+
+The north budget is half the APB period. ``scan_in[3]`` and ``scan_out[3]``
+count in ``apb_clk``, the other scan ports in ``core_clk``. Each reset port
+has an input delay of 0 and at most 1,111 ps to its synchronizer's first
+stage, with no hold check. Paths between the two clocks are held to one core
+cycle (1,111 ps) without clock latency and have no hold check.
+
+3.3  Drivers and loads
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times every input of both levels, clocks and resets included, as
+driven by ``BUFx2_ASAP7_75t_R`` from its Y pin, and every output into 4 fF.
+The port entries of sign-off's configurations name the same driver and load
+wherever they give one. The Liberty views are written without the driving
+cells, so the die's own driver and wire count in full.
+
+3.4  Engine boundary
+~~~~~~~~~~~~~~~~~~~~
+
+The engine is timed against the top's side of each path. Its pins fall on
+its edges as follows (make views).
+
+==========  ====================================================  =====
+Edge        Ports                                                 Count
+==========  ====================================================  =====
+south       ``enq_*``, ``mark_*``, ``enq_credit``,                59
+            ``mark_credit``, ``core_clk``, ``core_rst_n``,
+            ``scan_en``, ``scan_in``
+north       ``nom_*``, ``sublink_*``, ``reg_*``, ``scan_out``     124
+==========  ====================================================  =====
+
+Every engine port has 650 ps of external delay in and out in the functional
+mode, which leaves the top its long wire, and 100 ps on the scan ports. The
+shift mode gives every port 5,000 ps.
+
+--------------------
+4  Clocks and modes
+--------------------
+
+4.1  Clocks
+~~~~~~~~~~~
+
+The clocks are asynchronous to each other. Both modes are timed with the
+same constraints, which set the period and hold ``scan_en`` by mode.
+
+==========  ========  ==========  =============  ===========================
+Clock       func      shift       Uncertainty    Domain
+==========  ========  ==========  =============  ===========================
+core_clk    1.111 ns  10 ns       30 ps setup,   everything except the APB
+                                  8 ps hold      slave and its synchronizers
+apb_clk     10 ns     10 ns       30 ps setup,   APB slave, bridge's APB
+                                  8 ps hold      side
+==========  ========  ==========  =============  ===========================
+
+``scan_en`` is 0 in the functional mode and 1 in the shift mode, and it is
+also the test enable of every clock gate.
+
+4.2  Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die's tree ends at the top's clock pins. The top's tree is balanced so
+that its own registers and those inside the engines meet within the
+specification's 100 ps, and the port budgets count from the mean arrival
+at the top's registers. The die must therefore balance the registers on the
+far side of each interface to the top's clock pin plus the mean below. The
+arrivals are midway between early and late, at the registers of each tree,
+from ``reports/6_final_clock_<clock>.rpt`` of the final databases (make
+views).
+
+===========  ============  ===========  ======  ======  ======  ======
+Clock pin    Registers     Corner       Least   Mean    Most    Spread
+                                        (ps)    (ps)    (ps)    (ps)
+===========  ============  ===========  ======  ======  ======  ======
+top          1,722 of the  slow         258.9   275.0   294.8   35.9
+core_clk     top           fast         164.1   180.9   199.2   35.0
+top          86            slow         103.3   104.4   105.2   2.0
+apb_clk                    fast         55.1    57.5    59.5    4.5
+engine       9,026         slow         179.8   190.6   206.8   26.9
+core_clk                   fast         112.9   124.7   132.7   19.8
+===========  ============  ===========  ======  ======  ======  ======
+
+The engines' clock pins see the top's ``core_clk`` 76.5 to 79.3 ps after
+the top's pin at the slow corner, so an engine register sits about 268 ps
+behind it, against 275.0 ps for the top's own. The Liberty views of the top
+carry the same tree as minimum and maximum clock tree paths on each clock
+pin. Flat timing across the hierarchy measured 53.2 ps of skew at SS and
+31.4 ps at FF, and 30.3 ps within an engine (own checks 2).
+
+--------------------
+5  Resets
+--------------------
+
+``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the
+ports. Each enters a two-flop synchronizer of its own clock, asserts the
+logic behind it just after the second clock edge after the pin falls and
+releases it just after the second edge after the pin rises. The
+synchronizer flops have no reset, so both clocks must run while either reset
+is low. The specification sets no order between the two resets, and each may
+be asserted alone or with the other. Their minimum lengths, from the
+specification, section 9, are the following.
+
+==============  ========  =======  ===========  ===========
+Reset           Clock     Length   core_clk     apb_clk
+==============  ========  =======  ===========  ===========
+``core_rst_n``  core_clk  40 ns    36 cycles    4 cycles
+``apb_rst_n``   apb_clk   40 ns    36 cycles    4 cycles
+==============  ========  =======  ===========  ===========
+
+After a core reset the block clears both destination tables and the engine
+memories. ``enq_ready``, ``mark_ready`` and ``credit_ready`` rise 258 to 259
+core cycles after ``core_rst_n`` rises, and the link layer then returns its
+free buffer space as credit. The port behaviour during each reset is given
+in the interface document, section 6.
+
+--------------------
+6  Supply
+--------------------
+
+6.1  Grid and supply pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's grid ends in M9 straps of 1.6 um in pairs every 5.4 um, over M8
+straps of 0.78 um in pairs every 2.56 um, as the specification, section
+7.4, describes. The top's abstract gives its supply pins as the M9 straps
+themselves, 80 shapes of ``VDD`` and 79 of ``VSS`` (make views). The engine's
+supply pins are M6 pairs between its reserved tracks, 70 shapes of each net,
+which the top's grid reaches through its M7 and M8 straps.
+
+6.2  Bumps
+~~~~~~~~~~
+
+The top is fed by its own bump array, which sign-off's configuration of the
+top lists as its power sources. The array is the following.
+
+=======================  ======================================================
+Item                     Value
+=======================  ======================================================
+Bumps                    78 on a square array, 13 columns by 6 rows, 39
+                         ``VDD`` and 39 ``VSS``
+Pitch                    32.4 um in both directions
+First bump               ``VDD`` at (22.464, 27.540) um from the top's origin,
+                         nets alternating along rows and columns
+Pad                      16 um, feeding the three M9 straps of its net under
+                         it at both ends and the middle, 351 feed points a
+                         net
+=======================  ======================================================
+
+The die's bump map must put a bump of the right net over each of these
+points of every copy.
+
+6.3  Drop and power
+~~~~~~~~~~~~~~~~~~~
+
+The static drop limit of 2.5% per rail, counted from the bumps, is shared
+between the levels because their drops add. The shares and the measured
+figures are the following.
+
+===========  =======  ==========================  ==========  ==================
+Level        Share    Measured VDD / VSS          Power       Run
+===========  =======  ==========================  ==========  ==================
+engine       1.0%     0.72% / 0.68%               77.04 mW    engine sign-off 4
+top          1.5%     1.16% / 1.18%               325.5 mW    top sign-off 1
+===========  =======  ==========================  ==========  ==================
+
+Power is sign-off's figure on the bench's workload run at the typical corner.
+The top's figure counts each engine with its own 77.04 mW, and the macros
+draw the specification's 3 mW per 1R1W and 4 mW per 256x64 macro. At 0.7 V
+the top draws about 465 mA, near 12 mA for each ``VDD`` bump.
+
+----------------------------------
+7  Reserved tracks and layers
+----------------------------------
+
+The product rules reserve every fifth track, counted from the first track of
+each level's own grid, for routing above the level. The abstracts leave
+those tracks open, each with its wire and the least spacing on either side,
+and close the rest of the layer.
+
+================  =====  ==========  ===============================  ======
+Level             Layer  Direction   Reserved tracks (um)             Count
+================  =====  ==========  ===============================  ======
+``txs_top``       M7     vertical    x = 0.016 + 0.320 k              1,356
+``txs_engine``    M6     horizontal  y = 0.016 + 0.320 k              567
+================  =====  ==========  ===============================  ======
+
+Signal wires run on M2 to M6 in the engines and on M2 to M7 at the top, and
+M1 serves pin access. Clock trunks run on M5 and M6 in the engines and on M6
+and M7 at the top. The rules reports of both levels, written from the routed
+databases, show no signal shape on a reserved track, no padding violation
+and no trunk wire off its layers (``rules_txs_engine.rpt``,
+``rules_txs_top.rpt``, make views).
+
+--------------------
+8  Scan
+--------------------
+
+Every flop is a scan flop, chained in placement order after placement. No
+chain mixes clocks. Each register's SI takes the QN of the one before it, so
+the shifted data is inverted at every stage. The chains are the following
+(``scan_chains.txt`` of each level, make views).
+
+===============  =========  ==========  =========================  ==========
+Chains           Clock      Length      Ports at the top           Load time
+===============  =========  ==========  =========================  ==========
+top 0 to 2       core_clk   573 to 574  ``scan_in[2:0]``,          5.74 us
+                                        ``scan_out[2:0]``
+top 3            apb_clk    86          ``scan_in[3]``,            0.86 us
+                                        ``scan_out[3]``
+engine e,        core_clk   2,254 to    ``scan_in[4+4e+k]``,       22.55 us
+chain k                     2,255       ``scan_out[4+4e+k]``
+===============  =========  ==========  =========================  ==========
+
+Shift runs at 100 MHz on both clocks with ``scan_en`` high, so a load takes
+10 ns for each flop of the longest chain. The top's own ``scan_out[3:0]``
+are tied to 0 in the RTL and driven by the chains after stitching. A shift
+simulation through every chain of the routed netlists is one of the
+project's own checks (``make own-checks``).
+
+-------------------------------------
+9  Corners, derates and estimates
+-------------------------------------
+
+9.1  Corners
+~~~~~~~~~~~~
+
+Sign-off times both modes at each of the kit's corners below, with 5% early
+and late derates on every cell and net and 10% on instances that have only
+a typical view. The routed parasitics come from the kit's one set of
+extraction rules, so the hand-off carries one SPEF per level, which serves
+every corner. Sign-off extracts its own parasitics.
+
+=========  ==========  ======  ===========  ==============================
+Corner     Kit corner  Supply  Temperature  Use
+=========  ==========  ======  ===========  ==============================
+slow       SS          0.63 V  100 C        setup and hold
+typical    TT          0.70 V  25 C         timing, power and drop
+fast       FF          0.77 V  0 C          setup and hold
+=========  ==========  ======  ===========  ==============================
+
+9.2  Typical-only SRAM views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit gives the register files and tables one timing view, at the typical
+corner, and the constraints derate their instances by 10%. Every figure on a
+path into or out of one of the 34 macros is therefore an estimate. This
+covers the engine's thinnest hold margin, +8.8 ps into a ring macro's write
+data (engine sign-off 4), and the stages that the specification, section 5,
+marks as estimates.
+
+Each Liberty view marks as an estimate every pin whose paths run through a
+typical-only view, in its comment and beside the pin. No port of either
+level reaches a macro without a register between, so no pin of the current
+views is marked (make views).
+
+The top's Liberty views leave out the path exceptions that end at a clock
+or pass through a pin, as the writer warns, so any arc that one of them
+would relax is timed as a single cycle and the view is tighter than the
+block.
+
+9.3  Timing through the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` reads each level's final netlist with its SPEF and the
+constraints view of each mode and corner in OpenROAD, the top with the
+engine's Liberty views. The worst slacks are the following (make views,
+``readback.txt``).
+
+==========  =====  ==========  ==========  ==========  ==========
+Level       Mode   Setup SS    Hold SS     Setup FF    Hold FF
+                   (ps)        (ps)        (ps)        (ps)
+==========  =====  ==========  ==========  ==========  ==========
+engine      func   +29.5       +27.6       +315.1      +11.4
+engine      shift  +8,918.5    +27.6       +4,854.1    +11.4
+top         func   +55.1       +23.6       +202.4      +9.9
+top         shift  +783.4      +25.0       +930.5      +10.0
+==========  =====  ==========  ==========  ==========  ==========
+
+Sign-off, with its own extraction, measured +37.7 ps setup and +8.8 ps hold
+in the engine (engine sign-off 4) and +75.1 ps and +7.7 ps at the top (top
+sign-off 1), on the layouts recorded in those runs.
+
+--------------------
+10  Known limits
+--------------------
+
+The design is not signed off as a whole while one of the project's own
+checks fails. The open items that bear on integration are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Limit
+     - Figure
+     - Run
+   * - Placed instances
+     - 207,946 against about 102,000, over the own check's ceiling of
+       204,000
+     - own checks 2
+   * - Hold margin at FF
+     - +8.8 ps engine, +7.7 ps top, +7.8 ps flat
+     - engine sign-off 4, top sign-off 1, own checks 2
+   * - Enqueues with every slot in one backlog bank
+     - 724 to 729 a kcycle per engine against 1,000
+     - enqueue bank 1
+   * - Four-flit offers beside one-flit grants
+     - drain window missed at seeds 34 and 45 of seeds 20 to 59
+     - cases seeds 1
+
+--------------------------
+11  Views and commands
+--------------------------
+
+``make views`` writes every view below into ``build/views`` from the final
+databases in ``build/layout`` as they stand, and never redoes a layout for
+them (``VIEWS=folder`` writes elsewhere). It fails when a database file or a
+view is missing or empty, and when a read-back session below reports an
+error or a warning other than two known ones of the kit. ``make
+layout-engine layout-top`` rebuilds the databases.
+
+===============================  ===========================================
+File                             Content
+===============================  ===========================================
+``txs_top.gds``,                 layout streams, without time stamps
+``txs_engine.gds``
+``txs_top.lef``,                 abstracts with pins, supply pins and
+``txs_engine.lef``               obstructions open on the reserved tracks
+``<level>_<mode>_<corner>.lib``  Liberty views, 12 in all, each written in
+                                 a session of its own without driving cells
+``<level>_<mode>_<corner>.sdc``  constraints as sign-off reads them in that
+                                 mode and corner
+``<level>.v``, ``<level>.pg.v``  final netlists, without and with supply
+                                 connections
+``<level>.spef``                 routed parasitics, one extraction
+``pins_<level>.csv``             pin tables
+``rules_<level>.rpt``            rules reports
+``manifest.txt``                 size, sha256 and source database of each
+                                 view
+``readback.txt``                 summary of the read-back sessions
+===============================  ===========================================
+
+Each view is read back once as a die flow would read it. The read-back
+sessions are the following.
+
+======================  ====================================================
+Read-back               Check
+======================  ====================================================
+Layout stream           KLayout finds one top cell of the level, its box
+                        equal to the abstract's size, and no time stamp
+Abstract and Liberty    OpenROAD links one instance in a harness from the
+                        abstract and the three views of a mode, the pin names
+                        of abstract, Liberty and netlist agree, the size
+                        equals the final DEF's die, and paths are timed at
+                        every corner
+Netlist and SPEF        OpenROAD links the final netlist, reads the SPEF and
+                        the constraints view, and times setup and hold
+Netlist with supplies   OpenROAD links it on the abstracts, and every supply
+                        pin lies on its own net
+======================  ====================================================
+
+The other commands are the following.
+
+=========================  ================================================
+Command                    Result
+=========================  ================================================
+``make pin-tables``        copies the pin tables into ``doc/``
+``make view-pictures``     ``<level>_routing.png``, placed cells and the
+                           longest signal nets of each level
+``make signoff``           both levels from the RTL to GDS, with sign-off
+=========================  ================================================
