@@ -950,25 +950,27 @@ only up to M6.
 7.3  Pins
 ~~~~~~~~~
 
-Pins are placed by edge as follows.
+Pins are placed by edge as follows. The counts are those of the pin tables
+that ``make pin-tables`` writes from the final layouts.
 
 ==========  ====================  ============================================
 Level       Edge                  Pins
 ==========  ====================  ============================================
-top         west                  ``enq_*`` (34)
-top         south, west end       ``mark_*`` (15)
+top         west                  ``enq_*`` (34), above the tables
+top         south                 ``mark_*`` (15) at the west end,
+                                  ``core_clk`` at the middle, ``core_rst_n``,
+                                  ``scan_en`` and ``scan_in*`` (20) east of
+                                  them (38)
 top         east                  ``grant_*`` (92), ``credit_*`` (29)
-top         north                 ``apb_*`` (81) in the west half,
-                                  ``core_clk`` and ``core_rst_n`` at the
-                                  middle, ``apb_clk`` and ``apb_rst_n``
-                                  beside the APB pins, ``scan_*`` (41) in the
-                                  east half
+top         north                 ``apb_*`` with ``apb_clk`` and
+                                  ``apb_rst_n`` (83), ``scan_out*`` (20)
 engine      south                 ``enq_*``, ``mark_*``, ``enq_credit``,
-                                  ``mark_credit`` (52)
+                                  ``mark_credit``, ``core_clk`` at the
+                                  middle, ``core_rst_n``, ``scan_en``,
+                                  ``scan_in*`` (59)
 engine      north                 ``nom_*``, ``nom_granted``,
                                   ``sublink_avail``, ``sublink_pref``,
-                                  ``reg_*``, ``scan_*``, ``core_clk`` at the
-                                  middle, ``core_rst_n`` (131)
+                                  ``reg_*``, ``scan_out*`` (124)
 ==========  ====================  ============================================
 
 7.4  Power grid
@@ -1024,8 +1026,8 @@ that qualifies them is high.
 
 Each engine's tree has about 200 ps of insertion at the slow corner
 (estimate), with clock trunks on M5 and M6. The top's tree runs its trunk
-along the north strip on M6 and M7, drops to the engines' clock pins at
-the middle of their north edges, and is balanced so that top registers
+from the middle of the south edge on M6 and M7 to the engines' clock pins
+at the middle of their south edges, and is balanced so that top registers
 match the arrival at the engines' registers. The skew limits are 80 ps
 within an engine and 100 ps across the levels, and the port registers lie
 within 30 ps of the mean arrival.
