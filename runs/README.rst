@@ -278,7 +278,65 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - cases_seeds_1.rst
+   * - layout at ac2ce72
+     - both
+     - GDS, with the ECO stage; outline frozen
+     - +26.1 / 0 engine, +54.9 / 0 top (flow, extracted)
+     - +8.3 engine, +7.2 top (flow)
+     - 0
+     - 0
+     - 196,171 placed instances (engine 44,801)
+     - instances_1.rst
+   * - engine sign-off 5
+     - engine
+     - whole sign-off with record, SIGNOFF PASS
+     - +35.9 / 0
+     - +11.2
+     - 0
+     - 0
+     - 15,755 um2, 7,039.9 um2 of cells
+     - engine_signoff_5.rst
+   * - top sign-off 2
+     - top
+     - whole sign-off with record, 27 passed; mutants killed for memory,
+       levels read during the engine's run (passed alone)
+     - +63.9 / 0
+     - +9.2
+     - 0
+     - 0
+     - 94,154 um2
+     - top_signoff_2.rst
+   * - own checks 3
+     - both
+     - 10 of 11 own checks pass; one-bank fails
+     - +26.1 / 0 flat (SS)
+     - +7.3 flat (FF)
+     - n/a
+     - n/a
+     - 196,171 placed instances
+     - own_checks_3.rst
+   * - cases seeds 2
+     - both
+     - bench, share of the four-flit queue; new lone-drain bound passes at 41
+       seeds
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cases_seeds_2.rst
+   * - enqueue bank 1 to 3
+     - engine
+     - three RTL attempts, bench and synthesis only, not merged
+     - synthesis -70.0 to -136.9 (ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - engine 41,887 to 46,079 cells
+     - enqueue_bank_1.rst
 
-The routed pictures of the engine and the top (clock nets shown) are
-txs_engine.png here and doc/txs_top.png, and short sign-off excerpts of each level are
+The routed pictures of the engine and the top with placed cells and the
+longest signal nets are doc/txs_engine.png and doc/txs_top.png (make
+view-pictures, layouts of ac2ce72); txs_engine.png here shows the engine's
+clock nets at engine sign-off 3. Short sign-off excerpts of each level are
 txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt.

@@ -53,6 +53,8 @@ txs_engine,bench_enq_per_kcycle_table_writes,994
 txs_engine,bench_enq_per_kcycle_two_queues_beside_full_queue,1000
 txs_engine,bench_enq_stall_cycles,500
 txs_engine,bench_enq_stall_release_cycles,160
+txs_engine,bench_four_flit_alone_drain_bound,32
+txs_engine,bench_four_flit_alone_drain_cycles,0
 txs_engine,bench_four_flit_drain_cycles,6742
 txs_engine,bench_four_flit_engine1_granted,64
 txs_engine,bench_four_flit_engine1_offers,372
@@ -60,6 +62,7 @@ txs_engine,bench_four_flit_longest_wait_cycles,1061
 txs_engine,bench_four_flit_one_flit_grants,757
 txs_engine,bench_four_flit_other_engine_grants,61
 txs_engine,bench_four_flit_same_engine_grants,59
+txs_engine,bench_four_flit_stopped_shared_cycles,0
 txs_engine,bench_four_grant_cycles_per_kcycle,1000
 txs_engine,bench_full_queue_release_cycles,621
 txs_engine,bench_grants_per_kcycle,4000
@@ -96,18 +99,18 @@ txs_engine,bench_starved_class_beside_grants_per_kcycle,4000
 txs_engine,bench_window_end_ns,29927
 txs_engine,bench_window_start_ns,25483
 txs_engine,bench_writes_driven_in_apb_reset,4
-txs_engine,cell_area_um2,7184.24
+txs_engine,cell_area_um2,7039.92
 txs_engine,core_area_um2,15505.2
 txs_engine,die_area_um2,15754.8
 txs_engine,excepted_endpoints,0
 txs_engine,exceptions,1
-txs_engine,hold_slack_ns,0.008756
+txs_engine,hold_slack_ns,0.011237
 txs_engine,period_ns,1.111
-txs_engine,power_mw,77.0427
-txs_engine,setup_slack_ns,0.037737
+txs_engine,power_mw,77.0326
+txs_engine,setup_slack_ns,0.035872
 txs_engine,synth_cells,40855
 txs_engine,timed_endpoints,39314
-txs_engine,wire_length_um,279958
+txs_engine,wire_length_um,281562
 txs_top,bench_apb_transfer_ns,50
 txs_top,bench_apb_transfers_started_in_core_reset,4
 txs_top,bench_blocked_head_other_grants_per_kcycle,1000
@@ -162,6 +165,8 @@ txs_top,bench_enq_per_kcycle_table_writes,994
 txs_top,bench_enq_per_kcycle_two_queues_beside_full_queue,1000
 txs_top,bench_enq_stall_cycles,500
 txs_top,bench_enq_stall_release_cycles,160
+txs_top,bench_four_flit_alone_drain_bound,32
+txs_top,bench_four_flit_alone_drain_cycles,0
 txs_top,bench_four_flit_drain_cycles,6742
 txs_top,bench_four_flit_engine1_granted,64
 txs_top,bench_four_flit_engine1_offers,372
@@ -169,6 +174,7 @@ txs_top,bench_four_flit_longest_wait_cycles,1061
 txs_top,bench_four_flit_one_flit_grants,757
 txs_top,bench_four_flit_other_engine_grants,61
 txs_top,bench_four_flit_same_engine_grants,59
+txs_top,bench_four_flit_stopped_shared_cycles,0
 txs_top,bench_four_grant_cycles_per_kcycle,1000
 txs_top,bench_full_queue_release_cycles,621
 txs_top,bench_grants_per_kcycle,4000
@@ -205,16 +211,16 @@ txs_top,bench_starved_class_beside_grants_per_kcycle,4000
 txs_top,bench_window_end_ns,29927
 txs_top,bench_window_start_ns,25483
 txs_top,bench_writes_driven_in_apb_reset,4
-txs_top,cell_area_um2,2111.87
+txs_top,cell_area_um2,2062.59
 txs_top,core_area_um2,93498.6
 txs_top,die_area_um2,94153.7
 txs_top,excepted_endpoints,324
 txs_top,exceptions,9
-txs_top,hold_slack_ns,0.007704
+txs_top,hold_slack_ns,0.009153
 txs_top,max_delays_ns,1.111
 txs_top,period_ns,1.111
-txs_top,power_mw,325.465
-txs_top,setup_slack_ns,0.075059
-txs_top,synth_cells,9624
+txs_top,power_mw,17.1757
+txs_top,setup_slack_ns,0.06387
+txs_top,synth_cells,9571
 txs_top,timed_endpoints,8652
-txs_top,wire_length_um,193966
+txs_top,wire_length_um,193226
