@@ -219,8 +219,8 @@ The engines' clock pins see the top's ``core_clk`` 76.5 to 79.3 ps after
 the top's pin at the slow corner, so an engine register sits about 268 ps
 behind it, against 275.0 ps for the top's own. The Liberty views of the top
 carry the same tree as minimum and maximum clock tree paths on each clock
-pin. Flat timing across the hierarchy measured 53.2 ps of skew at SS and
-31.4 ps at FF, and 30.3 ps within an engine (own checks 2).
+pin. Flat timing across the hierarchy measured 39.6 ps of skew at SS and
+36.1 ps at FF, and 26.9 ps within an engine (own checks 3).
 
 --------------------
 5  Resets
@@ -294,8 +294,8 @@ figures are the following.
 ===========  =======  ==========================  ==========  ==================
 Level        Share    Measured VDD / VSS          Power       Run
 ===========  =======  ==========================  ==========  ==================
-engine       1.0%     0.72% / 0.68%               77.04 mW    engine sign-off 4
-top          1.5%     1.16% / 1.18%               325.5 mW    top sign-off 1
+engine       1.0%     0.86% / 0.71%               77.03 mW    engine sign-off 5
+top          1.5%     0.91% / 1.17%               17.18 mW    top sign-off 2
 ===========  =======  ==========================  ==========  ==================
 
 Power is sign-off's figure on the bench's workload run at the typical corner.
@@ -379,9 +379,9 @@ fast       FF          0.77 V  0 C          setup and hold
 The kit gives the register files and tables one timing view, at the typical
 corner, and the constraints derate their instances by 10%. Every figure on a
 path into or out of one of the 34 macros is therefore an estimate. This
-covers the engine's thinnest hold margin, +8.8 ps into a ring macro's write
-data (engine sign-off 4), and the stages that the specification, section 5,
-marks as estimates.
+covers hold into the macros' pins, which the flow's ECO stage holds at 5 ps
+or more on extracted wires, and the stages that the specification, section
+5, marks as estimates.
 
 Each Liberty view marks as an estimate every pin whose paths run through a
 typical-only view, in its comment and beside the pin. No port of either
@@ -411,16 +411,16 @@ top         func   +55.1       +23.6       +202.4      +9.9
 top         shift  +783.4      +25.0       +930.5      +10.0
 ==========  =====  ==========  ==========  ==========  ==========
 
-Sign-off, with its own extraction, measured +37.7 ps setup and +8.8 ps hold
-in the engine (engine sign-off 4) and +75.1 ps and +7.7 ps at the top (top
-sign-off 1), on the layouts recorded in those runs.
+Sign-off, with its own extraction, measured +35.9 ps setup and +11.2 ps hold
+in the engine (engine sign-off 5) and +63.9 ps and +9.2 ps at the top (top
+sign-off 2), on the layouts of commit ``ac2ce72``.
 
 --------------------
 10  Known limits
 --------------------
 
-The design is not signed off as a whole while one of the project's own
-checks fails. The open items that bear on integration are the following.
+The design is not signed off as a whole while two items stand in the
+pending list. The open items that bear on integration are the following.
 
 .. list-table::
    :header-rows: 1
@@ -429,19 +429,16 @@ checks fails. The open items that bear on integration are the following.
    * - Limit
      - Figure
      - Run
-   * - Placed instances
-     - 207,946 against about 102,000, over the own check's ceiling of
-       204,000
-     - own checks 2
    * - Hold margin at FF
-     - +8.8 ps engine, +7.7 ps top, +7.8 ps flat
-     - engine sign-off 4, top sign-off 1, own checks 2
+     - +11.2 ps engine, +9.2 ps top, +7.3 ps flat
+     - engine sign-off 5, top sign-off 2, own checks 3
    * - Enqueues with every slot in one backlog bank
-     - 724 to 729 a kcycle per engine against 1,000
-     - enqueue bank 1
+     - 724 to 729 a kcycle per engine against 1,000; three attempts reached
+       at most 775 and are not merged
+     - own checks 3, enqueue bank 1 to 3
    * - Four-flit offers beside one-flit grants
      - drain window missed at seeds 34 and 45 of seeds 20 to 59
-     - cases seeds 1
+     - cases seeds 1 and 2
 
 --------------------------
 11  Views and commands
