@@ -155,16 +155,27 @@ check-floorplan-top: $(TOP_PLACED_DEF)
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-# Each step runs even when an earlier one failed, and the last line counts
-# them. The mutant runs take most of the time: 14 minutes for the engine and
-# 30 for the top at 3 cores, against a CI aim of 20 minutes for everything.
-# Their build compiles the mutated design in units of up to 13 GB each, so
-# they take MUTANT_THREADS cores and not THREADS, and CI_MUTANTS= leaves
-# them out of a quick local run.
-CI_MUTANTS     ?= mutants-engine mutants-top
-MUTANT_THREADS ?= 3
-CI_STEPS = bench-top bench-engine coverage-top coverage-engine place-engine equiv-engine \
-           early-engine place-top early-top check-floorplan-engine check-floorplan-top $(CI_MUTANTS)
+# The mutant runs go in the background, and the other steps run one after
+# another beside them in the order of their dependencies. Each step runs
+# even when an earlier one failed. Its output goes to CI_LOGS and is
+# printed, each line under the step's name, when the step ends, and the last
+# line counts the steps. CI_MUTANTS= leaves the mutant runs out of a quick
+# local run.
+CI_MUTANTS            ?= mutants-engine mutants-top
+CI_STEPS               = bench-top bench-engine coverage-top coverage-engine place-engine equiv-engine \
+                         early-engine place-top early-top check-floorplan-engine check-floorplan-top
+CI_LOGS                = $(BUILD)/ci
+TOP_MUTANTS            = $(BUILD)/signoff-ci/top.mutants
+
+# A mutant run compiles its mutated design in units of up to 13 GB, as many
+# at once as it has cores: six units at the top and two in the engine. The
+# top's run takes 3 cores (39 GB). Both builds at once would hold five
+# units, more than the machine's 47 GB, so the engine's run waits until the
+# top's has begun its mutant runs (mutants/runs in its folder) or has ended.
+# By then the other steps are done, and the engine's two units (26 GB) and
+# six runs at a time fit beside the top's three runs.
+MUTANT_THREADS        ?= 3
+ENGINE_MUTANT_THREADS ?= 6
 
 .PHONY: ci bench-top bench-engine coverage-top coverage-engine mutants mutants-top mutants-engine
 mutants: mutants-engine mutants-top
@@ -182,22 +193,58 @@ coverage-engine:
 	signoff run -j $(THREADS) signoff/txs_engine.toml --only coverage --out $(BUILD)/signoff-ci/engine.coverage
 
 mutants-top:
-	signoff run -j $(MUTANT_THREADS) signoff/txs_top.toml --only mutants --out $(BUILD)/signoff-ci/top.mutants
+	signoff run -j $(MUTANT_THREADS) signoff/txs_top.toml --only mutants --out $(TOP_MUTANTS)
 
 mutants-engine:
-	signoff run -j $(MUTANT_THREADS) signoff/txs_engine.toml --only mutants --out $(BUILD)/signoff-ci/engine.mutants
+	signoff run -j $(ENGINE_MUTANT_THREADS) signoff/txs_engine.toml --only mutants --out $(BUILD)/signoff-ci/engine.mutants
 
+# A background step writes its verdict and time to a status file when it
+# ends, and is reported after the foreground step during which it ended.
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED in $$((SECONDS - start)) s"; \
+	@rm -rf $(CI_LOGS) $(TOP_MUTANTS); mkdir -p $(CI_LOGS); \
+	run_step() { \
+	  local start=$$SECONDS verdict=passed; \
+	  $(MAKE) --no-print-directory $$1 >> $(CI_LOGS)/$$1.log 2>&1 || verdict=FAILED; \
+	  echo "$$verdict $$((SECONDS - start))" > $(CI_LOGS)/$$1.status.new; \
+	  mv $(CI_LOGS)/$$1.status.new $(CI_LOGS)/$$1.status; \
+	}; \
+	run_mutants() { \
+	  if [[ $$1 = mutants-engine && " $(CI_MUTANTS) " = *" mutants-top "* ]]; then \
+	    until [ -d $(TOP_MUTANTS)/mutants/runs ] || [ -f $(CI_LOGS)/mutants-top.status ]; do sleep 10; done; \
+	    echo "started after the top's mutant build, $$SECONDS s into CI" > $(CI_LOGS)/$$1.log; \
 	  fi; \
+	  run_step $$1; \
+	}; \
+	passed=0; failed=0; failures=""; \
+	report() { \
+	  local verdict seconds; \
+	  read verdict seconds < $(CI_LOGS)/$$1.status; \
+	  sed "s/^/$$1| /" $(CI_LOGS)/$$1.log; \
+	  echo "ci: $$1 $$verdict in $$seconds s"; \
+	  if [ $$verdict = passed ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$1"; \
+	  fi; \
+	}; \
+	pending="$(strip $(CI_MUTANTS))"; \
+	report_finished() { \
+	  local waiting="" step; \
+	  for step in $$pending; do \
+	    if [ -f $(CI_LOGS)/$$step.status ]; then report $$step; else waiting="$$waiting $$step"; fi; \
+	  done; \
+	  pending=$$waiting; \
+	}; \
+	for step in $$pending; do run_mutants $$step & done; \
+	for step in $(CI_STEPS); do \
+	  run_step $$step; \
+	  report $$step; \
+	  report_finished; \
 	done; \
+	wait; \
+	report_finished; \
 	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
+	echo "ci: all steps in $$SECONDS s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -49,3 +49,56 @@ not run again.
 A sixth trial, the same way on commit ``39f40b3`` after the pending list
 gained the row for the cases run's other seeds, passed 11 of 11 steps in
 321 s of steps.
+
+The seventh trial is the first with the mutant runs beside the other
+steps. The top's mutant run starts with CI at 3 cores, and the other eleven
+steps run one after another beside it. The engine's mutant run waits until
+the top's mutant runs have begun, its mutated design built, and then takes
+6 cores. The trial ran on a fresh clone of commit ``680fe38`` with the new
+CI section of the Makefile and an empty HOME, and passed 13 of 13 steps in
+1863 s (31 minutes), against 49 minutes in the fourth trial. At the start
+the machine had 46 GB available and a load of 0.8. Other sign-off runs
+started during the trial, and the load was 9.1 at its end.
+
+The step times of the seventh trial are given in the table below.
+
+======================  ========  =====  ==================
+Step                    Time (s)  Cores  Start (s into CI)
+======================  ========  =====  ==================
+bench-top                     36      4                   0
+bench-engine                  35      4                  36
+coverage-top                  48      4                  71
+coverage-engine               47      4                 119
+place-engine                  36   4, 8                 166
+equiv-engine                  17      4                 202
+early-engine                 134      4                 219
+place-top                     70   4, 8                 353
+early-top                     34      4                 423
+check-floorplan-engine         4    n/a                 456
+check-floorplan-top            3    n/a                 461
+mutants-top                 1861      3                   0
+mutants-engine               706      6                 720
+======================  ========  =====  ==================
+
+The eleven steps in order ended 464 s into CI, and the engine's mutant run
+1426 s in. Both mutant runs met their bars: the engine caught 27 of 30 and
+16 of 20, and the top 29 of 30 (one set aside) and 16 of 20. The memory of
+the CI's processes, sampled every 5 s, peaked at 38.8 GB six minutes in,
+when the top's three compiler units held 37.0 GB, and at least 9.0 GB stayed
+available. The engine's build peaked at 15.8 GB, and during the mutant runs
+CI held at most 4.2 GB.
+
+CI misses its aim of 20 minutes by 11 minutes, and the top's mutant run
+alone sets its length. Its mutated design was built after 10 minutes, its
+runs without a mutant ended at 12, and the mutant runs and their proofs took
+the remaining 19 minutes at 3 cores, at a load of 6 to 17 from this and
+other runs. The run took 1560 s in the fourth trial, which ran its steps one
+at a time. It cannot take more cores, since its build compiles one unit of
+up to 13 GB for each core and the same count sets how many mutant runs go
+at once.
+
+A first attempt, on commit ``63dc684``, started both mutant runs at once
+with the engine's at 4 cores. The two builds met, and 3.6 minutes in their
+compilers held 32.6 GB while two whole sign-off runs started beside them.
+With 0.9 GB left, a watch on the machine's memory stopped the attempt, and
+the engine's run was made to wait for the top's build.
