@@ -75,8 +75,9 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
 - The top's whole run of `ac2ce72` did not judge its mutants (build killed for memory); `make signoff` from a clean
   clone is the run that judges them.
 - Hold at FF is the thinnest margin: +11.2 ps in the engine, +9.2 ps at the top and +7.3 ps in flat timing.
-- CI runs the mutants of both levels and took 49 minutes on a clean clone against an aim of 20
-  (`runs/ci_trials.rst`).
+- CI runs the mutants of both levels beside its other steps and took 31 minutes on a clean clone against an aim
+  of 20 (`runs/ci_trials.rst`, trial 7); the top's mutant run alone takes that long at the 3 cores that its memory
+  allows.
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`.
 - Release 1.0 (`make views` and `signoff run --release` on a clean clone) has not been run.
 - The placer puts most of the top's own logic in the north strip; the specification places the matching stage and
