@@ -50,7 +50,7 @@ The following table gives each target of the requirements against what was measu
 | Placed instances, macros | about 102,000 (ceiling 204,000), 34 | 196,171, 34 | own checks 3 |
 | Engine cells, buffers and ties aside | planned 44,000, at most 66,000 | 40,795 | engine sign-off 5 |
 | Coverage, lines / branches | >= 90% | engine 100% / 99.5%, top 99.9% / 99.2% | engine sign-off 5, top sign-off 2 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 27 / 16; top not judged in top sign-off 2 (killed for memory) | engine sign-off 5 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 27 / 16, top 29 / 16 | engine sign-off 5, CI trial 7 (top sign-off 2 lost its build for memory) |
 | Equivalence, final netlist to RTL | proved | engine 9,018 of 9,018 registers, top 1,806 of 1,806 | engine sign-off 5, top sign-off 2 |
 | DRC, LVS | clean | clean at both levels | engine sign-off 5, top sign-off 2 |
 
@@ -72,8 +72,6 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   fails at seeds 34 and 45 of seeds 20 to 59, where the queue drew 0.77 and 0.71 of an equal share as the stated
   arbitration serves whichever head meets returning credit. The specification now states that service and a drain
   bound once the queue is alone, which passes at all 41 seeds (`runs/cases_seeds_2.rst`).
-- The top's whole run of `ac2ce72` did not judge its mutants (build killed for memory); `make signoff` from a clean
-  clone is the run that judges them.
 - Hold at FF is the thinnest margin: +11.2 ps in the engine, +9.2 ps at the top and +7.3 ps in flat timing.
 - CI runs the mutants of both levels beside its other steps and took 31 minutes on a clean clone against an aim
   of 20 (`runs/ci_trials.rst`, trial 7); the top's mutant run alone takes that long at the 3 cores that its memory
