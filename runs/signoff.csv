@@ -219,7 +219,7 @@ txs_top,exceptions,9
 txs_top,hold_slack_ns,0.009153
 txs_top,max_delays_ns,1.111
 txs_top,period_ns,1.111
-txs_top,power_mw,17.1757
+txs_top,power_mw,325.306
 txs_top,setup_slack_ns,0.06387
 txs_top,synth_cells,9571
 txs_top,timed_endpoints,8652
