@@ -295,11 +295,11 @@ figures are the following.
 Level        Share    Measured VDD / VSS          Power       Run
 ===========  =======  ==========================  ==========  ==================
 engine       1.0%     0.86% / 0.71%               77.03 mW    engine sign-off 5
-top          1.5%     0.91% / 1.17%               17.18 mW    top sign-off 2
+top          1.5%     1.16% / 1.18%               325.3 mW    clean sign-off 2
 ===========  =======  ==========================  ==========  ==================
 
 Power is sign-off's figure on the bench's workload run at the typical corner.
-The top's figure counts each engine with its own 77.04 mW, and the macros
+The top's figure counts each engine with its own 77.03 mW, and the macros
 draw the specification's 3 mW per 1R1W and 4 mW per 256x64 macro. At 0.7 V
 the top draws about 465 mA, near 12 mA for each ``VDD`` bump.
 

@@ -35,7 +35,8 @@ same RTL and bench (runs/ci_trials.rst), and by the clean ``make signoff``
 
    slack     setup/func/SS 0.06387 ns, return_valid[3] to credit_plenty[13]
              hold/func/FF 0.009153 ns, apb_pwdata[17] to hold_wdata[17]
-   ir        drop/VDD 0.91157 %, drop/VSS 1.1696 % (at most 1.5)
+   ir        drop/VDD 0.91157 %, drop/VSS 1.1696 % (at most 1.5), without
+             the engines' currents (see below)
    goals     die_area_um2 94154 (at most 94400), grants 4000, enqueues
              and marks 1000 a kcycle
    equiv     1806 of 1806 registers, 614 of 614 macro inputs
@@ -51,9 +52,15 @@ Figure                     Top sign-off 1         Top sign-off 2
 =========================  =====================  =====================
 setup, func, SS            +75.1 ps               +63.9 ps
 hold, func, FF             +7.7 ps                +9.2 ps
-drop VDD / VSS             1.16 % / 1.18 %        0.91 % / 1.17 %
+drop VDD / VSS             1.16 % / 1.18 %        1.16 % / 1.18 % (clean
+                                                  sign-off 2)
 placed instances, top      18,022                 16,967
 top cells, synthesized     9,630                  9,577
 =========================  =====================  =====================
 
-The run replaced the top's rows of ``runs/signoff.csv``.
+The run replaced the top's rows of ``runs/signoff.csv``. With levels failed
+at the start, it counted neither the engines' power nor their currents in
+the drop: it recorded 17.18 mW, the top's own logic, and read 0.91% at VDD.
+The clean run of the same layouts (clean_signoff_2.rst), with levels
+passing, measured 325.31 mW and 1.16% VDD, 1.18% VSS, and its record check
+failed on the recorded power, which commit ``2e34fdd`` corrects.

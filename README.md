@@ -38,7 +38,7 @@ The following table gives each target of the requirements against what was measu
 | Clock skew across the hierarchy | <= 100 ps | 39.6 ps (SS), 36.1 ps (FF) | own checks 3 |
 | SLVT share of instances | <= 28% | engine 10.7%, top 14.0%, total 11.0% | own checks 3 |
 | Static IR drop, engine share | <= 1.0% | 0.86% VDD, 0.71% VSS | engine sign-off 5 |
-| Static IR drop, top share | <= 1.5% | 0.91% VDD, 1.17% VSS, fed at 78 bumps | top sign-off 2 |
+| Static IR drop, top share | <= 1.5% | 1.16% VDD, 1.18% VSS, fed at 78 bumps | clean sign-off 2 |
 | Outline, engine and top | <= 15,800 and 94,400 um2 | 15,755 and 94,154 um2 (86.832 x 181.440, 433.728 x 217.080 um) | engine sign-off 5, top sign-off 2 |
 | Mark to new rate in force | <= 11 cycles | 7 cycles | own checks 3 |
 | Revisit of every destination | <= 900 cycles | 879 cycles at 4,000 grants a kcycle, marks one per two cycles | own checks 3 |
