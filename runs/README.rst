@@ -343,6 +343,16 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - engine 41,887 to 46,079 cells
      - enqueue_bank_1.rst
+   * - clean sign-off 2
+     - both
+     - make signoff from a clean clone of fdf731a: engine SIGNOFF PASS, top
+       fails its record of power only; views; engine release SIGNOFF PASS
+     - +35.9 / 0 engine, +63.9 / 0 top
+     - +11.2 engine, +9.2 top
+     - 0
+     - 0
+     - 91 min to the top's verdict
+     - clean_signoff_2.rst
 
 The routed pictures of the engine and the top with placed cells and the
 longest signal nets are doc/txs_engine.png and doc/txs_top.png (make
