@@ -102,3 +102,10 @@ with the engine's at 4 cores. The two builds met, and 3.6 minutes in their
 compilers held 32.6 GB while two whole sign-off runs started beside them.
 With 0.9 GB left, a watch on the machine's memory stopped the attempt, and
 the engine's run was made to wait for the top's build.
+
+An eighth trial, on a fresh clone of commit ``f56177c`` with an empty HOME
+and the mutant steps left out (``CI_MUTANTS=``), passed 11 of 11 steps in
+544 s, beside a clean ``make signoff`` on the same machine. Since trial 7
+only records, the README, the specification, the recorded figures and the
+integration notes had changed, and the CI recipe was committed as trial 7
+ran it.
