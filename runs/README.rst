@@ -362,6 +362,16 @@ last column gives the paths, the diagnosis and the fix.
      - 0
      - 91 min to the top's verdict
      - clean_signoff_2.rst
+   * - clean sign-off 3
+     - both
+     - make signoff from a clean clone of 2e34fdd: engine SIGNOFF PASS; top
+       stopped in its mutant runs, verdict not known
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - stopped after 117 min
+     - clean_signoff_3.rst
 
 The routed pictures of the engine and the top with placed cells and the
 longest signal nets are doc/txs_engine.png and doc/txs_top.png (make

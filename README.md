@@ -20,6 +20,14 @@ project's own checks 10 of 11 pass (`runs/own_checks_3.rst`); the new check of o
 bank fails on the frozen RTL. Two items stand in `signoff/pending`: that check and the bench's small-grant case at
 other seeds (Open items).
 
+`make signoff` from a clean clone of commit `fdf731a` (`runs/clean_signoff_2.rst`) rebuilt the same layouts, file
+for file, and gave SIGNOFF PASS at the engine; the top passed every check but its record, where the committed power
+(17.18 mW, counted without the engines) differed from the 325.31 mW measured. Commit `2e34fdd` corrects the record.
+A clean run of `2e34fdd` (`runs/clean_signoff_3.rst`) gave SIGNOFF PASS at the engine and had passed every top check
+it reached when it was stopped in the top's mutant runs, so no single clean run has yet given SIGNOFF PASS at both
+levels. In the second clean clone `make views` built and read back every view, and the engine's `--release` run gave
+SIGNOFF PASS; the top's release run and the release record are not done.
+
 The RTL is frozen at commit `d28fc72` (`runs/rtl_freeze.rst`). Since then the layouts keep the outline frozen with
 it, repair hold on extracted wires in an ECO stage on the routed database, and leave out the placer's early
 buffering, which took the placed instances from 207,946 to 196,171 (`runs/instances_1.rst`). The figures below come
@@ -77,7 +85,9 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   of 20 (`runs/ci_trials.rst`, trial 7); the top's mutant run alone takes that long at the 3 cores that its memory
   allows.
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`.
-- Release 1.0 (`make views` and `signoff run --release` on a clean clone) has not been run.
+- Release 1.0: the top's `signoff run --release` and the release record have not been run; `make views` and the
+  engine's release run passed on the clean clone of `fdf731a`.
+- A clean `make signoff` with SIGNOFF PASS at both levels in one run is still to be shown (`runs/clean_signoff_3.rst`).
 - The placer puts most of the top's own logic in the north strip; the specification places the matching stage and
   the arbiters in the east strip.
 
