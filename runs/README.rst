@@ -364,13 +364,13 @@ last column gives the paths, the diagnosis and the fix.
      - clean_signoff_2.rst
    * - clean sign-off 3
      - both
-     - make signoff from a clean clone of 2e34fdd: engine SIGNOFF PASS; top
-       stopped in its mutant runs, verdict not known
-     - n/a
-     - n/a
+     - make signoff from a clean clone of 2e34fdd: SIGNOFF PASS at both
+       levels; own checks 10 of 11 (one-bank fails)
+     - +35.9 / 0 engine, +63.9 / 0 top
+     - +11.2 engine, +9.2 top
      - 0
      - 0
-     - stopped after 117 min
+     - 127 min in all
      - clean_signoff_3.rst
 
 The routed pictures of the engine and the top with placed cells and the

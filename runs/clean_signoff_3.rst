@@ -6,27 +6,28 @@
 Clean sign-off, third run
 =========================
 
-``make signoff`` started at 18:58 on a fresh clone of commit ``2e34fdd``,
-which corrects the top's recorded power, with an empty build folder and the
-thread counts of the second run. It had not ended when work had to stop at
-20:55, and was stopped there, so its verdict at the top is not known.
+``make signoff`` ran on a fresh clone of commit ``2e34fdd``, which corrects
+the top's recorded power, with an empty build folder, at 8 layout and engine
+sign-off threads and 3 top sign-off threads, beside a CI trial for its first
+ten minutes. Both levels gave SIGNOFF PASS.
 
 =============================  ===============================================
 Step                           Result
 =============================  ===============================================
-engine sign-off (whole)        SIGNOFF PASS, 29 checks, record included
+engine sign-off (whole)        SIGNOFF PASS, 29 checks, record included;
+                               setup +35.9 ps SS, hold +11.2 ps FF
 engine floorplan check         17 of 17 items pass
 top equivalence proof          passed
-top sign-off (whole)           not ended: 26 checks had passed (drc, ir,
-                               gatesim, slack, rtl, equiv, coverage and the
-                               rest), mutants was in its runs (90 of about
-                               104 started), and levels, goals and record
-                               had not run
-top floorplan check, own       not run
-checks
+top sign-off (whole)           SIGNOFF PASS, 30 checks, levels and record
+                               included; setup +63.9 ps, hold +9.2 ps, drop
+                               1.16% / 1.18%, 325.31 mW, mutants 29 of 30 /
+                               16 of 20; mutants 5,403 s, ir 2,209 s
+top floorplan check, own       floorplan 19 of 19; own checks 10 of 11 pass,
+checks                         196,171 placed instances; one-bank fails at
+                               726 / 727 / 729 / 724 (pending list)
 =============================  ===============================================
 
-The done criterion of a clean run with SIGNOFF PASS at both levels is
-therefore not yet met in one run. The second clean run (clean_signoff_2.rst)
-passed every check of both levels but the top's record of its power, which
-``2e34fdd`` corrects, and this run passed every top check that it reached.
+``make signoff`` took 126 min 37 s and exited with status 2, from the
+one-bank own check. The goals of the locked limits pass at both levels: the engine at
+15,755 um2 of 15,800 and the top at 94,154 um2 of 94,400, with grants at
+4,000 and enqueues and marks at 1,000 a kcycle.
