@@ -372,9 +372,46 @@ last column gives the paths, the diagnosis and the fix.
      - 0
      - 127 min in all
      - clean_signoff_3.rst
+   * - engine trials, hold margin and placement
+     - engine
+     - GDS in a scratch folder, flow figures only
+     - +40.0 / 0 and +25.2 / 0 (flow)
+     - +7.3 and +8.7 (flow)
+     - 0
+     - 0
+     - 45,839 and 45,033 placed instances
+     - instances_1.rst
+   * - engine sign-off 5, first attempt
+     - engine
+     - whole sign-off without record, SIGNOFF FAIL on record only
+     - +35.9 / 0
+     - +11.2
+     - 0
+     - 0
+     - n/a
+     - engine_signoff_5.rst
+   * - inverted registers
+     - engine
+     - equiv and rtl checks and the proof on a hand-edited final netlist;
+       all fail to pair inverted registers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - instances_1.rst
+   * - top levels and power record
+     - top
+     - --only levels (pass), then --only levels,power --record (325.31 mW)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_signoff_2.rst, clean_signoff_2.rst
 
 The routed pictures of the engine and the top with placed cells and the
 longest signal nets are doc/txs_engine.png and doc/txs_top.png (make
 view-pictures, layouts of ac2ce72); txs_engine.png here shows the engine's
-clock nets at engine sign-off 3. Short sign-off excerpts of each level are
+clock nets at engine sign-off 3. Short sign-off excerpts (engine sign-off 5, top of clean sign-off 3) are
 txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt.

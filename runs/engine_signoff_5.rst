@@ -50,4 +50,8 @@ cell area                  7,184.2 um2            7,039.9 um2
 
 The drop at VDD rose by 0.14 points with the cells' new places; the worst
 point is the clock pin of a backlog macro. The run replaced the engine's rows
-of ``runs/signoff.csv``.
+of ``runs/signoff.csv``. A first whole run of the same layout without
+``--record``, with the bench as it stood while its checks were being added,
+gave SIGNOFF FAIL on record alone: two new bench figures were not in the
+file and the cell area had moved from 7,184.2 to 7,039.9 um2. That is why
+this run recorded.

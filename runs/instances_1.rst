@@ -137,7 +137,27 @@ inverters stay and the swap to SDFH stays one for one. Absorbing them into
 the logic behind would need each load to take the complement, which the
 kit's gates do not offer in general.
 
-5  Not done
+5  Trial layouts
+----------------
+
+Two trial layouts of the engine, from the database of ``ec5e321``, judged
+the changes before the flow took them; each ran at 4 to 8 threads in a
+scratch folder.
+
+================================================  ==========  ==========  ==========
+Trial                                             Hold bufs   Instances   Hold FF
+================================================  ==========  ==========  ==========
+hold margin 5 ps, from the placed database        1,213       45,839      +7.3 ps
+as above, and placement without early buffering   1,025       45,033      +8.7 ps
+================================================  ==========  ==========  ==========
+
+Hold is the flow's own extracted figure at the fast corner. After the tree
+alone, the margin of 5 ps gave 629 hold buffers against 2,550 at 20 ps. A
+trial of the ECO stage on the second layout with a margin of 12 ps added 763
+buffers and rerouted 1,618 nets cleanly, which showed the stage's repair and
+incremental routing at work before it joined the flow.
+
+6  Not done
 -----------
 
 Scan chains ordered by clock leaf, useful skew at the register files, and

@@ -10,7 +10,9 @@ Own checks, third run
 (engine sign-off 5, top sign-off 2) with the bench and checks of commit
 ``63dc684``, in 6 minutes 15 seconds. Ten of eleven checks passed. The new
 check ``one-bank`` failed, as it does on the frozen RTL, and stands in the
-pending list. ``make own-checks-bad`` then ran every check on its bad input.
+pending list. ``make own-checks-bad`` then ran every check on its bad input,
+and each of the six failed on it, as it must (one-bank at 506 a kcycle with
+the bound at 700).
 
 The following table gives each check's result against the second run.
 

@@ -57,7 +57,7 @@ The following table gives each target of the requirements against what was measu
 | Placed instances, macros | about 102,000 (ceiling 204,000), 34 | 196,171, 34 | own checks 3 |
 | Engine cells, buffers and ties aside | planned 44,000, at most 66,000 | 40,795 | engine sign-off 5 |
 | Coverage, lines / branches | >= 90% | engine 100% / 99.5%, top 99.9% / 99.2% | engine sign-off 5, top sign-off 2 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 27 / 16, top 29 / 16 | engine sign-off 5, CI trial 7 (top sign-off 2 lost its build for memory) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 27 / 16, top 29 / 16 | engine sign-off 5, clean sign-off 3 and CI trial 7 (top sign-off 2 lost its build for memory) |
 | Equivalence, final netlist to RTL | proved | engine 9,018 of 9,018 registers, top 1,806 of 1,806 | engine sign-off 5, top sign-off 2 |
 | DRC, LVS | clean | clean at both levels | engine sign-off 5, top sign-off 2 |
 
