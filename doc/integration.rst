@@ -222,6 +222,14 @@ carry the same tree as minimum and maximum clock tree paths on each clock
 pin. Flat timing across the hierarchy measured 39.6 ps of skew at SS and
 36.1 ps at FF, and 26.9 ps within an engine (own checks 3).
 
+Every input has a minimum delay of 0 from that reference (162.2 ps after
+the ``core_clk`` pin and 54.2 ps after the ``apb_clk`` pin at FF in flat
+timing), so the thinnest hold margins of the design lie at the inputs. At
+FF they are +7.3 ps from ``scan_in[0]``, +8.0 ps from ``enq_data`` and
++9.8 ps from ``apb_pwdata``, against +10.0 ps for the worst path between
+registers (flat paths 1). An input that the die changes earlier than the
+reference arrival takes that time from these margins.
+
 --------------------
 5  Resets
 --------------------
@@ -430,8 +438,9 @@ pending list. The open items that bear on integration are the following.
      - Figure
      - Run
    * - Hold margin at FF
-     - +11.2 ps engine, +9.2 ps top, +7.3 ps flat
-     - engine sign-off 5, top sign-off 2, own checks 3
+     - +11.2 ps engine, +9.2 ps top, +7.3 ps flat (at the input
+       ``scan_in[0]``)
+     - engine sign-off 5, top sign-off 2, own checks 3, flat paths 1
    * - Enqueues with every slot in one backlog bank
      - 724 to 729 a kcycle per engine against 1,000; three attempts reached
        at most 775 and are not merged

@@ -409,6 +409,15 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - top_signoff_2.rst, clean_signoff_2.rst
+   * - flat paths 1
+     - top and four engines, flat
+     - worst paths printed on the release layouts (func FF and SS, shift FF)
+     - +26.1 / 0
+     - +7.3 (input ``scan_in[0]``), +10.0 between registers
+     - n/a
+     - n/a
+     - n/a
+     - flat_paths_1.rst
 
 The routed pictures of the engine and the top with placed cells and the
 longest signal nets are doc/txs_engine.png and doc/txs_top.png (make

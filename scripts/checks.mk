@@ -96,6 +96,14 @@ flat-timing-bad:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-func-slow \
 	  FLAT_EXTRA=tests/cases/flat_timing_late_clock.tcl CHECKS_OUT=$(CHECKS_OUT)/bad
 
+# Worst paths for reading, as flat-paths-MODE-CORNER-min or -max
+flat-paths-%:
+	@mkdir -p $(CHECKS_OUT)/flat_paths
+	SIGNOFF_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	  FLAT_PATH_DELAY=$(word 3,$(subst -, ,$*)) FLAT_LAYOUT=$(CHECKS_LAYOUT) \
+	  $(PNR) -threads $(CHECK_THREADS) -exit scripts/flat_paths.tcl > $(CHECKS_OUT)/flat_paths/$*.log 2>&1
+	@grep -E '^(FIGURE|FAIL|PASS)' $(CHECKS_OUT)/flat_paths/$*.log
+
 # ---------------------------------------------------------------------------
 # Threshold-voltage mix, instances and macros of the final layouts
 # ---------------------------------------------------------------------------
