@@ -419,6 +419,14 @@ top         func   +55.1       +23.6       +202.4      +9.9
 top         shift  +783.4      +25.0       +930.5      +10.0
 ==========  =====  ==========  ==========  ==========  ==========
 
+The shift rows cover only the registers on ungated branches. With
+``scan_en`` held at 1, OpenROAD's timer passes no rising edge through a
+clock gate, so the registers behind one go untimed (engine 10,824
+endpoints against 19,657 in the functional mode), and at SS the port paths
+too, because that corner's reference register sits behind a clock gate
+(10,664). The functional rows time every scan input with the same clock
+cells and wires (shift endpoints 1).
+
 Sign-off, with its own extraction, measured +35.9 ps setup and +11.2 ps hold
 in the engine (engine sign-off 5) and +63.9 ps and +9.2 ps at the top (top
 sign-off 2), on the layouts of commit ``ac2ce72``.

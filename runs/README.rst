@@ -418,6 +418,16 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - flat_paths_1.rst
+   * - shift endpoints 1
+     - engine and top views
+     - endpoints of the views' read-back written out and compared by mode
+       and corner; registers behind a clock gate untimed in shift mode
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - shift_endpoints_1.rst
 
 The routed pictures of the engine and the top with placed cells and the
 longest signal nets are doc/txs_engine.png and doc/txs_top.png (make
