@@ -419,13 +419,16 @@ top         func   +55.1       +23.6       +202.4      +9.9
 top         shift  +783.4      +25.0       +930.5      +10.0
 ==========  =====  ==========  ==========  ==========  ==========
 
-The shift rows cover only the registers on ungated branches. With
+The shift rows above cover only the registers on ungated branches. With
 ``scan_en`` held at 1, OpenROAD's timer passes no rising edge through a
 clock gate, so the registers behind one go untimed (engine 10,824
 endpoints against 19,657 in the functional mode), and at SS the port paths
 too, because that corner's reference register sits behind a clock gate
-(10,664). The functional rows time every scan input with the same clock
-cells and wires (shift endpoints 1).
+(10,664). The router's timer times all 19,657 in the shift mode, with setup
++4,702.7 ps and hold +27.6 ps at SS and +4,848.2 ps and +11.4 ps at FF in
+the engine, and +783.4 / +23.6 ps and +930.5 / +9.8 ps at the top (shift
+endpoints 1). A chip team that times the shift mode in OpenROAD must allow
+for this.
 
 Sign-off, with its own extraction, measured +35.9 ps setup and +11.2 ps hold
 in the engine (engine sign-off 5) and +63.9 ps and +9.2 ps at the top (top

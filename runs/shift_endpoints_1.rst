@@ -20,37 +20,45 @@ endpoints at TT, FF and SS.
 --------
 
 The endpoints of the engine's shift sessions were written out at SS and TT
-and compared with those of the functional session at SS, in OpenROAD with
-the views of the release clone. The following table gives the counts.
+with ``scripts/view_endpoints.tcl`` (the read-back script followed by a list
+of every setup endpoint), once in OpenROAD, as ``make views`` runs it, and
+once in the router's own timer, on the views of the release clone. The
+functional session in OpenROAD was listed as well. The following table gives
+the counts.
 
-======================  ==========  ==========  ==========
-Session                 All         SI pins     D pins
-======================  ==========  ==========  ==========
-func, SS                19,657      9,018       9,016
-shift, TT               10,824      4,423       4,778
-shift, SS               10,664      4,420       4,688
-======================  ==========  ==========  ==========
+=============================  ==========  ==========  ==========  ==========
+Session                        Endpoints   SI pins     Setup (ps)  Hold (ps)
+=============================  ==========  ==========  ==========  ==========
+func, SS, OpenROAD             19,657      9,018       +29.5       +27.6
+shift, SS, OpenROAD            10,664      4,420       +8,918.5    +27.6
+shift, TT, OpenROAD            10,824      4,423       +4,809.6    +18.6
+shift, SS, router's timer      19,657      9,018       +4,702.7    +27.6
+shift, TT, router's timer      19,657      9,018       +4,793.6    +18.6
+=============================  ==========  ==========  ==========  ==========
 
 In the shift mode ``scan_en`` is held at 1, and it is the test enable of
 every clock gate. OpenROAD's timer then passes only the falling edge through
 an ``ICGx1`` cell, so every register behind a clock gate loses its rising
-clock and goes untimed. The reference register of the port budgets is
-chosen by clock arrival for each corner. At SS in both levels it sits
-behind a clock gate (``clockgate$_107`` for the engine's
-``u_sched.g_context[2].u_context.front_bytes[5]``), so the input and output
-delays that refer to it carry no clock, and the port paths go untimed as
-well. These are the 160 engine endpoints missing at SS, for example
-``enq_bytes_q[0]$_DFF_P_/D`` ("No paths found").
+clock and goes untimed. The router's timer passes the rising edge and times
+them all. The reference register of the port budgets is chosen by clock
+arrival for each corner. At SS in both levels it sits behind a clock gate
+(``clockgate$_107`` for the engine's
+``u_sched.g_context[2].u_context.front_bytes[5]``), so in OpenROAD the input
+and output delays that refer to it carry no clock and the port paths go
+untimed as well. These are the 160 engine endpoints missing at SS, for
+example ``enq_bytes_q[0]$_DFF_P_/D`` ("No paths found").
 
-Every endpoint that a shift session times is also timed in the functional
-session, and the functional session times all 9,018 SI pins with the same
-clock cells and wires.
+The top's shift sessions in the router's timer gave 4,359 setup endpoints,
+as in the functional mode, with +783.4 / +23.6 ps at SS and +930.5 / +9.8 ps
+at FF (setup / hold). The engine's gave +4,848.2 / +11.4 ps at FF.
 
 3  Effect
 ---------
 
-The shift-mode figures of the read-back and of the own flat timing check
-cover the registers on ungated branches only. The Liberty views hold the
+The shift rows of the read-back in ``make views`` cover the registers on
+ungated branches only. The own flat timing check runs in the router's timer
+and times every register in the shift mode (82,327 setup endpoints in both
+modes at SS, counted on the release layouts). The Liberty views hold the
 same number of timing groups in both modes and all corners (334 in the
-engine, 574 in the top), and their values were not compared. Nothing was changed, and the integration
-notes state the limit.
+engine, 574 in the top), and their values were not compared. Nothing was
+changed, and the integration notes give the figures of both timers.
