@@ -14,9 +14,12 @@ it. The die's routing reaches its signal pins at the four edges, its clocks
 and resets, its scan ports and its supply bumps, and may pass over it on
 every fifth M7 track.
 
-Figures come from two sources. Tables marked *make views* are written from
-the final databases that ``make views`` names in its manifest, and change
-with every layout. Sign-off figures name their run in the runs table.
+These notes describe release 1.0 (commit ``6faf3e3``). Figures come from two
+sources. Tables marked *make views* are written from the final databases
+that ``make views`` names in its manifest, and change with every layout.
+Sign-off figures name their run in the runs table. The clean run of release
+1.0 rebuilt the layouts of commit ``ac2ce72`` file for file and gave the
+same sign-off figures as the runs named here (release 1.0 record).
 
 --------------------
 1  Outlines

@@ -22,7 +22,8 @@ endpoints at TT, FF and SS.
 The endpoints of the engine's shift sessions were written out at SS and TT
 with ``scripts/view_endpoints.tcl`` (the read-back script followed by a list
 of every setup endpoint), once in OpenROAD, as ``make views`` runs it, and
-once in the router's own timer, on the views of the release clone. The
+once in the router's own timer (the command that ``tools/tools.mk`` names
+``PNR``), on the views of the release clone. The
 functional session in OpenROAD was listed as well. The following table gives
 the counts.
 

@@ -12,54 +12,48 @@ registers are in [doc/interface.rst](doc/interface.rst), and the design review i
 
 ## Status
 
-The design is not signed off, because two of the project's own checks stand in the pending list. At the layouts that make builds at commit `ac2ce72` the engine gives SIGNOFF PASS in a
-whole run (`runs/engine_signoff_5.rst`). The top's whole run (`runs/top_signoff_2.rst`) passed 27 checks, and its
-two failures were not on the design: the mutant build was killed when the machine ran out of memory, and the levels
-check read the engine's folder while the engine's own run had emptied it (it passed when run alone). Of the
-project's own checks 10 of 11 pass (`runs/own_checks_3.rst`); the new check of one enqueue a cycle into one backlog
-bank fails on the frozen RTL. Two items stand in `signoff/pending`: that check and the bench's small-grant case at
-other seeds (Open items).
+Release 1.0 is commit `6faf3e3`. From a clean clone of it, `make signoff` gave SIGNOFF PASS at both levels with
+the locked goals (engine 29 checks, top 30 with the levels and record checks), `make views` built and read back
+every view, and `signoff run --release` gave SIGNOFF PASS at the engine and TOP_RELEASE_VERDICT at the top
+(`runs/release_1_0.rst`). Of the project's own checks 10 of 11 pass.
 
-`make signoff` from a clean clone of commit `2e34fdd` (`runs/clean_signoff_3.rst`) gave SIGNOFF PASS at both levels
-with the locked goals, and the own checks as in the table; `make signoff` exits non-zero from the one own check that
-fails. The clean run before it, of `fdf731a` (`runs/clean_signoff_2.rst`), rebuilt the same layouts file for file and
-failed the top only on its recorded power, which `2e34fdd` corrects; in that clone `make views` built and read back
-every view, and the engine's `--release` run gave SIGNOFF PASS. The top's release run and the release record are not
-done.
+Release 1.0 is not signed off at two items of the project's own list in `signoff/pending`, which the sign-off
+command does not judge. The own check of one enqueue a cycle into one backlog bank fails at 724 to 729 a kcycle
+against 1,000, and the bench's small-grant case fails its drain window at two of 40 seeds. `make signoff` exits
+non-zero from the first.
 
-The RTL is frozen at commit `d28fc72` (`runs/rtl_freeze.rst`). Since then the layouts keep the outline frozen with
-it, repair hold on extracted wires in an ECO stage on the routed database, and leave out the placer's early
-buffering, which took the placed instances from 207,946 to 196,171 (`runs/instances_1.rst`). The figures below come
-from the layouts of `ac2ce72` and the bench of `63dc684`; each row names its run, recorded in `runs/`.
+The RTL is frozen at commit `d28fc72` (`runs/rtl_freeze.rst`), and the layouts that release 1.0 builds are those of
+commit `ac2ce72`, file for file. Each figure below comes from the release run unless its row names another run
+recorded in `runs/`.
 
 The following table gives each target of the requirements against what was measured.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, hold at FF, engine | >= 0 | +35.9 / +11.2 ps | engine sign-off 5 |
-| Setup at SS, hold at FF, top (engines by their views) | >= 0 | +63.9 / +9.2 ps | top sign-off 2 |
-| Setup and hold, flat, func, SS | >= 0 | +26.1 / +16.1 ps | own checks 3 |
-| Setup and hold, flat, func, FF | >= 0 | +173.3 / +7.3 ps | own checks 3 |
-| Setup and hold, flat, shift, SS / FF | >= 0 | +783.4 / +7.3 ps | own checks 3 |
-| Clock skew within an engine | <= 80 ps | 26.9 ps (SS), 19.8 ps (FF) | own checks 3 |
-| Clock skew across the hierarchy | <= 100 ps | 39.6 ps (SS), 36.1 ps (FF) | own checks 3 |
-| SLVT share of instances | <= 28% | engine 10.7%, top 14.0%, total 11.0% | own checks 3 |
-| Static IR drop, engine share | <= 1.0% | 0.86% VDD, 0.71% VSS | engine sign-off 5 |
-| Static IR drop, top share | <= 1.5% | 1.16% VDD, 1.18% VSS, fed at 78 bumps | clean sign-off 2 |
-| Outline, engine and top | <= 15,800 and 94,400 um2 | 15,755 and 94,154 um2 (86.832 x 181.440, 433.728 x 217.080 um) | engine sign-off 5, top sign-off 2 |
-| Mark to new rate in force | <= 11 cycles | 7 cycles | own checks 3 |
-| Revisit of every destination | <= 900 cycles | 879 cycles at 4,000 grants a kcycle, marks one per two cycles | own checks 3 |
-| Grants a kcycle, all engines backlogged | 4,000 | 4,000 | bench workload |
-| Enqueues and marks a kcycle | 1,000 each | 1,000 each | bench workload |
-| Enqueues a kcycle, every slot in one backlog bank | 1,000 | 724 to 729 (miss; best attempt 765 to 775, not merged) | own checks 3, `runs/enqueue_bank_1.rst` |
-| Granted nominations a kcycle, worst engine | 1,000 | 1,000 | bench workload |
-| Reserved tracks, padding, trunk layers | clean | clean at both levels | own checks 3 |
-| Placed instances, macros | about 102,000 (ceiling 204,000), 34 | 196,171, 34 | own checks 3 |
-| Engine cells, buffers and ties aside | planned 44,000, at most 66,000 | 40,795 | engine sign-off 5 |
-| Coverage, lines / branches | >= 90% | engine 100% / 99.5%, top 99.9% / 99.2% | engine sign-off 5, top sign-off 2 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 27 / 16, top 29 / 16 | engine sign-off 5, clean sign-off 3 and CI trial 7 (top sign-off 2 lost its build for memory) |
-| Equivalence, final netlist to RTL | proved | engine 9,018 of 9,018 registers, top 1,806 of 1,806 | engine sign-off 5, top sign-off 2 |
-| DRC, LVS | clean | clean at both levels | engine sign-off 5, top sign-off 2 |
+| Setup at SS, hold at FF, engine | >= 0 | +35.9 / +11.2 ps | release 1.0 |
+| Setup at SS, hold at FF, top (engines by their views) | >= 0 | +63.9 / +9.2 ps | release 1.0 |
+| Setup and hold, flat, func, SS | >= 0 | +26.1 / +16.1 ps | release 1.0, own checks |
+| Setup and hold, flat, func, FF | >= 0 | +173.3 / +7.3 ps (hold thinnest at the input `scan_in[0]`) | release 1.0, own checks; flat paths 1 |
+| Setup and hold, flat, shift, SS / FF | >= 0 | +783.4 / +7.3 ps | release 1.0, own checks |
+| Clock skew within an engine | <= 80 ps | 26.9 ps (SS), 19.8 ps (FF) | release 1.0, own checks |
+| Clock skew across the hierarchy | <= 100 ps | 39.6 ps (SS), 36.1 ps (FF) | release 1.0, own checks |
+| SLVT share of instances | <= 28% | engine 10.7%, top 14.0%, total 11.0% | release 1.0, own checks |
+| Static IR drop, engine share | <= 1.0% | 0.86% VDD, 0.71% VSS | release 1.0 |
+| Static IR drop, top share | <= 1.5% | 1.16% VDD, 1.18% VSS, fed at 78 bumps | release 1.0 |
+| Outline, engine and top | <= 15,800 and 94,400 um2 | 15,755 and 94,154 um2 (86.832 x 181.440, 433.728 x 217.080 um) | release 1.0 |
+| Mark to new rate in force | <= 11 cycles | 7 cycles | release 1.0, own checks |
+| Revisit of every destination | <= 900 cycles | 879 cycles at 4,000 grants a kcycle, marks one per two cycles | release 1.0, own checks |
+| Grants a kcycle, all engines backlogged | 4,000 | 4,000 | release 1.0, bench workload |
+| Enqueues and marks a kcycle | 1,000 each | 1,000 each | release 1.0, bench workload |
+| Enqueues a kcycle, every slot in one backlog bank | 1,000 | 724 to 729 (miss; best attempt 765 to 775, not merged) | release 1.0, own checks; `runs/enqueue_bank_1.rst` |
+| Granted nominations a kcycle, worst engine | 1,000 | 1,000 | release 1.0, bench workload |
+| Reserved tracks, padding, trunk layers | clean | clean at both levels | release 1.0, own checks |
+| Placed instances, macros | about 102,000 (ceiling 204,000), 34 | 196,171, 34 | release 1.0, own checks |
+| Engine cells, buffers and ties aside | planned 44,000, at most 66,000 | 40,795 | release 1.0 |
+| Coverage, lines / branches | >= 90% | engine 100% / 99.5%, top 99.9% / 99.2% | release 1.0 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 27 / 16, top 29 / 16 | release 1.0 |
+| Equivalence, final netlist to RTL | proved | engine 9,018 of 9,018 registers, top 1,806 of 1,806 | release 1.0 |
+| DRC, LVS | clean | clean at both levels | release 1.0 |
 
 The instance count is about twice the estimate of the requirements, under the own check's ceiling. Each engine
 synthesizes to 40,863 cells against its estimate of 22,000 with the function at full size (four classes, 34
@@ -67,6 +61,29 @@ macros). Its 44,801 placed instances hold 9,018 scan registers, 1,281 hold buffe
 buffers and about 5,200 inverters behind a register's QN: the kit's scan register has only QN, and neither the
 equivalence proof nor sign-off's equiv and rtl checks pair a register stored inverted (tried on three registers,
 `runs/instances_1.rst`), so synthesis keeps each register's polarity.
+
+## Release 1.0
+
+Release 1.0 is commit `6faf3e3`, and every figure in this file and in the integration notes comes from its clean
+run unless a run is named. It contains the RTL of both levels, the bench and reference model, the constraints of the
+functional and shift modes, the layout flow, and the commands that rebuild the final databases (`make signoff`) and
+the hand-off views (`make views`): GDS and LEF of both levels, Liberty of each level for each mode at SS, TT and FF,
+the final netlists with and without supplies, the SPEF, the constraints as sign-off read them, the pin tables
+and the rules reports. Nothing generated is committed but the pictures, the pin tables and short report excerpts.
+
+A user of the block must know the following first.
+
+- Release 1.0 is not signed off at one enqueue a cycle into one backlog bank (724 to 729 a kcycle against 1,000)
+  and at the small-grant case of the bench at two seeds, both listed in `signoff/pending`.
+- The SRAM and register file views of the kit are typical only, so each Liberty arc through a macro is an estimate
+  and is marked so in the views.
+- The top is placed at R0 only, on a grid of 0.192 um in x and 0.048 um in y, with a keep-out of 2.16 um east and
+  west and 1.08 um north and south. Chip routing may cross it on every fifth M7 track and on no other layer
+  (integration notes, sections 2 and 7).
+- Inputs are timed with a minimum delay of 0 from the clock's arrival at the top's reference register, and hold at
+  the inputs is the thinnest margin of the design (+7.3 ps at FF).
+- The top is fed at a stated array of 78 bumps on M9. The top's drop share is 1.5% and each engine's 1.0%.
+- The scan chains invert at every stage, since the kit's scan register has only QN. Shift runs at 100 MHz.
 
 ## Open items
 
@@ -79,13 +96,17 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   fails at seeds 34 and 45 of seeds 20 to 59, where the queue drew 0.77 and 0.71 of an equal share as the stated
   arbitration serves whichever head meets returning credit. The specification now states that service and a drain
   bound once the queue is alone, which passes at all 41 seeds (`runs/cases_seeds_2.rst`).
-- Hold at FF is the thinnest margin: +11.2 ps in the engine, +9.2 ps at the top and +7.3 ps in flat timing.
+- Hold at FF is the thinnest margin: +11.2 ps in the engine, +9.2 ps at the top and +7.3 ps in flat timing, where
+  the thinnest paths start at the inputs `scan_in[0]` and `enq_data` (+7.3 and +8.0 ps) and the worst between
+  registers is +10.0 ps (`runs/flat_paths_1.rst`).
 - CI runs the mutants of both levels beside its other steps and took 31 minutes on a clean clone against an aim
   of 20 (`runs/ci_trials.rst`, trial 7); the top's mutant run alone takes that long at the 3 cores that its memory
   allows.
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`.
-- Release 1.0: the top's `signoff run --release` and the release record have not been run; `make views` and the
-  engine's release run passed on the clean clone of `fdf731a`.
+- In the shift mode, OpenROAD's timer passes no rising edge through a clock gate whose test enable is held at 1, so
+  the views' read-back in `make views` times only the registers on ungated branches there (engine 10,824 of 19,657
+  endpoints, 10,664 at SS where the port paths are lost too). The router's timer times all 19,657
+  (`runs/shift_endpoints_1.rst`); the Liberty views themselves were not compared value by value across modes.
 - The placer puts most of the top's own logic in the north strip; the specification places the matching stage and
   the arbiters in the east strip.
 
@@ -98,7 +119,8 @@ the product rules applied by script, the outline frozen with the RTL and an ECO 
 top's power grid fed at a stated bump array; scan (4 chains an engine, 20 at the top), checked by a shift simulation
 through every chain; a four-state simulation with no unknown control output after reset; flat timing across the
 hierarchy; the placed instance count under its ceiling; coverage and mutants of both levels in CI; hand-off views
-with their read-back (`make views`) and the integration notes ([doc/integration.rst](doc/integration.rst)).
+with their read-back (`make views`), the integration notes ([doc/integration.rst](doc/integration.rst)), and
+release 1.0 from a clean clone (`runs/release_1_0.rst`).
 
 ## Build and test
 
