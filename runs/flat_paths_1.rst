@@ -15,7 +15,7 @@ and ``flat-paths-func-slow-max`` (scripts/flat_paths.tcl, which runs the
 flat check and then prints the worst paths of each clock, all and from
 registers only). The layouts were those of the clean run of release 1.0
 (commit ``6faf3e3``), whose final DEF, GDS and netlists match the working
-build of ``ac2ce72`` by sha256. Each run took 11 to 14 s.
+build of ``ac2ce72`` by sha256. Each run took 11 to 13 s on the working build.
 
 2  Hold at FF
 -------------

@@ -64,8 +64,7 @@ equivalence proof nor sign-off's equiv and rtl checks pair a register stored inv
 
 ## Release 1.0
 
-Release 1.0 is commit `6faf3e3`, and every figure in this file and in the integration notes comes from its clean
-run unless a run is named. It contains the RTL of both levels, the bench and reference model, the constraints of the
+Release 1.0 (commit `6faf3e3`) contains the RTL of both levels, the bench and reference model, the constraints of the
 functional and shift modes, the layout flow, and the commands that rebuild the final databases (`make signoff`) and
 the hand-off views (`make views`): GDS and LEF of both levels, Liberty of each level for each mode at SS, TT and FF,
 the final netlists with and without supplies, the SPEF, the constraints as sign-off read them, the pin tables
@@ -133,6 +132,7 @@ equivalence tools, their versions and which step each runs are in [tools/README.
 | `make ci` | The test command: sign-off of the design, bench, coverage and mutants at both levels, the engine flow through global placement, the equivalence proof of that netlist, early sign-off of both levels, and the floorplan and scan check |
 | `make signoff` | Both levels from the RTL to GDS, ECO stages included, the equivalence proof of the top's final netlist, the whole sign-off command on each, and the project's own checks |
 | `make own-checks` | Scan shift, four-state simulation, flat timing, cell mix, rules reports, mark-to-rate, revisit, the bump feed points and one-bank enqueues |
+| `make flat-paths-func-fast-min` | The worst flat paths of one mode, corner and check, printed for reading (also `-shift-`, `-slow-`, `-max`) |
 | `make views` | The hand-off views of both levels into `build/views`, with a manifest and each view read back |
 | `make view-pictures`, `make pin-tables` | Pictures of both levels with cells and signal routing, and the pin tables in `doc/` |
 | `bash tb/run.sh` | The bench's runs in Verilator |
