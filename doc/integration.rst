@@ -462,6 +462,10 @@ pending list. The open items that bear on integration are the following.
    * - Four-flit offers beside one-flit grants
      - drain window missed at seeds 34 and 45 of seeds 20 to 59
      - cases seeds 1 and 2
+   * - Shift-mode timing in OpenROAD
+     - registers behind a clock gate untimed with ``scan_en`` at 1 (engine
+       10,824 of 19,657 endpoints timed, 10,664 at SS)
+     - shift endpoints 1
 
 --------------------------
 11  Views and commands
