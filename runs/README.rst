@@ -428,6 +428,17 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - shift_endpoints_1.rst
+   * - release 1.0
+     - both
+     - clean clone of 6faf3e3: make signoff (SIGNOFF PASS at both levels,
+       own checks 10 of 11), make views (20 read-backs pass), --release
+       engine SIGNOFF PASS, and top SIGNOFF PASS
+     - +35.9 / 0 engine, +63.9 / 0 top
+     - +11.2 engine, +9.2 top
+     - 0
+     - 0
+     - 15,755 and 94,154 um2
+     - release_1_0.rst
 
 The routed pictures of the engine and the top with placed cells and the
 longest signal nets are doc/txs_engine.png and doc/txs_top.png (make
