@@ -88,7 +88,9 @@ off at either.
   with every slot in use in one backlog bank, against 1,000.
 - ``cases_seeds``: the bench's small-grant case misses its 10,000-cycle
   drain window at seeds 34 and 45 of seeds 20 to 59. The specified drain
-  bound for a queue alone on its sublink passes at all 41 seeds.
+  bound for a queue alone on its sublink passes at all 41 seeds. These
+  figures come from cases seeds 2, and the seed sweep was not run again
+  for the release, whose bench runs the cases test at seed 8.
 
 The weaknesses listed in the README stand as well. Those with a figure are
 hold at FF (+7.3 ps flat, at the input ``scan_in[0]``), the CI time
