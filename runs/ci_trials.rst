@@ -109,3 +109,10 @@ and the mutant steps left out (``CI_MUTANTS=``), passed 11 of 11 steps in
 only records, the README, the specification, the recorded figures and the
 integration notes had changed, and the CI recipe was committed as trial 7
 ran it.
+
+A ninth trial, on a fresh clone of commit ``975246b`` with an empty HOME,
+passed 13 of 13 steps in 2,251 s, with the top's mutant run (2,251 s at 3
+cores) again setting the length and the engine's taking 814 s. Since
+release 1.0 only records, the README, the integration notes and two
+reading scripts with a make target outside CI had changed. Nothing else ran
+on the machine.

@@ -94,5 +94,5 @@ off at either.
 
 The weaknesses listed in the README stand as well. Those with a figure are
 hold at FF (+7.3 ps flat, at the input ``scan_in[0]``), the CI time
-(31 minutes against an aim of 20) and the views' shift-mode read-back in
+(31 and 38 minutes in CI trials 7 and 9 against an aim of 20) and the views' shift-mode read-back in
 OpenROAD, which times 10,824 of the engine's 19,657 endpoints.

@@ -98,9 +98,9 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
 - Hold at FF is the thinnest margin: +11.2 ps in the engine, +9.2 ps at the top and +7.3 ps in flat timing, where
   the thinnest paths start at the inputs `scan_in[0]` and `enq_data` (+7.3 and +8.0 ps) and the worst between
   registers is +10.0 ps (`runs/flat_paths_1.rst`).
-- CI runs the mutants of both levels beside its other steps and took 31 minutes on a clean clone against an aim
-  of 20 (`runs/ci_trials.rst`, trial 7); the top's mutant run alone takes that long at the 3 cores that its memory
-  allows.
+- CI runs the mutants of both levels beside its other steps and took 31 and 38 minutes on clean clones against an
+  aim of 20 (`runs/ci_trials.rst`, trials 7 and 9); the top's mutant run alone takes that long at the 3 cores that
+  its memory allows.
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`.
 - In the shift mode, OpenROAD's timer passes no rising edge through a clock gate whose test enable is held at 1, so
   the views' read-back in `make views` times only the registers on ungated branches there (engine 10,824 of 19,657
