@@ -113,6 +113,6 @@ ran it.
 A ninth trial, on a fresh clone of commit ``975246b`` with an empty HOME,
 passed 13 of 13 steps in 2,251 s, with the top's mutant run (2,251 s at 3
 cores) again setting the length and the engine's taking 814 s. Since
-release 1.0 only records, the README, the integration notes and two
+commit ``6faf3e3`` only records, the README, the integration notes and two
 reading scripts with a make target outside CI had changed. Nothing else ran
 on the machine.
