@@ -443,5 +443,5 @@ last column gives the paths, the diagnosis and the fix.
 The routed pictures of the engine and the top with placed cells and the
 longest signal nets are doc/txs_engine.png and doc/txs_top.png (make
 view-pictures, layouts of ac2ce72); txs_engine.png here shows the engine's
-clock nets at engine sign-off 3. Short sign-off excerpts (engine sign-off 5, top of clean sign-off 3) are
+clock nets at engine sign-off 3. Short sign-off excerpts (the --release runs of release 1.0) are
 txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt.
