@@ -14,7 +14,7 @@ registers are in [doc/interface.rst](doc/interface.rst), and the design review i
 
 Release 1.0 is commit `6faf3e3`. From a clean clone of it, `make signoff` gave SIGNOFF PASS at both levels with
 the locked goals (engine 29 checks, top 30 with the levels and record checks), `make views` built and read back
-every view, and `signoff run --release` gave SIGNOFF PASS at the engine and SIGNOFF PASS at the top
+every view, and `signoff run --release` gave SIGNOFF PASS at both levels
 (`runs/release_1_0.rst`). Of the project's own checks 10 of 11 pass.
 
 Release 1.0 is not signed off at two items of the project's own list in `signoff/pending`, which the sign-off
