@@ -269,6 +269,15 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - 11 of 11 steps, 544 s
      - ci_trials.rst
+   * - CI trial 9
+     - both
+     - CI passed with the mutant runs beside the other steps, on 975246b
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 steps, 2,251 s in all
+     - ci_trials.rst
    * - clean sign-off 1, first attempt
      - both
      - stopped at synthesis in 0.3 s, FLOW_HOME unset

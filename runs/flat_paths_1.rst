@@ -15,7 +15,9 @@ and ``flat-paths-func-slow-max`` (scripts/flat_paths.tcl, which runs the
 flat check and then prints the worst paths of each clock, all and from
 registers only). The layouts were those of the clean run of release 1.0
 (commit ``6faf3e3``), whose final DEF, GDS and netlists match the working
-build of ``ac2ce72`` by sha256. Each run took 11 to 13 s on the working build.
+build of ``ac2ce72`` by sha256. The same three runs, and a first probe of
+the hold paths, were made on the working build first, with the same paths
+and figures, and took 11 to 13 s each.
 
 2  Hold at FF
 -------------

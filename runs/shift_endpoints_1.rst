@@ -59,7 +59,13 @@ at FF (setup / hold). The engine's gave +4,848.2 / +11.4 ps at FF.
 The shift rows of the read-back in ``make views`` cover the registers on
 ungated branches only. The own flat timing check runs in the router's timer
 and times every register in the shift mode (82,327 setup endpoints in both
-modes at SS, counted on the release layouts). The Liberty views hold the
+modes at SS, counted on the release layouts). The count came from a probe
+not kept in the repository, which sourced ``scripts/flat_timing.tcl`` and
+printed ``llength`` of ``find_timing_paths -path_delay max
+-group_path_count 1000000 -endpoint_path_count 1``. A second probe of that
+kind reported the hold path into the gated register
+``u_engine_0/u_sched.g_context[2].u_context.front_bytes[5]`` in the flat
+shift session, clocked through ``clockgate$_107`` (+84.2 ps). The Liberty views hold the
 same number of timing groups in both modes and all corners (334 in the
 engine, 574 in the top), and their values were not compared. Nothing was
 changed, and the integration notes give the figures of both timers.
