@@ -57,7 +57,7 @@ $(2)/3_2_place.odb: $(2)/2_floorplan.odb
 	$$(call run_stage,$(1),$(2),$(3),place,3_place,$(6),$(2)/3_*_*.*)
 
 $(2)/4_clock.odb: $(2)/3_2_place.odb
-	$$(call run_stage,$(1),$(2),$(3),clock,4_clock,$(6) CORNERS='$(REPAIR_CORNERS)',$(2)/4_clock.odb $(2)/4_clock.def $(2)/4_clock.v)
+	$$(call run_stage,$(1),$(2),$(3),clock,4_clock,$(6) CORNERS='$(REPAIR_CORNERS)',$(2)/4_clock.odb $(2)/4_clock.def $(2)/4_clock.v $(2)/scan_chains.txt)
 
 $(2)/5_1_global_route.odb: $(2)/4_clock.odb
 	$$(call run_stage,$(1),$(2),$(3),global_route,5_1_global_route,$(6) CORNERS='$(REPAIR_CORNERS)',$(2)/5_1_global_route.odb $(2)/5_1_global_route.def)

@@ -30,6 +30,16 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Scan chains by clock leaf, now that the leaves stand: each keeps its
+# registers, length and last register, and the scan order of the hand-off
+# is written from here.
+set hold_corner [lindex [session_corners] end]
+set chains [read_scan_chains [file join $results 3_1_scan_chains.txt]]
+set chains [reorder_scan_chains $chains $hold_corner $scan_late_penalty_um \
+  [file join $reports 4_clock_scan_order.rpt]]
+write_scan_chains $chains [file join $results scan_chains.txt]
+estimate_parasitics -placement
+
 repair_design
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin

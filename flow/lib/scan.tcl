@@ -381,8 +381,7 @@ proc connect_chain {chain in_port out_port} {
 # chains: list of {clock_port count}; ports scan_in[i], scan_out[i] from first_index
 proc stitch_scan_chains {chains first_index stripe_um end_patterns file} {
   set index $first_index
-  set summary {}
-  set details {}
+  set stitched {}
   set total 0
   foreach {clock count} $chains {
     set registers [clock_domain_registers $clock]
@@ -394,17 +393,7 @@ proc stitch_scan_chains {chains first_index stripe_um end_patterns file} {
       set in_port "scan_in\[$index\]"
       set out_port "scan_out\[$index\]"
       connect_chain $chain $in_port $out_port
-      set line "chain $index clock $clock length [llength $chain] in $in_port out $out_port"
-      lappend summary $line
-      lappend details $line
-      set position 0
-      foreach inst $chain {
-        lassign [inst_center $inst] x y
-        lappend details [format "  %5d %9.3f %9.3f %s" $position [to_um $x] [to_um $y] \
-          [string map {\\ {}} [$inst getName]]]
-        incr position
-      }
-      puts $line
+      lappend stitched [list $index $clock $in_port $out_port $chain]
       incr total [llength $chain]
       incr index
     }
@@ -413,6 +402,30 @@ proc stitch_scan_chains {chains first_index stripe_um end_patterns file} {
   if {$total != $scan_count} {
     error "chains hold $total registers of $scan_count"
   }
+  write_scan_chains $stitched $file
+  return $total
+}
+
+# The scan order of the hand-off: a summary line a chain, then each chain
+# with its registers in shift order. stitched: list of
+# {index clock in_port out_port registers}
+proc write_scan_chains {stitched file} {
+  set summary {}
+  set details {}
+  foreach entry $stitched {
+    lassign $entry index clock in_port out_port chain
+    set line "chain $index clock $clock length [llength $chain] in $in_port out $out_port"
+    puts $line
+    lappend summary $line
+    lappend details $line
+    set position 0
+    foreach inst $chain {
+      lassign [inst_center $inst] x y
+      lappend details [format "  %5d %9.3f %9.3f %s" $position [to_um $x] [to_um $y] \
+        [string map {\\ {}} [$inst getName]]]
+      incr position
+    }
+  }
   set channel [open $file w]
   puts $channel "# Each register's SI takes the QN of the one before it, so the shifted"
   puts $channel "# data is inverted at every stage. Positions are cell centres in um."
@@ -420,7 +433,236 @@ proc stitch_scan_chains {chains first_index stripe_um end_patterns file} {
   puts $channel ""
   puts $channel [join $details "\n"]
   close $channel
-  return $total
+}
+
+# ---------------------------------------------------------------------------
+# Reordering by clock leaf after the tree
+# ---------------------------------------------------------------------------
+
+# Chains as a scan order file lists them: {index clock in_port out_port
+# registers}, each register found in the database by its name
+proc read_scan_chains {file} {
+  set by_name [dict create]
+  foreach inst [[block] getInsts] {
+    dict set by_name [string map {\\ {}} [$inst getName]] $inst
+  }
+  set headers [dict create]
+  set members [dict create]
+  set current ""
+  set channel [open $file r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^chain (\d+) clock (\S+) length (\d+) in (\S+) out (\S+)$} $line -> index clock length in_port out_port]} {
+      dict set headers $index [list $clock $length $in_port $out_port]
+      set current $index
+    } elseif {[regexp {^\s+\d+\s+\S+\s+\S+\s+(\S+)$} $line -> name]} {
+      if {![dict exists $by_name $name]} {
+        close $channel
+        error "scan register $name of chain $current is not in the database"
+      }
+      dict lappend members $current [dict get $by_name $name]
+    }
+  }
+  close $channel
+  set chains {}
+  foreach index [lsort -integer [dict keys $headers]] {
+    lassign [dict get $headers $index] clock length in_port out_port
+    set registers [expr {[dict exists $members $index] ? [dict get $members $index] : {}}]
+    if {[llength $registers] != $length} {
+      error "chain $index lists [llength $registers] registers, length $length"
+    }
+    lappend chains [list $index $clock $in_port $out_port $registers]
+  }
+  return $chains
+}
+
+proc manhattan_um {a b} {
+  return [to_um [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+
+# Nearest-neighbour walk through insts from a point, the list returned in
+# walking order
+proc walk_nearest {insts from} {
+  set left {}
+  foreach inst $insts {
+    lappend left [list $inst [inst_center $inst]]
+  }
+  set order {}
+  while {$left ne {}} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $left {
+      set distance [manhattan_um $from [lindex $entry 1]]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set entry [lindex $left $best]
+    lappend order [lindex $entry 0]
+    set from [lindex $entry 1]
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+# Each chain keeps its registers, its first scan input net, its length and
+# its last register. Its registers are taken leaf by leaf of the clock
+# tree, so that most hops join two registers on one leaf net, whose clock
+# arrives at both at once. The next leaf is the nearest one, with each
+# picosecond by which its clock arrives later than the current leaf's at
+# the hold corner counted as penalty_um of distance, since such a hop needs
+# hold buffers. Returns the chains in their new order.
+proc reorder_scan_chains {chains corner penalty_um report} {
+  set reordered {}
+  set lines {}
+  set total_hops 0
+  set total_late 0
+  set total_before 0.0
+  set total_after 0.0
+  foreach entry $chains {
+    lassign $entry index clock in_port out_port registers
+    set last [lindex $registers end]
+    set first_net [[[lindex $registers 0] findITerm SI] getNet]
+    if {$first_net eq "NULL"} {
+      error "first register of chain $index has no scan input"
+    }
+
+    # Leaves, with one arrival each at the hold corner
+    set leaves [dict create]
+    foreach inst $registers {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq "NULL"} {
+        error "[$inst getName] has no clock net"
+      }
+      dict lappend leaves [$net getName] $inst
+    }
+    set arrival [dict create]
+    set centre [dict create]
+    dict for {leaf insts} $leaves {
+      set pin [iterm_pin [[lindex $insts 0] findITerm CLK]]
+      set value [clock_arrival $pin $clock $corner]
+      if {$value eq ""} {
+        error "no arrival of $clock at [get_full_name $pin] in $corner"
+      }
+      dict set arrival $leaf $value
+      set xs 0
+      set ys 0
+      foreach inst $insts {
+        lassign [inst_center $inst] x y
+        incr xs $x
+        incr ys $y
+      }
+      dict set centre $leaf [list [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]]
+    }
+    set last_leaf [[[$last findITerm CLK] getNet] getName]
+
+    # Leaf order from the first register's place
+    set point [inst_center [lindex $registers 0]]
+    set current ""
+    set order {}
+    set open [lsearch -all -inline -not -exact [dict keys $leaves] $last_leaf]
+    while {$open ne {}} {
+      set best ""
+      set best_cost 0
+      foreach leaf $open {
+        set cost [manhattan_um $point [dict get $centre $leaf]]
+        if {$current ne ""} {
+          set late [expr {[dict get $arrival $leaf] - [dict get $arrival $current]}]
+          set cost [expr {$cost + $penalty_um * max(0.0, $late)}]
+        }
+        if {$best eq "" || $cost < $best_cost} {
+          set best $leaf
+          set best_cost $cost
+        }
+      }
+      lappend order $best
+      set current $best
+      set point [dict get $centre $best]
+      set open [lsearch -all -inline -not -exact $open $best]
+    }
+    lappend order $last_leaf
+
+    # Registers leaf by leaf, the chain's last register at the very end
+    set point [inst_center [lindex $registers 0]]
+    set chain {}
+    foreach leaf $order {
+      set insts [dict get $leaves $leaf]
+      if {$leaf eq $last_leaf} {
+        set insts [lsearch -all -inline -not -exact $insts $last]
+      }
+      set walked [walk_nearest $insts $point]
+      set chain [concat $chain $walked]
+      if {$walked ne {}} {
+        set point [inst_center [lindex $walked end]]
+      }
+    }
+    lappend chain $last
+    if {[llength $chain] != [llength $registers] || [lsort $chain] ne [lsort $registers]} {
+      error "chain $index lost or gained registers in its new order"
+    }
+
+    # Hops that cross to a later leaf, and the chain's length along its hops
+    set late_hops 0
+    set worst_late 0.0
+    set before 0.0
+    set after 0.0
+    for {set hop 1} {$hop < [llength $chain]} {incr hop} {
+      set from [lindex $chain [expr {$hop - 1}]]
+      set to [lindex $chain $hop]
+      set after [expr {$after + [manhattan_um [inst_center $from] [inst_center $to]]}]
+      set old_from [lindex $registers [expr {$hop - 1}]]
+      set old_to [lindex $registers $hop]
+      set before [expr {$before + [manhattan_um [inst_center $old_from] [inst_center $old_to]]}]
+      set from_leaf [[[$from findITerm CLK] getNet] getName]
+      set to_leaf [[[$to findITerm CLK] getNet] getName]
+      if {$from_leaf ne $to_leaf} {
+        set late [expr {[dict get $arrival $to_leaf] - [dict get $arrival $from_leaf]}]
+        if {$late > 0} {
+          incr late_hops
+          set worst_late [expr {max($worst_late, $late)}]
+        }
+      }
+    }
+
+    # Reconnect: each scan input takes the output of the register before it
+    set old_nets {}
+    set previous $first_net
+    foreach inst $chain {
+      set si [$inst findITerm SI]
+      set old [$si getNet]
+      if {$old ne "NULL" && $old ne $previous} {
+        lappend old_nets [$old getName]
+      }
+      $si disconnect
+      $si connect $previous
+      set previous [register_output_net $inst]
+    }
+    foreach name [lsort -unique $old_nets] {
+      set net [[block] findNet $name]
+      if {$net ne "NULL"} {
+        remove_dead_driver $net
+      }
+    }
+
+    lappend reordered [list $index $clock $in_port $out_port $chain]
+    lappend lines [format "chain %2d  %5d registers  %4d leaves  %4d hops to a later leaf (worst %.1f)  hops %.0f um, before %.0f um" \
+      $index [llength $chain] [dict size $leaves] $late_hops $worst_late $after $before]
+    incr total_hops [expr {[dict size $leaves] - 1}]
+    incr total_late $late_hops
+    set total_before [expr {$total_before + $before}]
+    set total_after [expr {$total_after + $after}]
+  }
+  set channel [open $report w]
+  puts $channel "# Scan chains reordered by clock leaf after the tree, arrivals at $corner,"
+  puts $channel "# [format %.1f $penalty_um] um of distance a picosecond of later arrival"
+  puts $channel [join $lines "\n"]
+  puts $channel [format "all chains: %d leaf changes, %d to a later leaf; hops %.0f um, before %.0f um" \
+    $total_hops $total_late $total_after $total_before]
+  close $channel
+  puts [join $lines "\n"]
+  return $reordered
 }
 
 # ---------------------------------------------------------------------------
