@@ -237,6 +237,126 @@ proc insert_taps {distance halo_x halo_y} {
 }
 
 # ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+
+# The instances whose names match the patterns must be placed inside the
+# box; other cells may share it. Returns the number of instances bound.
+proc bind_units_to_box {name patterns x0 y0 x1 y1} {
+  set region [odb::dbRegion_create [block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+  set bound 0
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        $region addInst $inst
+        incr bound
+        break
+      }
+    }
+  }
+  if {$bound == 0} {
+    error "no instance matches [join $patterns]"
+  }
+  puts [format "%d instances of %s bound to %s, %.3f %.3f %.3f %.3f um" $bound [join $patterns] $name $x0 $y0 $x1 $y1]
+  return $bound
+}
+
+# A register, clock gate, latch or macro: where a logic cone ends
+proc ends_cone {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}]
+}
+
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Adds to a region the logic that serves its instances alone: each
+# combinational cell that a bound instance's inputs, or an output port that
+# matches the patterns, reach back to, and whose outputs reach no other
+# register, macro or port. Returns the number of cells added.
+proc bind_cones_to_region {name port_patterns} {
+  set region [[block] findRegion $name]
+  set bound [dict create]
+  foreach inst [$region getRegionInsts] {
+    dict set bound [$inst getName] 1
+  }
+
+  # Cells whose outputs reach anything else are foreign
+  set foreign [dict create]
+  set queue {}
+  foreach inst [[block] getInsts] {
+    if {[ends_cone $inst] && ![dict exists $bound [$inst getName]]} {
+      lappend queue {*}[input_nets $inst]
+    }
+  }
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![matches_any [$bterm getName] $port_patterns] \
+          && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  for {set next 0} {$next < [llength $queue]} {incr next} {
+    set net [lindex $queue $next]
+    if {[dict exists $seen [$net getName]] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq "" || [ends_cone $driver] || [dict exists $foreign [$driver getName]]} {
+      continue
+    }
+    dict set foreign [$driver getName] 1
+    lappend queue {*}[input_nets $driver]
+  }
+
+  # The rest of the bound instances' fan-in cones join them
+  set queue {}
+  foreach inst [$region getRegionInsts] {
+    lappend queue {*}[input_nets $inst]
+  }
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [matches_any [$bterm getName] $port_patterns] \
+          && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  set added 0
+  for {set next 0} {$next < [llength $queue]} {incr next} {
+    set net [lindex $queue $next]
+    if {[dict exists $seen [$net getName]] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq "" || [ends_cone $driver] || [dict exists $foreign [$driver getName]] \
+          || [dict exists $bound [$driver getName]]} {
+      continue
+    }
+    $region addInst $driver
+    dict set bound [$driver getName] 1
+    incr added
+    lappend queue {*}[input_nets $driver]
+  }
+  puts "$added cells of the bound units' logic cones added to $name"
+  return $added
+}
+
+# ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 

@@ -329,27 +329,29 @@ proc strap_boxes {net_name layer_name} {
 # Supply bumps
 # ---------------------------------------------------------------------------
 
-# Bumps stand on a square grid centred on the core, power and ground by
-# turns in both directions.
-proc bump_grid {pitch} {
+# Bumps stand on a square grid of the given columns and rows centred on the
+# core, power and ground by turns in both directions. Every pad must lie
+# inside the core.
+proc bump_grid {columns rows pitch pad} {
   set core [[block] getCoreArea]
-  set columns [expr {int([to_um [$core dx]] / $pitch)}]
-  set rows [expr {int([to_um [$core dy]] / $pitch)}]
   set first_x [expr {([to_um [$core dx]] - ($columns - 1) * $pitch) / 2}]
   set first_y [expr {([to_um [$core dy]] - ($rows - 1) * $pitch) / 2}]
+  if {$first_x < $pad / 2 || $first_y < $pad / 2} {
+    error "$columns x $rows bumps at $pitch um with $pad um pads do not fit the core"
+  }
   return [list $columns $rows $first_x $first_y]
 }
 
 # Top-layer pairs in step with the bump columns: a column's centre falls
 # between the straps of a pair, so that a pad of either net covers the
 # same number of straps of its own net. Returns spacing, pitch and offset.
-proc bump_column_straps {layer_name width pitch} {
+proc bump_column_straps {layer_name width columns rows pitch pad} {
   set layer [routing_layer $layer_name]
   set spacing [to_um [$layer getSpacing [to_dbu $width] [to_dbu $pitch]]]
   set pairs [expr {int($pitch / (2 * ($width + $spacing)))}]
   set strap_pitch [expr {$pitch / $pairs}]
   set strap_spacing [expr {$strap_pitch / 2 - $width}]
-  set first_x [lindex [bump_grid $pitch] 2]
+  set first_x [lindex [bump_grid $columns $rows $pitch $pad] 2]
   set offset [expr {fmod($first_x - $strap_pitch / 4, $strap_pitch)}]
   if {$offset < $width / 2} {
     set offset [expr {$offset + $strap_pitch}]
@@ -360,9 +362,9 @@ proc bump_column_straps {layer_name width pitch} {
 # Each bump feeds the straps of its net that lie wholly under its pad, at
 # both ends of the pad and at its middle. The feed points go to sign-off's
 # power sources, one line a bump.
-proc report_power_sources {layer_name pitch pad file} {
+proc report_power_sources {layer_name columns rows pitch pad file} {
   set core [[block] getCoreArea]
-  lassign [bump_grid $pitch] columns rows first_x first_y
+  lassign [bump_grid $columns $rows $pitch $pad] columns rows first_x first_y
   set x0 [expr {[to_um [$core xMin]] + $first_x}]
   set y0 [expr {[to_um [$core yMin]] + $first_y}]
   set lines [dict create VDD {} VSS {}]

@@ -32,8 +32,8 @@ lassign [macro_size $mark_table] table_width table_height
 set engine_step_x [common_pitch [list $site_width $m5_pitch]]
 set engine_step_y $m6_pitch
 
-# The outline is the one frozen with the RTL. The engine row and both
-# strips must still fit across it.
+# The outline is set in bump rows. The engine row and the strips must fit
+# inside it.
 set die_width    $die_width_um
 set die_height   $die_height_um
 set core_width   [expr {$die_width - 2 * $margin_x}]
@@ -43,8 +43,8 @@ set row_width    [expr {4 * $engine_width + 3 * $engine_channel_um + 4 * $engine
 if {$west_strip + $row_width + $east_strip_um > $core_width + 1e-6} {
   error "engine row and strips need [expr {$west_strip + $row_width + $east_strip_um}] um of a $core_width um core"
 }
-if {$engine_height + 2 * $strip_min_um > $core_height + 1e-6} {
-  error "engines and strips need [expr {$engine_height + 2 * $strip_min_um}] um of a $core_height um core"
+if {$south_strip_um + $engine_height + $north_strip_min_um > $core_height + 1e-6} {
+  error "engines and strips need [expr {$south_strip_um + $engine_height + $north_strip_min_um}] um of a $core_height um core"
 }
 
 initialize_floorplan -site [$site getName] \
@@ -58,7 +58,7 @@ puts [format "top %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $c
 # ---------------------------------------------------------------------------
 
 # u_engine_0 in the west, each next one a channel further east
-set row_y        [snap_up [expr {$margin_y + ($core_height - $engine_height) / 2}] $engine_step_y]
+set row_y        [snap_up [expr {$margin_y + $south_strip_um}] $engine_step_y]
 set engine_x     [snap_up [expr {$margin_x + $west_strip}] $engine_step_x]
 set engine_west  $engine_x
 foreach engine $engines {
@@ -90,26 +90,24 @@ swap_scan_flops $scan_enable_port
 insert_taps $tap_distance_um $halo_x_um $halo_y_um
 
 # ---------------------------------------------------------------------------
+# East strip
+# ---------------------------------------------------------------------------
+
+# The grant loop lies in the east strip beside the east pins, as the
+# specification places it, and not where the offers and the register bus
+# would draw it over the engines: its named registers and every cell whose
+# outputs serve only them or the east pins. The credit counters stay free,
+# since the register file in the north strip reads them.
+bind_units_to_box east_strip $east_strip_units [expr {$engine_east + $halo_x_um}] $margin_y \
+  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]
+bind_cones_to_region east_strip {grant_* credit_*}
+
+# ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 
-set core_top     [expr {$margin_y + $core_height}]
-set core_right   [expr {$margin_x + $core_width}]
-set middle_x     [snap_down [expr {$die_width / 2}] $m5_pitch]
-
-# Clock in the middle of the south edge, below the two inner engines
-place_pin -pin_name core_clk -layer M5 -location [list $middle_x 0] -force_to_die_boundary
-
-# Descriptors enter on the west edge above the tables, marks at the west
-# end of the south edge
-constrain_pins left [expr {$tables_top + $halo_y_um}] $core_top {enq_*}
-constrain_pins bottom $margin_x [expr {$engine_west + $engine_width / 2}] {mark_*}
-constrain_pins right $margin_y $core_top {grant_* credit_*}
-constrain_pins top $margin_x $core_right {apb_*}
-constrain_pins bottom [expr {$engine_west + $engine_width / 2}] $core_right \
-  {core_rst_n scan_en scan_in*}
-constrain_pins top $margin_x $core_right {scan_out*}
-place_pins -hor_layers M4 -ver_layers M5
+source [file join $flow_dir $level pins.tcl]
+place_level_pins
 
 # ---------------------------------------------------------------------------
 # Product rules and grid
@@ -137,7 +135,8 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch $m8_pitch -offset $m8_offset -starts_with POWER
 
 # M9 pairs in step with the bump columns
-lassign [bump_column_straps M9 $m9_width_um $bump_pitch_um] m9_spacing m9_pitch m9_offset
+lassign [bump_column_straps M9 $m9_width_um $bump_columns $bump_rows $bump_pitch_um $bump_pad_um] \
+  m9_spacing m9_pitch m9_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width_um -spacing $m9_spacing \
   -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M2 M5}
@@ -163,4 +162,5 @@ pdngen -failed_via_report [file join $reports 2_floorplan_failed_vias.rpt]
 # free M7 track over them carries a strap.
 add_engine_track_straps $engines M7 M6 M8 $reserved_every
 check_straps_off_reserved M7 $reserved_every
-report_power_sources M9 $bump_pitch_um $bump_pad_um [file join $reports power_sources.toml]
+report_power_sources M9 $bump_columns $bump_rows $bump_pitch_um $bump_pad_um \
+  [file join $reports power_sources.toml]
