@@ -99,6 +99,18 @@ from_ns = "window_start_ns"
 to_ns   = "window_end_ns"
 
 # ---------------------------------------------------------------------------
+# Area goals
+# ---------------------------------------------------------------------------
+
+# Copies of the top step by whole bump columns (129.6 um) and rows
+# (32.4 um) on the die, so the engine's area goal is set by the top's:
+# six bump rows high with release 1.0's strips. The locked outline goal
+# stays beside it.
+[[goal]]
+figure = "die_area_um2"
+max = 13600
+
+# ---------------------------------------------------------------------------
 # Build products
 # ---------------------------------------------------------------------------
 

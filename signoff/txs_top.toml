@@ -133,92 +133,108 @@ workload = "+test=workload +seed=1"
 from_ns = "window_start_ns"
 to_ns   = "window_end_ns"
 
-# Supply bumps at 32.4 um pitch, power and ground by turns, 16 um pads.
+# Supply bumps, 12 columns by 6 rows at 32.4 um pitch, power and ground by
+# turns, 16 um pads.
 # Each bump feeds the M9 straps of its net under its pad at both ends of
 # the pad and at its middle, as the floorplan writes them to
 # reports/power_sources.toml.
 sources.VDD = [
-  ["M9", 15.714, 20.340], ["M9", 15.714, 27.540], ["M9", 15.714, 34.740], ["M9", 21.114, 20.340], ["M9", 21.114, 27.540], ["M9", 21.114, 34.740], ["M9", 26.514, 20.340], ["M9", 26.514, 27.540], ["M9", 26.514, 34.740],
-  ["M9", 15.714, 85.140], ["M9", 15.714, 92.340], ["M9", 15.714, 99.540], ["M9", 21.114, 85.140], ["M9", 21.114, 92.340], ["M9", 21.114, 99.540], ["M9", 26.514, 85.140], ["M9", 26.514, 92.340], ["M9", 26.514, 99.540],
-  ["M9", 15.714, 149.940], ["M9", 15.714, 157.140], ["M9", 15.714, 164.340], ["M9", 21.114, 149.940], ["M9", 21.114, 157.140], ["M9", 21.114, 164.340], ["M9", 26.514, 149.940], ["M9", 26.514, 157.140], ["M9", 26.514, 164.340],
-  ["M9", 48.114, 52.740], ["M9", 48.114, 59.940], ["M9", 48.114, 67.140], ["M9", 53.514, 52.740], ["M9", 53.514, 59.940], ["M9", 53.514, 67.140], ["M9", 58.914, 52.740], ["M9", 58.914, 59.940], ["M9", 58.914, 67.140],
-  ["M9", 48.114, 117.540], ["M9", 48.114, 124.740], ["M9", 48.114, 131.940], ["M9", 53.514, 117.540], ["M9", 53.514, 124.740], ["M9", 53.514, 131.940], ["M9", 58.914, 117.540], ["M9", 58.914, 124.740], ["M9", 58.914, 131.940],
-  ["M9", 48.114, 182.340], ["M9", 48.114, 189.540], ["M9", 48.114, 196.740], ["M9", 53.514, 182.340], ["M9", 53.514, 189.540], ["M9", 53.514, 196.740], ["M9", 58.914, 182.340], ["M9", 58.914, 189.540], ["M9", 58.914, 196.740],
-  ["M9", 80.514, 20.340], ["M9", 80.514, 27.540], ["M9", 80.514, 34.740], ["M9", 85.914, 20.340], ["M9", 85.914, 27.540], ["M9", 85.914, 34.740], ["M9", 91.314, 20.340], ["M9", 91.314, 27.540], ["M9", 91.314, 34.740],
-  ["M9", 80.514, 85.140], ["M9", 80.514, 92.340], ["M9", 80.514, 99.540], ["M9", 85.914, 85.140], ["M9", 85.914, 92.340], ["M9", 85.914, 99.540], ["M9", 91.314, 85.140], ["M9", 91.314, 92.340], ["M9", 91.314, 99.540],
-  ["M9", 80.514, 149.940], ["M9", 80.514, 157.140], ["M9", 80.514, 164.340], ["M9", 85.914, 149.940], ["M9", 85.914, 157.140], ["M9", 85.914, 164.340], ["M9", 91.314, 149.940], ["M9", 91.314, 157.140], ["M9", 91.314, 164.340],
-  ["M9", 112.914, 52.740], ["M9", 112.914, 59.940], ["M9", 112.914, 67.140], ["M9", 118.314, 52.740], ["M9", 118.314, 59.940], ["M9", 118.314, 67.140], ["M9", 123.714, 52.740], ["M9", 123.714, 59.940], ["M9", 123.714, 67.140],
-  ["M9", 112.914, 117.540], ["M9", 112.914, 124.740], ["M9", 112.914, 131.940], ["M9", 118.314, 117.540], ["M9", 118.314, 124.740], ["M9", 118.314, 131.940], ["M9", 123.714, 117.540], ["M9", 123.714, 124.740], ["M9", 123.714, 131.940],
-  ["M9", 112.914, 182.340], ["M9", 112.914, 189.540], ["M9", 112.914, 196.740], ["M9", 118.314, 182.340], ["M9", 118.314, 189.540], ["M9", 118.314, 196.740], ["M9", 123.714, 182.340], ["M9", 123.714, 189.540], ["M9", 123.714, 196.740],
-  ["M9", 145.314, 20.340], ["M9", 145.314, 27.540], ["M9", 145.314, 34.740], ["M9", 150.714, 20.340], ["M9", 150.714, 27.540], ["M9", 150.714, 34.740], ["M9", 156.114, 20.340], ["M9", 156.114, 27.540], ["M9", 156.114, 34.740],
-  ["M9", 145.314, 85.140], ["M9", 145.314, 92.340], ["M9", 145.314, 99.540], ["M9", 150.714, 85.140], ["M9", 150.714, 92.340], ["M9", 150.714, 99.540], ["M9", 156.114, 85.140], ["M9", 156.114, 92.340], ["M9", 156.114, 99.540],
-  ["M9", 145.314, 149.940], ["M9", 145.314, 157.140], ["M9", 145.314, 164.340], ["M9", 150.714, 149.940], ["M9", 150.714, 157.140], ["M9", 150.714, 164.340], ["M9", 156.114, 149.940], ["M9", 156.114, 157.140], ["M9", 156.114, 164.340],
-  ["M9", 177.714, 52.740], ["M9", 177.714, 59.940], ["M9", 177.714, 67.140], ["M9", 183.114, 52.740], ["M9", 183.114, 59.940], ["M9", 183.114, 67.140], ["M9", 188.514, 52.740], ["M9", 188.514, 59.940], ["M9", 188.514, 67.140],
-  ["M9", 177.714, 117.540], ["M9", 177.714, 124.740], ["M9", 177.714, 131.940], ["M9", 183.114, 117.540], ["M9", 183.114, 124.740], ["M9", 183.114, 131.940], ["M9", 188.514, 117.540], ["M9", 188.514, 124.740], ["M9", 188.514, 131.940],
-  ["M9", 177.714, 182.340], ["M9", 177.714, 189.540], ["M9", 177.714, 196.740], ["M9", 183.114, 182.340], ["M9", 183.114, 189.540], ["M9", 183.114, 196.740], ["M9", 188.514, 182.340], ["M9", 188.514, 189.540], ["M9", 188.514, 196.740],
-  ["M9", 210.114, 20.340], ["M9", 210.114, 27.540], ["M9", 210.114, 34.740], ["M9", 215.514, 20.340], ["M9", 215.514, 27.540], ["M9", 215.514, 34.740], ["M9", 220.914, 20.340], ["M9", 220.914, 27.540], ["M9", 220.914, 34.740],
-  ["M9", 210.114, 85.140], ["M9", 210.114, 92.340], ["M9", 210.114, 99.540], ["M9", 215.514, 85.140], ["M9", 215.514, 92.340], ["M9", 215.514, 99.540], ["M9", 220.914, 85.140], ["M9", 220.914, 92.340], ["M9", 220.914, 99.540],
-  ["M9", 210.114, 149.940], ["M9", 210.114, 157.140], ["M9", 210.114, 164.340], ["M9", 215.514, 149.940], ["M9", 215.514, 157.140], ["M9", 215.514, 164.340], ["M9", 220.914, 149.940], ["M9", 220.914, 157.140], ["M9", 220.914, 164.340],
-  ["M9", 242.514, 52.740], ["M9", 242.514, 59.940], ["M9", 242.514, 67.140], ["M9", 247.914, 52.740], ["M9", 247.914, 59.940], ["M9", 247.914, 67.140], ["M9", 253.314, 52.740], ["M9", 253.314, 59.940], ["M9", 253.314, 67.140],
-  ["M9", 242.514, 117.540], ["M9", 242.514, 124.740], ["M9", 242.514, 131.940], ["M9", 247.914, 117.540], ["M9", 247.914, 124.740], ["M9", 247.914, 131.940], ["M9", 253.314, 117.540], ["M9", 253.314, 124.740], ["M9", 253.314, 131.940],
-  ["M9", 242.514, 182.340], ["M9", 242.514, 189.540], ["M9", 242.514, 196.740], ["M9", 247.914, 182.340], ["M9", 247.914, 189.540], ["M9", 247.914, 196.740], ["M9", 253.314, 182.340], ["M9", 253.314, 189.540], ["M9", 253.314, 196.740],
-  ["M9", 274.914, 20.340], ["M9", 274.914, 27.540], ["M9", 274.914, 34.740], ["M9", 280.314, 20.340], ["M9", 280.314, 27.540], ["M9", 280.314, 34.740], ["M9", 285.714, 20.340], ["M9", 285.714, 27.540], ["M9", 285.714, 34.740],
-  ["M9", 274.914, 85.140], ["M9", 274.914, 92.340], ["M9", 274.914, 99.540], ["M9", 280.314, 85.140], ["M9", 280.314, 92.340], ["M9", 280.314, 99.540], ["M9", 285.714, 85.140], ["M9", 285.714, 92.340], ["M9", 285.714, 99.540],
-  ["M9", 274.914, 149.940], ["M9", 274.914, 157.140], ["M9", 274.914, 164.340], ["M9", 280.314, 149.940], ["M9", 280.314, 157.140], ["M9", 280.314, 164.340], ["M9", 285.714, 149.940], ["M9", 285.714, 157.140], ["M9", 285.714, 164.340],
-  ["M9", 307.314, 52.740], ["M9", 307.314, 59.940], ["M9", 307.314, 67.140], ["M9", 312.714, 52.740], ["M9", 312.714, 59.940], ["M9", 312.714, 67.140], ["M9", 318.114, 52.740], ["M9", 318.114, 59.940], ["M9", 318.114, 67.140],
-  ["M9", 307.314, 117.540], ["M9", 307.314, 124.740], ["M9", 307.314, 131.940], ["M9", 312.714, 117.540], ["M9", 312.714, 124.740], ["M9", 312.714, 131.940], ["M9", 318.114, 117.540], ["M9", 318.114, 124.740], ["M9", 318.114, 131.940],
-  ["M9", 307.314, 182.340], ["M9", 307.314, 189.540], ["M9", 307.314, 196.740], ["M9", 312.714, 182.340], ["M9", 312.714, 189.540], ["M9", 312.714, 196.740], ["M9", 318.114, 182.340], ["M9", 318.114, 189.540], ["M9", 318.114, 196.740],
-  ["M9", 339.714, 20.340], ["M9", 339.714, 27.540], ["M9", 339.714, 34.740], ["M9", 345.114, 20.340], ["M9", 345.114, 27.540], ["M9", 345.114, 34.740], ["M9", 350.514, 20.340], ["M9", 350.514, 27.540], ["M9", 350.514, 34.740],
-  ["M9", 339.714, 85.140], ["M9", 339.714, 92.340], ["M9", 339.714, 99.540], ["M9", 345.114, 85.140], ["M9", 345.114, 92.340], ["M9", 345.114, 99.540], ["M9", 350.514, 85.140], ["M9", 350.514, 92.340], ["M9", 350.514, 99.540],
-  ["M9", 339.714, 149.940], ["M9", 339.714, 157.140], ["M9", 339.714, 164.340], ["M9", 345.114, 149.940], ["M9", 345.114, 157.140], ["M9", 345.114, 164.340], ["M9", 350.514, 149.940], ["M9", 350.514, 157.140], ["M9", 350.514, 164.340],
-  ["M9", 372.114, 52.740], ["M9", 372.114, 59.940], ["M9", 372.114, 67.140], ["M9", 377.514, 52.740], ["M9", 377.514, 59.940], ["M9", 377.514, 67.140], ["M9", 382.914, 52.740], ["M9", 382.914, 59.940], ["M9", 382.914, 67.140],
-  ["M9", 372.114, 117.540], ["M9", 372.114, 124.740], ["M9", 372.114, 131.940], ["M9", 377.514, 117.540], ["M9", 377.514, 124.740], ["M9", 377.514, 131.940], ["M9", 382.914, 117.540], ["M9", 382.914, 124.740], ["M9", 382.914, 131.940],
-  ["M9", 372.114, 182.340], ["M9", 372.114, 189.540], ["M9", 372.114, 196.740], ["M9", 377.514, 182.340], ["M9", 377.514, 189.540], ["M9", 377.514, 196.740], ["M9", 382.914, 182.340], ["M9", 382.914, 189.540], ["M9", 382.914, 196.740],
-  ["M9", 404.514, 20.340], ["M9", 404.514, 27.540], ["M9", 404.514, 34.740], ["M9", 409.914, 20.340], ["M9", 409.914, 27.540], ["M9", 409.914, 34.740], ["M9", 415.314, 20.340], ["M9", 415.314, 27.540], ["M9", 415.314, 34.740],
-  ["M9", 404.514, 85.140], ["M9", 404.514, 92.340], ["M9", 404.514, 99.540], ["M9", 409.914, 85.140], ["M9", 409.914, 92.340], ["M9", 409.914, 99.540], ["M9", 415.314, 85.140], ["M9", 415.314, 92.340], ["M9", 415.314, 99.540],
-  ["M9", 404.514, 149.940], ["M9", 404.514, 157.140], ["M9", 404.514, 164.340], ["M9", 409.914, 149.940], ["M9", 409.914, 157.140], ["M9", 409.914, 164.340], ["M9", 415.314, 149.940], ["M9", 415.314, 157.140], ["M9", 415.314, 164.340],
+  ["M9", 14.850, 9.000], ["M9", 14.850, 16.200], ["M9", 14.850, 23.400], ["M9", 20.250, 9.000], ["M9", 20.250, 16.200], ["M9", 20.250, 23.400], ["M9", 9.450, 9.000], ["M9", 9.450, 16.200], ["M9", 9.450, 23.400],
+  ["M9", 14.850, 73.800], ["M9", 14.850, 81.000], ["M9", 14.850, 88.200], ["M9", 20.250, 73.800], ["M9", 20.250, 81.000], ["M9", 20.250, 88.200], ["M9", 9.450, 73.800], ["M9", 9.450, 81.000], ["M9", 9.450, 88.200],
+  ["M9", 14.850, 138.600], ["M9", 14.850, 145.800], ["M9", 14.850, 153.000], ["M9", 20.250, 138.600], ["M9", 20.250, 145.800], ["M9", 20.250, 153.000], ["M9", 9.450, 138.600], ["M9", 9.450, 145.800], ["M9", 9.450, 153.000],
+  ["M9", 41.850, 41.400], ["M9", 41.850, 48.600], ["M9", 41.850, 55.800], ["M9", 47.250, 41.400], ["M9", 47.250, 48.600], ["M9", 47.250, 55.800], ["M9", 52.650, 41.400], ["M9", 52.650, 48.600], ["M9", 52.650, 55.800],
+  ["M9", 41.850, 106.200], ["M9", 41.850, 113.400], ["M9", 41.850, 120.600], ["M9", 47.250, 106.200], ["M9", 47.250, 113.400], ["M9", 47.250, 120.600], ["M9", 52.650, 106.200], ["M9", 52.650, 113.400], ["M9", 52.650, 120.600],
+  ["M9", 41.850, 171.000], ["M9", 41.850, 178.200], ["M9", 41.850, 185.400], ["M9", 47.250, 171.000], ["M9", 47.250, 178.200], ["M9", 47.250, 185.400], ["M9", 52.650, 171.000], ["M9", 52.650, 178.200], ["M9", 52.650, 185.400],
+  ["M9", 74.250, 9.000], ["M9", 74.250, 16.200], ["M9", 74.250, 23.400], ["M9", 79.650, 9.000], ["M9", 79.650, 16.200], ["M9", 79.650, 23.400], ["M9", 85.050, 9.000], ["M9", 85.050, 16.200], ["M9", 85.050, 23.400],
+  ["M9", 74.250, 73.800], ["M9", 74.250, 81.000], ["M9", 74.250, 88.200], ["M9", 79.650, 73.800], ["M9", 79.650, 81.000], ["M9", 79.650, 88.200], ["M9", 85.050, 73.800], ["M9", 85.050, 81.000], ["M9", 85.050, 88.200],
+  ["M9", 74.250, 138.600], ["M9", 74.250, 145.800], ["M9", 74.250, 153.000], ["M9", 79.650, 138.600], ["M9", 79.650, 145.800], ["M9", 79.650, 153.000], ["M9", 85.050, 138.600], ["M9", 85.050, 145.800], ["M9", 85.050, 153.000],
+  ["M9", 106.650, 41.400], ["M9", 106.650, 48.600], ["M9", 106.650, 55.800], ["M9", 112.050, 41.400], ["M9", 112.050, 48.600], ["M9", 112.050, 55.800], ["M9", 117.450, 41.400], ["M9", 117.450, 48.600], ["M9", 117.450, 55.800],
+  ["M9", 106.650, 106.200], ["M9", 106.650, 113.400], ["M9", 106.650, 120.600], ["M9", 112.050, 106.200], ["M9", 112.050, 113.400], ["M9", 112.050, 120.600], ["M9", 117.450, 106.200], ["M9", 117.450, 113.400], ["M9", 117.450, 120.600],
+  ["M9", 106.650, 171.000], ["M9", 106.650, 178.200], ["M9", 106.650, 185.400], ["M9", 112.050, 171.000], ["M9", 112.050, 178.200], ["M9", 112.050, 185.400], ["M9", 117.450, 171.000], ["M9", 117.450, 178.200], ["M9", 117.450, 185.400],
+  ["M9", 139.050, 9.000], ["M9", 139.050, 16.200], ["M9", 139.050, 23.400], ["M9", 144.450, 9.000], ["M9", 144.450, 16.200], ["M9", 144.450, 23.400], ["M9", 149.850, 9.000], ["M9", 149.850, 16.200], ["M9", 149.850, 23.400],
+  ["M9", 139.050, 73.800], ["M9", 139.050, 81.000], ["M9", 139.050, 88.200], ["M9", 144.450, 73.800], ["M9", 144.450, 81.000], ["M9", 144.450, 88.200], ["M9", 149.850, 73.800], ["M9", 149.850, 81.000], ["M9", 149.850, 88.200],
+  ["M9", 139.050, 138.600], ["M9", 139.050, 145.800], ["M9", 139.050, 153.000], ["M9", 144.450, 138.600], ["M9", 144.450, 145.800], ["M9", 144.450, 153.000], ["M9", 149.850, 138.600], ["M9", 149.850, 145.800], ["M9", 149.850, 153.000],
+  ["M9", 171.450, 41.400], ["M9", 171.450, 48.600], ["M9", 171.450, 55.800], ["M9", 176.850, 41.400], ["M9", 176.850, 48.600], ["M9", 176.850, 55.800], ["M9", 182.250, 41.400], ["M9", 182.250, 48.600], ["M9", 182.250, 55.800],
+  ["M9", 171.450, 106.200], ["M9", 171.450, 113.400], ["M9", 171.450, 120.600], ["M9", 176.850, 106.200], ["M9", 176.850, 113.400], ["M9", 176.850, 120.600], ["M9", 182.250, 106.200], ["M9", 182.250, 113.400], ["M9", 182.250, 120.600],
+  ["M9", 171.450, 171.000], ["M9", 171.450, 178.200], ["M9", 171.450, 185.400], ["M9", 176.850, 171.000], ["M9", 176.850, 178.200], ["M9", 176.850, 185.400], ["M9", 182.250, 171.000], ["M9", 182.250, 178.200], ["M9", 182.250, 185.400],
+  ["M9", 203.850, 9.000], ["M9", 203.850, 16.200], ["M9", 203.850, 23.400], ["M9", 209.250, 9.000], ["M9", 209.250, 16.200], ["M9", 209.250, 23.400], ["M9", 214.650, 9.000], ["M9", 214.650, 16.200], ["M9", 214.650, 23.400],
+  ["M9", 203.850, 73.800], ["M9", 203.850, 81.000], ["M9", 203.850, 88.200], ["M9", 209.250, 73.800], ["M9", 209.250, 81.000], ["M9", 209.250, 88.200], ["M9", 214.650, 73.800], ["M9", 214.650, 81.000], ["M9", 214.650, 88.200],
+  ["M9", 203.850, 138.600], ["M9", 203.850, 145.800], ["M9", 203.850, 153.000], ["M9", 209.250, 138.600], ["M9", 209.250, 145.800], ["M9", 209.250, 153.000], ["M9", 214.650, 138.600], ["M9", 214.650, 145.800], ["M9", 214.650, 153.000],
+  ["M9", 236.250, 41.400], ["M9", 236.250, 48.600], ["M9", 236.250, 55.800], ["M9", 241.650, 41.400], ["M9", 241.650, 48.600], ["M9", 241.650, 55.800], ["M9", 247.050, 41.400], ["M9", 247.050, 48.600], ["M9", 247.050, 55.800],
+  ["M9", 236.250, 106.200], ["M9", 236.250, 113.400], ["M9", 236.250, 120.600], ["M9", 241.650, 106.200], ["M9", 241.650, 113.400], ["M9", 241.650, 120.600], ["M9", 247.050, 106.200], ["M9", 247.050, 113.400], ["M9", 247.050, 120.600],
+  ["M9", 236.250, 171.000], ["M9", 236.250, 178.200], ["M9", 236.250, 185.400], ["M9", 241.650, 171.000], ["M9", 241.650, 178.200], ["M9", 241.650, 185.400], ["M9", 247.050, 171.000], ["M9", 247.050, 178.200], ["M9", 247.050, 185.400],
+  ["M9", 268.650, 9.000], ["M9", 268.650, 16.200], ["M9", 268.650, 23.400], ["M9", 274.050, 9.000], ["M9", 274.050, 16.200], ["M9", 274.050, 23.400], ["M9", 279.450, 9.000], ["M9", 279.450, 16.200], ["M9", 279.450, 23.400],
+  ["M9", 268.650, 73.800], ["M9", 268.650, 81.000], ["M9", 268.650, 88.200], ["M9", 274.050, 73.800], ["M9", 274.050, 81.000], ["M9", 274.050, 88.200], ["M9", 279.450, 73.800], ["M9", 279.450, 81.000], ["M9", 279.450, 88.200],
+  ["M9", 268.650, 138.600], ["M9", 268.650, 145.800], ["M9", 268.650, 153.000], ["M9", 274.050, 138.600], ["M9", 274.050, 145.800], ["M9", 274.050, 153.000], ["M9", 279.450, 138.600], ["M9", 279.450, 145.800], ["M9", 279.450, 153.000],
+  ["M9", 301.050, 41.400], ["M9", 301.050, 48.600], ["M9", 301.050, 55.800], ["M9", 306.450, 41.400], ["M9", 306.450, 48.600], ["M9", 306.450, 55.800], ["M9", 311.850, 41.400], ["M9", 311.850, 48.600], ["M9", 311.850, 55.800],
+  ["M9", 301.050, 106.200], ["M9", 301.050, 113.400], ["M9", 301.050, 120.600], ["M9", 306.450, 106.200], ["M9", 306.450, 113.400], ["M9", 306.450, 120.600], ["M9", 311.850, 106.200], ["M9", 311.850, 113.400], ["M9", 311.850, 120.600],
+  ["M9", 301.050, 171.000], ["M9", 301.050, 178.200], ["M9", 301.050, 185.400], ["M9", 306.450, 171.000], ["M9", 306.450, 178.200], ["M9", 306.450, 185.400], ["M9", 311.850, 171.000], ["M9", 311.850, 178.200], ["M9", 311.850, 185.400],
+  ["M9", 333.450, 9.000], ["M9", 333.450, 16.200], ["M9", 333.450, 23.400], ["M9", 338.850, 9.000], ["M9", 338.850, 16.200], ["M9", 338.850, 23.400], ["M9", 344.250, 9.000], ["M9", 344.250, 16.200], ["M9", 344.250, 23.400],
+  ["M9", 333.450, 73.800], ["M9", 333.450, 81.000], ["M9", 333.450, 88.200], ["M9", 338.850, 73.800], ["M9", 338.850, 81.000], ["M9", 338.850, 88.200], ["M9", 344.250, 73.800], ["M9", 344.250, 81.000], ["M9", 344.250, 88.200],
+  ["M9", 333.450, 138.600], ["M9", 333.450, 145.800], ["M9", 333.450, 153.000], ["M9", 338.850, 138.600], ["M9", 338.850, 145.800], ["M9", 338.850, 153.000], ["M9", 344.250, 138.600], ["M9", 344.250, 145.800], ["M9", 344.250, 153.000],
+  ["M9", 365.850, 41.400], ["M9", 365.850, 48.600], ["M9", 365.850, 55.800], ["M9", 371.250, 41.400], ["M9", 371.250, 48.600], ["M9", 371.250, 55.800], ["M9", 376.650, 41.400], ["M9", 376.650, 48.600], ["M9", 376.650, 55.800],
+  ["M9", 365.850, 106.200], ["M9", 365.850, 113.400], ["M9", 365.850, 120.600], ["M9", 371.250, 106.200], ["M9", 371.250, 113.400], ["M9", 371.250, 120.600], ["M9", 376.650, 106.200], ["M9", 376.650, 113.400], ["M9", 376.650, 120.600],
+  ["M9", 365.850, 171.000], ["M9", 365.850, 178.200], ["M9", 365.850, 185.400], ["M9", 371.250, 171.000], ["M9", 371.250, 178.200], ["M9", 371.250, 185.400], ["M9", 376.650, 171.000], ["M9", 376.650, 178.200], ["M9", 376.650, 185.400],
 ]
 sources.VSS = [
-  ["M9", 18.414, 52.740], ["M9", 18.414, 59.940], ["M9", 18.414, 67.140], ["M9", 23.814, 52.740], ["M9", 23.814, 59.940], ["M9", 23.814, 67.140], ["M9", 29.214, 52.740], ["M9", 29.214, 59.940], ["M9", 29.214, 67.140],
-  ["M9", 18.414, 117.540], ["M9", 18.414, 124.740], ["M9", 18.414, 131.940], ["M9", 23.814, 117.540], ["M9", 23.814, 124.740], ["M9", 23.814, 131.940], ["M9", 29.214, 117.540], ["M9", 29.214, 124.740], ["M9", 29.214, 131.940],
-  ["M9", 18.414, 182.340], ["M9", 18.414, 189.540], ["M9", 18.414, 196.740], ["M9", 23.814, 182.340], ["M9", 23.814, 189.540], ["M9", 23.814, 196.740], ["M9", 29.214, 182.340], ["M9", 29.214, 189.540], ["M9", 29.214, 196.740],
-  ["M9", 50.814, 20.340], ["M9", 50.814, 27.540], ["M9", 50.814, 34.740], ["M9", 56.214, 20.340], ["M9", 56.214, 27.540], ["M9", 56.214, 34.740], ["M9", 61.614, 20.340], ["M9", 61.614, 27.540], ["M9", 61.614, 34.740],
-  ["M9", 50.814, 85.140], ["M9", 50.814, 92.340], ["M9", 50.814, 99.540], ["M9", 56.214, 85.140], ["M9", 56.214, 92.340], ["M9", 56.214, 99.540], ["M9", 61.614, 85.140], ["M9", 61.614, 92.340], ["M9", 61.614, 99.540],
-  ["M9", 50.814, 149.940], ["M9", 50.814, 157.140], ["M9", 50.814, 164.340], ["M9", 56.214, 149.940], ["M9", 56.214, 157.140], ["M9", 56.214, 164.340], ["M9", 61.614, 149.940], ["M9", 61.614, 157.140], ["M9", 61.614, 164.340],
-  ["M9", 83.214, 52.740], ["M9", 83.214, 59.940], ["M9", 83.214, 67.140], ["M9", 88.614, 52.740], ["M9", 88.614, 59.940], ["M9", 88.614, 67.140], ["M9", 94.014, 52.740], ["M9", 94.014, 59.940], ["M9", 94.014, 67.140],
-  ["M9", 83.214, 117.540], ["M9", 83.214, 124.740], ["M9", 83.214, 131.940], ["M9", 88.614, 117.540], ["M9", 88.614, 124.740], ["M9", 88.614, 131.940], ["M9", 94.014, 117.540], ["M9", 94.014, 124.740], ["M9", 94.014, 131.940],
-  ["M9", 83.214, 182.340], ["M9", 83.214, 189.540], ["M9", 83.214, 196.740], ["M9", 88.614, 182.340], ["M9", 88.614, 189.540], ["M9", 88.614, 196.740], ["M9", 94.014, 182.340], ["M9", 94.014, 189.540], ["M9", 94.014, 196.740],
-  ["M9", 115.614, 20.340], ["M9", 115.614, 27.540], ["M9", 115.614, 34.740], ["M9", 121.014, 20.340], ["M9", 121.014, 27.540], ["M9", 121.014, 34.740], ["M9", 126.414, 20.340], ["M9", 126.414, 27.540], ["M9", 126.414, 34.740],
-  ["M9", 115.614, 85.140], ["M9", 115.614, 92.340], ["M9", 115.614, 99.540], ["M9", 121.014, 85.140], ["M9", 121.014, 92.340], ["M9", 121.014, 99.540], ["M9", 126.414, 85.140], ["M9", 126.414, 92.340], ["M9", 126.414, 99.540],
-  ["M9", 115.614, 149.940], ["M9", 115.614, 157.140], ["M9", 115.614, 164.340], ["M9", 121.014, 149.940], ["M9", 121.014, 157.140], ["M9", 121.014, 164.340], ["M9", 126.414, 149.940], ["M9", 126.414, 157.140], ["M9", 126.414, 164.340],
-  ["M9", 148.014, 52.740], ["M9", 148.014, 59.940], ["M9", 148.014, 67.140], ["M9", 153.414, 52.740], ["M9", 153.414, 59.940], ["M9", 153.414, 67.140], ["M9", 158.814, 52.740], ["M9", 158.814, 59.940], ["M9", 158.814, 67.140],
-  ["M9", 148.014, 117.540], ["M9", 148.014, 124.740], ["M9", 148.014, 131.940], ["M9", 153.414, 117.540], ["M9", 153.414, 124.740], ["M9", 153.414, 131.940], ["M9", 158.814, 117.540], ["M9", 158.814, 124.740], ["M9", 158.814, 131.940],
-  ["M9", 148.014, 182.340], ["M9", 148.014, 189.540], ["M9", 148.014, 196.740], ["M9", 153.414, 182.340], ["M9", 153.414, 189.540], ["M9", 153.414, 196.740], ["M9", 158.814, 182.340], ["M9", 158.814, 189.540], ["M9", 158.814, 196.740],
-  ["M9", 180.414, 20.340], ["M9", 180.414, 27.540], ["M9", 180.414, 34.740], ["M9", 185.814, 20.340], ["M9", 185.814, 27.540], ["M9", 185.814, 34.740], ["M9", 191.214, 20.340], ["M9", 191.214, 27.540], ["M9", 191.214, 34.740],
-  ["M9", 180.414, 85.140], ["M9", 180.414, 92.340], ["M9", 180.414, 99.540], ["M9", 185.814, 85.140], ["M9", 185.814, 92.340], ["M9", 185.814, 99.540], ["M9", 191.214, 85.140], ["M9", 191.214, 92.340], ["M9", 191.214, 99.540],
-  ["M9", 180.414, 149.940], ["M9", 180.414, 157.140], ["M9", 180.414, 164.340], ["M9", 185.814, 149.940], ["M9", 185.814, 157.140], ["M9", 185.814, 164.340], ["M9", 191.214, 149.940], ["M9", 191.214, 157.140], ["M9", 191.214, 164.340],
-  ["M9", 212.814, 52.740], ["M9", 212.814, 59.940], ["M9", 212.814, 67.140], ["M9", 218.214, 52.740], ["M9", 218.214, 59.940], ["M9", 218.214, 67.140], ["M9", 223.614, 52.740], ["M9", 223.614, 59.940], ["M9", 223.614, 67.140],
-  ["M9", 212.814, 117.540], ["M9", 212.814, 124.740], ["M9", 212.814, 131.940], ["M9", 218.214, 117.540], ["M9", 218.214, 124.740], ["M9", 218.214, 131.940], ["M9", 223.614, 117.540], ["M9", 223.614, 124.740], ["M9", 223.614, 131.940],
-  ["M9", 212.814, 182.340], ["M9", 212.814, 189.540], ["M9", 212.814, 196.740], ["M9", 218.214, 182.340], ["M9", 218.214, 189.540], ["M9", 218.214, 196.740], ["M9", 223.614, 182.340], ["M9", 223.614, 189.540], ["M9", 223.614, 196.740],
-  ["M9", 245.214, 20.340], ["M9", 245.214, 27.540], ["M9", 245.214, 34.740], ["M9", 250.614, 20.340], ["M9", 250.614, 27.540], ["M9", 250.614, 34.740], ["M9", 256.014, 20.340], ["M9", 256.014, 27.540], ["M9", 256.014, 34.740],
-  ["M9", 245.214, 85.140], ["M9", 245.214, 92.340], ["M9", 245.214, 99.540], ["M9", 250.614, 85.140], ["M9", 250.614, 92.340], ["M9", 250.614, 99.540], ["M9", 256.014, 85.140], ["M9", 256.014, 92.340], ["M9", 256.014, 99.540],
-  ["M9", 245.214, 149.940], ["M9", 245.214, 157.140], ["M9", 245.214, 164.340], ["M9", 250.614, 149.940], ["M9", 250.614, 157.140], ["M9", 250.614, 164.340], ["M9", 256.014, 149.940], ["M9", 256.014, 157.140], ["M9", 256.014, 164.340],
-  ["M9", 277.614, 52.740], ["M9", 277.614, 59.940], ["M9", 277.614, 67.140], ["M9", 283.014, 52.740], ["M9", 283.014, 59.940], ["M9", 283.014, 67.140], ["M9", 288.414, 52.740], ["M9", 288.414, 59.940], ["M9", 288.414, 67.140],
-  ["M9", 277.614, 117.540], ["M9", 277.614, 124.740], ["M9", 277.614, 131.940], ["M9", 283.014, 117.540], ["M9", 283.014, 124.740], ["M9", 283.014, 131.940], ["M9", 288.414, 117.540], ["M9", 288.414, 124.740], ["M9", 288.414, 131.940],
-  ["M9", 277.614, 182.340], ["M9", 277.614, 189.540], ["M9", 277.614, 196.740], ["M9", 283.014, 182.340], ["M9", 283.014, 189.540], ["M9", 283.014, 196.740], ["M9", 288.414, 182.340], ["M9", 288.414, 189.540], ["M9", 288.414, 196.740],
-  ["M9", 310.014, 20.340], ["M9", 310.014, 27.540], ["M9", 310.014, 34.740], ["M9", 315.414, 20.340], ["M9", 315.414, 27.540], ["M9", 315.414, 34.740], ["M9", 320.814, 20.340], ["M9", 320.814, 27.540], ["M9", 320.814, 34.740],
-  ["M9", 310.014, 85.140], ["M9", 310.014, 92.340], ["M9", 310.014, 99.540], ["M9", 315.414, 85.140], ["M9", 315.414, 92.340], ["M9", 315.414, 99.540], ["M9", 320.814, 85.140], ["M9", 320.814, 92.340], ["M9", 320.814, 99.540],
-  ["M9", 310.014, 149.940], ["M9", 310.014, 157.140], ["M9", 310.014, 164.340], ["M9", 315.414, 149.940], ["M9", 315.414, 157.140], ["M9", 315.414, 164.340], ["M9", 320.814, 149.940], ["M9", 320.814, 157.140], ["M9", 320.814, 164.340],
-  ["M9", 342.414, 52.740], ["M9", 342.414, 59.940], ["M9", 342.414, 67.140], ["M9", 347.814, 52.740], ["M9", 347.814, 59.940], ["M9", 347.814, 67.140], ["M9", 353.214, 52.740], ["M9", 353.214, 59.940], ["M9", 353.214, 67.140],
-  ["M9", 342.414, 117.540], ["M9", 342.414, 124.740], ["M9", 342.414, 131.940], ["M9", 347.814, 117.540], ["M9", 347.814, 124.740], ["M9", 347.814, 131.940], ["M9", 353.214, 117.540], ["M9", 353.214, 124.740], ["M9", 353.214, 131.940],
-  ["M9", 342.414, 182.340], ["M9", 342.414, 189.540], ["M9", 342.414, 196.740], ["M9", 347.814, 182.340], ["M9", 347.814, 189.540], ["M9", 347.814, 196.740], ["M9", 353.214, 182.340], ["M9", 353.214, 189.540], ["M9", 353.214, 196.740],
-  ["M9", 374.814, 20.340], ["M9", 374.814, 27.540], ["M9", 374.814, 34.740], ["M9", 380.214, 20.340], ["M9", 380.214, 27.540], ["M9", 380.214, 34.740], ["M9", 385.614, 20.340], ["M9", 385.614, 27.540], ["M9", 385.614, 34.740],
-  ["M9", 374.814, 85.140], ["M9", 374.814, 92.340], ["M9", 374.814, 99.540], ["M9", 380.214, 85.140], ["M9", 380.214, 92.340], ["M9", 380.214, 99.540], ["M9", 385.614, 85.140], ["M9", 385.614, 92.340], ["M9", 385.614, 99.540],
-  ["M9", 374.814, 149.940], ["M9", 374.814, 157.140], ["M9", 374.814, 164.340], ["M9", 380.214, 149.940], ["M9", 380.214, 157.140], ["M9", 380.214, 164.340], ["M9", 385.614, 149.940], ["M9", 385.614, 157.140], ["M9", 385.614, 164.340],
-  ["M9", 407.214, 52.740], ["M9", 407.214, 59.940], ["M9", 407.214, 67.140], ["M9", 412.614, 52.740], ["M9", 412.614, 59.940], ["M9", 412.614, 67.140], ["M9", 418.014, 52.740], ["M9", 418.014, 59.940], ["M9", 418.014, 67.140],
-  ["M9", 407.214, 117.540], ["M9", 407.214, 124.740], ["M9", 407.214, 131.940], ["M9", 412.614, 117.540], ["M9", 412.614, 124.740], ["M9", 412.614, 131.940], ["M9", 418.014, 117.540], ["M9", 418.014, 124.740], ["M9", 418.014, 131.940],
-  ["M9", 407.214, 182.340], ["M9", 407.214, 189.540], ["M9", 407.214, 196.740], ["M9", 412.614, 182.340], ["M9", 412.614, 189.540], ["M9", 412.614, 196.740], ["M9", 418.014, 182.340], ["M9", 418.014, 189.540], ["M9", 418.014, 196.740],
+  ["M9", 12.150, 41.400], ["M9", 12.150, 48.600], ["M9", 12.150, 55.800], ["M9", 17.550, 41.400], ["M9", 17.550, 48.600], ["M9", 17.550, 55.800], ["M9", 22.950, 41.400], ["M9", 22.950, 48.600], ["M9", 22.950, 55.800],
+  ["M9", 12.150, 106.200], ["M9", 12.150, 113.400], ["M9", 12.150, 120.600], ["M9", 17.550, 106.200], ["M9", 17.550, 113.400], ["M9", 17.550, 120.600], ["M9", 22.950, 106.200], ["M9", 22.950, 113.400], ["M9", 22.950, 120.600],
+  ["M9", 12.150, 171.000], ["M9", 12.150, 178.200], ["M9", 12.150, 185.400], ["M9", 17.550, 171.000], ["M9", 17.550, 178.200], ["M9", 17.550, 185.400], ["M9", 22.950, 171.000], ["M9", 22.950, 178.200], ["M9", 22.950, 185.400],
+  ["M9", 44.550, 9.000], ["M9", 44.550, 16.200], ["M9", 44.550, 23.400], ["M9", 49.950, 9.000], ["M9", 49.950, 16.200], ["M9", 49.950, 23.400], ["M9", 55.350, 9.000], ["M9", 55.350, 16.200], ["M9", 55.350, 23.400],
+  ["M9", 44.550, 73.800], ["M9", 44.550, 81.000], ["M9", 44.550, 88.200], ["M9", 49.950, 73.800], ["M9", 49.950, 81.000], ["M9", 49.950, 88.200], ["M9", 55.350, 73.800], ["M9", 55.350, 81.000], ["M9", 55.350, 88.200],
+  ["M9", 44.550, 138.600], ["M9", 44.550, 145.800], ["M9", 44.550, 153.000], ["M9", 49.950, 138.600], ["M9", 49.950, 145.800], ["M9", 49.950, 153.000], ["M9", 55.350, 138.600], ["M9", 55.350, 145.800], ["M9", 55.350, 153.000],
+  ["M9", 76.950, 41.400], ["M9", 76.950, 48.600], ["M9", 76.950, 55.800], ["M9", 82.350, 41.400], ["M9", 82.350, 48.600], ["M9", 82.350, 55.800], ["M9", 87.750, 41.400], ["M9", 87.750, 48.600], ["M9", 87.750, 55.800],
+  ["M9", 76.950, 106.200], ["M9", 76.950, 113.400], ["M9", 76.950, 120.600], ["M9", 82.350, 106.200], ["M9", 82.350, 113.400], ["M9", 82.350, 120.600], ["M9", 87.750, 106.200], ["M9", 87.750, 113.400], ["M9", 87.750, 120.600],
+  ["M9", 76.950, 171.000], ["M9", 76.950, 178.200], ["M9", 76.950, 185.400], ["M9", 82.350, 171.000], ["M9", 82.350, 178.200], ["M9", 82.350, 185.400], ["M9", 87.750, 171.000], ["M9", 87.750, 178.200], ["M9", 87.750, 185.400],
+  ["M9", 109.350, 9.000], ["M9", 109.350, 16.200], ["M9", 109.350, 23.400], ["M9", 114.750, 9.000], ["M9", 114.750, 16.200], ["M9", 114.750, 23.400], ["M9", 120.150, 9.000], ["M9", 120.150, 16.200], ["M9", 120.150, 23.400],
+  ["M9", 109.350, 73.800], ["M9", 109.350, 81.000], ["M9", 109.350, 88.200], ["M9", 114.750, 73.800], ["M9", 114.750, 81.000], ["M9", 114.750, 88.200], ["M9", 120.150, 73.800], ["M9", 120.150, 81.000], ["M9", 120.150, 88.200],
+  ["M9", 109.350, 138.600], ["M9", 109.350, 145.800], ["M9", 109.350, 153.000], ["M9", 114.750, 138.600], ["M9", 114.750, 145.800], ["M9", 114.750, 153.000], ["M9", 120.150, 138.600], ["M9", 120.150, 145.800], ["M9", 120.150, 153.000],
+  ["M9", 141.750, 41.400], ["M9", 141.750, 48.600], ["M9", 141.750, 55.800], ["M9", 147.150, 41.400], ["M9", 147.150, 48.600], ["M9", 147.150, 55.800], ["M9", 152.550, 41.400], ["M9", 152.550, 48.600], ["M9", 152.550, 55.800],
+  ["M9", 141.750, 106.200], ["M9", 141.750, 113.400], ["M9", 141.750, 120.600], ["M9", 147.150, 106.200], ["M9", 147.150, 113.400], ["M9", 147.150, 120.600], ["M9", 152.550, 106.200], ["M9", 152.550, 113.400], ["M9", 152.550, 120.600],
+  ["M9", 141.750, 171.000], ["M9", 141.750, 178.200], ["M9", 141.750, 185.400], ["M9", 147.150, 171.000], ["M9", 147.150, 178.200], ["M9", 147.150, 185.400], ["M9", 152.550, 171.000], ["M9", 152.550, 178.200], ["M9", 152.550, 185.400],
+  ["M9", 174.150, 9.000], ["M9", 174.150, 16.200], ["M9", 174.150, 23.400], ["M9", 179.550, 9.000], ["M9", 179.550, 16.200], ["M9", 179.550, 23.400], ["M9", 184.950, 9.000], ["M9", 184.950, 16.200], ["M9", 184.950, 23.400],
+  ["M9", 174.150, 73.800], ["M9", 174.150, 81.000], ["M9", 174.150, 88.200], ["M9", 179.550, 73.800], ["M9", 179.550, 81.000], ["M9", 179.550, 88.200], ["M9", 184.950, 73.800], ["M9", 184.950, 81.000], ["M9", 184.950, 88.200],
+  ["M9", 174.150, 138.600], ["M9", 174.150, 145.800], ["M9", 174.150, 153.000], ["M9", 179.550, 138.600], ["M9", 179.550, 145.800], ["M9", 179.550, 153.000], ["M9", 184.950, 138.600], ["M9", 184.950, 145.800], ["M9", 184.950, 153.000],
+  ["M9", 206.550, 41.400], ["M9", 206.550, 48.600], ["M9", 206.550, 55.800], ["M9", 211.950, 41.400], ["M9", 211.950, 48.600], ["M9", 211.950, 55.800], ["M9", 217.350, 41.400], ["M9", 217.350, 48.600], ["M9", 217.350, 55.800],
+  ["M9", 206.550, 106.200], ["M9", 206.550, 113.400], ["M9", 206.550, 120.600], ["M9", 211.950, 106.200], ["M9", 211.950, 113.400], ["M9", 211.950, 120.600], ["M9", 217.350, 106.200], ["M9", 217.350, 113.400], ["M9", 217.350, 120.600],
+  ["M9", 206.550, 171.000], ["M9", 206.550, 178.200], ["M9", 206.550, 185.400], ["M9", 211.950, 171.000], ["M9", 211.950, 178.200], ["M9", 211.950, 185.400], ["M9", 217.350, 171.000], ["M9", 217.350, 178.200], ["M9", 217.350, 185.400],
+  ["M9", 238.950, 9.000], ["M9", 238.950, 16.200], ["M9", 238.950, 23.400], ["M9", 244.350, 9.000], ["M9", 244.350, 16.200], ["M9", 244.350, 23.400], ["M9", 249.750, 9.000], ["M9", 249.750, 16.200], ["M9", 249.750, 23.400],
+  ["M9", 238.950, 73.800], ["M9", 238.950, 81.000], ["M9", 238.950, 88.200], ["M9", 244.350, 73.800], ["M9", 244.350, 81.000], ["M9", 244.350, 88.200], ["M9", 249.750, 73.800], ["M9", 249.750, 81.000], ["M9", 249.750, 88.200],
+  ["M9", 238.950, 138.600], ["M9", 238.950, 145.800], ["M9", 238.950, 153.000], ["M9", 244.350, 138.600], ["M9", 244.350, 145.800], ["M9", 244.350, 153.000], ["M9", 249.750, 138.600], ["M9", 249.750, 145.800], ["M9", 249.750, 153.000],
+  ["M9", 271.350, 41.400], ["M9", 271.350, 48.600], ["M9", 271.350, 55.800], ["M9", 276.750, 41.400], ["M9", 276.750, 48.600], ["M9", 276.750, 55.800], ["M9", 282.150, 41.400], ["M9", 282.150, 48.600], ["M9", 282.150, 55.800],
+  ["M9", 271.350, 106.200], ["M9", 271.350, 113.400], ["M9", 271.350, 120.600], ["M9", 276.750, 106.200], ["M9", 276.750, 113.400], ["M9", 276.750, 120.600], ["M9", 282.150, 106.200], ["M9", 282.150, 113.400], ["M9", 282.150, 120.600],
+  ["M9", 271.350, 171.000], ["M9", 271.350, 178.200], ["M9", 271.350, 185.400], ["M9", 276.750, 171.000], ["M9", 276.750, 178.200], ["M9", 276.750, 185.400], ["M9", 282.150, 171.000], ["M9", 282.150, 178.200], ["M9", 282.150, 185.400],
+  ["M9", 303.750, 9.000], ["M9", 303.750, 16.200], ["M9", 303.750, 23.400], ["M9", 309.150, 9.000], ["M9", 309.150, 16.200], ["M9", 309.150, 23.400], ["M9", 314.550, 9.000], ["M9", 314.550, 16.200], ["M9", 314.550, 23.400],
+  ["M9", 303.750, 73.800], ["M9", 303.750, 81.000], ["M9", 303.750, 88.200], ["M9", 309.150, 73.800], ["M9", 309.150, 81.000], ["M9", 309.150, 88.200], ["M9", 314.550, 73.800], ["M9", 314.550, 81.000], ["M9", 314.550, 88.200],
+  ["M9", 303.750, 138.600], ["M9", 303.750, 145.800], ["M9", 303.750, 153.000], ["M9", 309.150, 138.600], ["M9", 309.150, 145.800], ["M9", 309.150, 153.000], ["M9", 314.550, 138.600], ["M9", 314.550, 145.800], ["M9", 314.550, 153.000],
+  ["M9", 336.150, 41.400], ["M9", 336.150, 48.600], ["M9", 336.150, 55.800], ["M9", 341.550, 41.400], ["M9", 341.550, 48.600], ["M9", 341.550, 55.800], ["M9", 346.950, 41.400], ["M9", 346.950, 48.600], ["M9", 346.950, 55.800],
+  ["M9", 336.150, 106.200], ["M9", 336.150, 113.400], ["M9", 336.150, 120.600], ["M9", 341.550, 106.200], ["M9", 341.550, 113.400], ["M9", 341.550, 120.600], ["M9", 346.950, 106.200], ["M9", 346.950, 113.400], ["M9", 346.950, 120.600],
+  ["M9", 336.150, 171.000], ["M9", 336.150, 178.200], ["M9", 336.150, 185.400], ["M9", 341.550, 171.000], ["M9", 341.550, 178.200], ["M9", 341.550, 185.400], ["M9", 346.950, 171.000], ["M9", 346.950, 178.200], ["M9", 346.950, 185.400],
+  ["M9", 368.550, 9.000], ["M9", 368.550, 16.200], ["M9", 368.550, 23.400], ["M9", 373.950, 9.000], ["M9", 373.950, 16.200], ["M9", 373.950, 23.400], ["M9", 379.350, 9.000], ["M9", 379.350, 16.200], ["M9", 379.350, 23.400],
+  ["M9", 368.550, 73.800], ["M9", 368.550, 81.000], ["M9", 368.550, 88.200], ["M9", 373.950, 73.800], ["M9", 373.950, 81.000], ["M9", 373.950, 88.200], ["M9", 379.350, 73.800], ["M9", 379.350, 81.000], ["M9", 379.350, 88.200],
+  ["M9", 368.550, 138.600], ["M9", 368.550, 145.800], ["M9", 368.550, 153.000], ["M9", 373.950, 138.600], ["M9", 373.950, 145.800], ["M9", 373.950, 153.000], ["M9", 379.350, 138.600], ["M9", 379.350, 145.800], ["M9", 379.350, 153.000],
 ]
+
+# ---------------------------------------------------------------------------
+# Area goals
+# ---------------------------------------------------------------------------
+
+# Copies of the top step by whole bump columns (129.6 um) and rows
+# (32.4 um) on the die, so an area goal gains the die nothing unless the
+# top drops a row or a column step. Six bump rows high, about 2:1 with the
+# long side east-west. The locked outline goal stays beside them.
+[[goal]]
+figure = "die_height_um"
+max = 194.4
+
+[[goal]]
+figure = "die_width_over_height"
+value = "die_width_um / die_height_um"
+max = 2.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 83200
 
 # ---------------------------------------------------------------------------
 # Build products

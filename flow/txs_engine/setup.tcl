@@ -27,19 +27,26 @@ set repair_vt_tags      {R L SL}
 set tap_vt_tag          R
 set tap_distance_um     20
 
-# Floorplan: the outline frozen with the RTL, the netlist of then at 52%
-# with both macro columns
-set die_width_um        86.832
-set die_height_um       181.440
+# Floorplan: the outline of the area recovery, 12,125 um2, so that four
+# engines with the top's strips fit three bump columns (388.8 um) by six
+# rows (194.4 um). The synthesized netlist with its scan flops fills 72% of
+# the rows left beside both macro columns; trial outlines placed and routed
+# globally without overflow up to 77% and overflowed at 84%.
+set die_width_um        75.600
+set die_height_um       160.380
 set halo_x_um           2.16
 set halo_y_um           1.08
 set backlog_pattern     *backlog*
 set rate_pattern        *rate*
 set active_pattern      *active*
 
-# Placement: density a little above the rows' fill with padding
-set place_density       0.62
+# Placement: density a little above the rows' fill with padding. Each
+# picosecond by which a scan hop's capturing leaf is clocked later than its
+# launching one counts as this much more distance when the chains are
+# ordered by clock leaf after the tree.
+set place_density       0.86
 set scan_stripe_um      2.7
+set scan_late_penalty_um 2.0
 set place_rc_target     0.9
 set place_setup_margin  10
 

@@ -27,33 +27,44 @@ set repair_vt_tags      {R L SL}
 set tap_vt_tag          R
 set tap_distance_um     20
 
-# Floorplan: the outline frozen with the RTL, four engines in a row with
-# the top's strips at about 2:1
-set die_width_um        433.728
-set die_height_um       217.080
+# Floorplan: six bump rows high (194.4 um), four engines in a row with the
+# top's strips, about 2:1. The south strip carries the dispatch registers
+# and a 64-signal bus; the north strip takes the rest of the height for the
+# offers, the register bus and the sublink masks.
+set die_width_um        388.800
+set die_height_um       194.400
 set engine_channel_um   8.64
 set west_logic_um       15.12
 set east_strip_um       21.6
-set strip_min_um        17.28
+set south_strip_um      14.04
+set north_strip_min_um  17.28
 set halo_x_um           2.16
 set halo_y_um           1.08
 set engine_pattern      u_engine_*
 set descriptor_pattern  *descriptor_copy*
 set mark_pattern        *mark_copy*
 
+# The east strip holds the grant loop beside the east pins: the offer
+# registers, the sublink match and the four grant arbiters, each named by
+# its instance path
+set east_strip_units    {g_offer* u_sublink_match.* g_grant*}
+
 # Resistance of M8 and M9 per micron, from the kit's extraction rules:
 # the platform gives them none, which stops the grid's drop analysis.
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
-# Supply bumps on a square grid, power and ground by turns, each feeding
-# the M9 straps of its net under its 16 um pad
+# Supply bumps on a square grid of 12 columns by 6 rows, power and ground
+# by turns, each feeding the M9 straps of its net under its 16 um pad
 set bump_pitch_um       32.4
+set bump_columns        12
+set bump_rows           6
 set bump_pad_um         16.0
 set m9_width_um         1.6
 
-# Placement
+# Placement, and the scan chains' order by clock leaf as in the engine
 set place_density       0.6
 set scan_stripe_um      5.4
+set scan_late_penalty_um 2.0
 set place_rc_target     0.9
 set place_setup_margin  10
 
