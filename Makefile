@@ -33,6 +33,8 @@ TOP_LAYOUT        = $(BUILD)/layout/txs_top
 ENGINE_PLACED_DEF = $(ENGINE_LAYOUT)/placed.def
 ENGINE_PLACED_V   = $(ENGINE_LAYOUT)/placed.v
 TOP_PLACED_DEF    = $(TOP_LAYOUT)/placed.def
+ENGINE_FINAL_DEF  = $(ENGINE_LAYOUT)/final.def
+TOP_FINAL_DEF     = $(TOP_LAYOUT)/final.def
 
 # Layout stages: rules for the files named above, the engine's views and
 # the targets layout-engine and layout-top
@@ -142,14 +144,16 @@ early-top: $(TOP_PLACED_DEF)
 # ---------------------------------------------------------------------------
 
 .PHONY: check-floorplan-engine check-floorplan-top
-check_floorplan = LEVEL=$(1) DEF=$(2) ENGINE_LEF=$(ENGINE_LAYOUT)/txs_engine.lef \
+check_floorplan = LEVEL=$(1) DEF=$(2) SCAN_ORDER=$(dir $(2))scan_chains.txt ENGINE_LEF=$(ENGINE_LAYOUT)/txs_engine.lef \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan-engine: $(ENGINE_PLACED_DEF)
-	$(call check_floorplan,txs_engine,$(ENGINE_PLACED_DEF))
+# Both run on the final layout, whose scan chains are the ones that the
+# clock stage reordered and wrote to the scan order of the hand-off.
+check-floorplan-engine: $(ENGINE_FINAL_DEF)
+	$(call check_floorplan,txs_engine,$(ENGINE_FINAL_DEF))
 
-check-floorplan-top: $(TOP_PLACED_DEF)
-	$(call check_floorplan,txs_top,$(TOP_PLACED_DEF))
+check-floorplan-top: $(TOP_FINAL_DEF)
+	$(call check_floorplan,txs_top,$(TOP_FINAL_DEF))
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -259,11 +263,11 @@ signoff: signoff-engine signoff-top
 
 signoff-engine: layout-engine
 	signoff run -j $(THREADS) signoff/txs_engine.toml
-	$(call check_floorplan,txs_engine,$(ENGINE_PLACED_DEF))
+	$(call check_floorplan,txs_engine,$(ENGINE_FINAL_DEF))
 
 signoff-top: signoff-engine layout-top equiv-top
 	signoff run -j $(MUTANT_THREADS) signoff/txs_top.toml
-	$(call check_floorplan,txs_top,$(TOP_PLACED_DEF))
+	$(call check_floorplan,txs_top,$(TOP_FINAL_DEF))
 	$(MAKE) --no-print-directory own-checks
 
 .PHONY: clean

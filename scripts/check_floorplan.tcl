@@ -36,9 +36,9 @@ if {$level eq "txs_engine"} {
   set reserved_layer   M6
   set chain_count      4
   set chain_clocks     {core_clk core_clk core_clk core_clk}
-  set frozen_outline   {86.832 181.440}
-  set start_utilization 0.52
-  set utilization_band {0.50 0.62}
+  set outline          {75.600 160.380}
+  set start_utilization 0.724
+  set utilization_band {0.70 0.82}
   set pin_sides {
     bottom {enq_* mark_*}
     top    {nom_* sublink_* reg_*}
@@ -50,9 +50,16 @@ if {$level eq "txs_engine"} {
   set reserved_layer   M7
   set chain_count      20
   set chain_clocks     {core_clk core_clk core_clk apb_clk}
-  set frozen_outline   {433.728 217.080}
+  set outline          {388.800 194.400}
   set start_utilization ""
   set utilization_band {}
+  # Copies step by whole bump columns and rows of the die's array
+  set bump_pitch       32.4
+  set column_step      129.6
+  set max_height       194.4
+  set max_ratio        2.2
+  set slot             {388.8 194.4}
+  set east_strip_units {g_offer* u_sublink_match.* g_grant*}
   set pin_sides {
     left   {enq_*}
     bottom {mark_*}
@@ -100,8 +107,8 @@ proc matches_any {name patterns} {
 }
 
 proc is_physical {master} {
-  return [string match {TAPCELL*} [$master getName]] || [string match {FILLER*} [$master getName]] \
-    || [string match {DECAP*} [$master getName]]
+  set name [$master getName]
+  return [expr {[string match {TAPCELL*} $name] || [string match {FILLER*} $name] || [string match {DECAP*} $name]}]
 }
 
 set die  [$block getDieArea]
@@ -147,17 +154,25 @@ verdict settings/reserved_tracks \
 # Outline
 # ---------------------------------------------------------------------------
 
-lassign $frozen_outline frozen_width frozen_height
-verdict outline/frozen [expr {abs($die_width - $frozen_width) < 0.0005 && abs($die_height - $frozen_height) < 0.0005}] \
-  [format "%.3f x %.3f um, frozen outline %.3f x %.3f um" $die_width $die_height $frozen_width $frozen_height]
+lassign $outline target_width target_height
+verdict outline/size [expr {abs($die_width - $target_width) < 0.0005 && abs($die_height - $target_height) < 0.0005}] \
+  [format "%.3f x %.3f um, outline %.3f x %.3f um" $die_width $die_height $target_width $target_height]
 
 set aspect [expr {$die_width / $die_height}]
 if {$level eq "txs_engine"} {
   verdict outline/aspect [expr {$die_height > $die_width}] \
     [format "%.2f x %.2f um, taller than wide" $die_width $die_height]
 } else {
-  verdict outline/aspect [expr {$aspect >= 1.7 && $aspect <= 2.3}] \
-    [format "%.2f x %.2f um, width over height %.2f, target about 2" $die_width $die_height $aspect]
+  verdict outline/height [expr {$die_height <= $max_height + 0.0005}] \
+    [format "%.3f um high, at most %.1f um (%d bump rows)" $die_height $max_height [expr {round($max_height / $bump_pitch)}]]
+  verdict outline/aspect [expr {$aspect >= 1.7 && $aspect <= $max_ratio}] \
+    [format "%.2f x %.2f um, width over height %.2f, target about 2 and at most %.1f" $die_width $die_height $aspect $max_ratio]
+  set slot_width  [expr {ceil($die_width / $column_step - 1e-9) * $column_step}]
+  set slot_height [expr {ceil($die_height / $bump_pitch - 1e-9) * $bump_pitch}]
+  lassign $slot target_slot_width target_slot_height
+  verdict outline/die_slot [expr {$slot_width <= $target_slot_width + 0.0005 && $slot_height <= $target_slot_height + 0.0005}] \
+    [format "a copy takes %.1f x %.1f um of the die (steps of %.1f x %.1f um), target %.1f x %.1f um" \
+       $slot_width $slot_height $column_step $bump_pitch $target_slot_width $target_slot_height]
 }
 
 # ---------------------------------------------------------------------------
@@ -318,6 +333,21 @@ if {$level eq "txs_engine"} {
   }
   verdict tables/west_strip [expr {$stray eq {} && [llength $tables] == 2}] \
     "[llength $tables] tables, east of the west strip: [join $stray]"
+
+  # The grant loop's named cells lie east of the engine row
+  set last_engine [[lindex $engines end 2] getBBox]
+  set loop_cells 0
+  set outside_strip {}
+  foreach cell $cells {
+    if {[matches_any [$cell getName] $east_strip_units]} {
+      incr loop_cells
+      if {[[$cell getBBox] xMin] < [$last_engine xMax]} {
+        lappend outside_strip [plain [$cell getName]]
+      }
+    }
+  }
+  verdict east_strip/grant_loop [expr {$loop_cells > 0 && $outside_strip eq {}}] \
+    "[expr {$loop_cells - [llength $outside_strip]}] of $loop_cells cells of [join $east_strip_units] east of the engine row, outside: [lrange $outside_strip 0 4]"
 }
 
 # ---------------------------------------------------------------------------
@@ -528,6 +558,7 @@ foreach inst [$block getInsts] {
 }
 
 set chained 0
+set traced [dict create]
 set broken {}
 set mixed {}
 set bad_ends {}
@@ -566,6 +597,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       continue
     }
     lappend clocks [expr {[dict exists $domain [$target getName]] ? [dict get $domain [$target getName]] : "none"}]
+    dict lappend traced $chain [plain [$target getName]]
     set last [$target getName]
     set net [[$target findITerm QN] getNet]
     incr length
@@ -590,6 +622,34 @@ verdict scan/coverage [expr {$own_flops == $scan_flops && $scan_flops > 0}] \
   "$own_flops of $scan_flops scan flops on chains"
 verdict scan/one_clock [expr {$mixed eq {}}] "chains on a wrong or mixed clock: [join $mixed {; }]"
 verdict scan/chain_ends [expr {$bad_ends eq {}}] "chains ending on a synchronizer first stage: [join $bad_ends {; }]"
+
+# The scan order of the hand-off lists each of the level's own chains as
+# the layout wires it
+set order_file $::env(SCAN_ORDER)
+set listed [dict create]
+set differ {}
+if {[file readable $order_file]} {
+  set channel [open $order_file r]
+  set current ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^chain (\d+) } $line -> index]} {
+      set current $index
+    } elseif {[regexp {^\s+\d+\s+\S+\s+\S+\s+(\S+)$} $line -> name]} {
+      dict lappend listed $current $name
+    }
+  }
+  close $channel
+  dict for {index names} $listed {
+    set wired [expr {[dict exists $traced $index] ? [dict get $traced $index] : {}}]
+    if {$wired ne $names} {
+      lappend differ "$index ([llength $names] listed, [llength $wired] wired)"
+    }
+  }
+} else {
+  lappend differ "no file $order_file"
+}
+verdict scan/order_file [expr {$differ eq {} && [dict size $listed] > 0}] \
+  "[dict size $listed] chains of [file tail $order_file] against the wired chains, differing: [join $differ {; }]"
 
 # ---------------------------------------------------------------------------
 # Verdict

@@ -19,7 +19,7 @@ OWN_CHECKS = scan-shift-engine scan-shift-top four-state flat-timing cell-mix \
 
 # Each must fail on its deliberate bad input from tests/cases
 OWN_CHECKS_BAD = scan-shift-bad four-state-bad flat-timing-bad cell-mix-bad power-sources-bad \
-                 one-bank-bad
+                 one-bank-bad check-floorplan-bad
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
@@ -113,6 +113,29 @@ cell-mix:
 
 cell-mix-bad:
 	python3 scripts/cell_mix.py --levels tests/cases/cell_mix_slvt.def tests/cases/cell_mix_slvt.def
+
+# ---------------------------------------------------------------------------
+# Floorplan check on a bad top
+# ---------------------------------------------------------------------------
+
+# The top's final DEF with release 1.0's outline and one grant register
+# west of the engine row, and its scan order less one register. The target
+# fails only when the check fails on all four of these, so a bad input that
+# passes, or fails for another reason, shows as a pass.
+FLOORPLAN_BAD = $(CHECKS_OUT)/floorplan_bad
+
+check-floorplan-bad:
+	@mkdir -p $(FLOORPLAN_BAD)
+	sed -f tests/cases/floorplan_moved.sed $(CHECKS_LAYOUT)/txs_top/final.def > $(FLOORPLAN_BAD)/final.def
+	sed -f tests/cases/scan_order_dropped.sed $(CHECKS_LAYOUT)/txs_top/scan_chains.txt > $(FLOORPLAN_BAD)/scan_chains.txt
+	LEVEL=txs_top DEF=$(FLOORPLAN_BAD)/final.def SCAN_ORDER=$(FLOORPLAN_BAD)/scan_chains.txt \
+	  ENGINE_LEF=$(CHECKS_LAYOUT)/txs_engine/txs_engine.lef \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/check.log 2>&1 \
+	  && status=0 || status=$$?; grep -E '^(FAIL|txs_top:)' $(FLOORPLAN_BAD)/check.log || true; \
+	  for verdict in outline/height outline/die_slot east_strip/grant_loop scan/order_file; do \
+	    grep -q "^FAIL  $$verdict " $(FLOORPLAN_BAD)/check.log || { echo "check-floorplan-bad: $$verdict did not fail"; exit 0; }; \
+	  done; \
+	  [ $$status -ne 0 ] || exit 0; echo "FAIL check-floorplan: the four faults found"; exit 1
 
 # ---------------------------------------------------------------------------
 # Bump feed points in the top's configuration
