@@ -76,9 +76,13 @@ set tree_max_slew_ps    50
 set tree_max_skew_ps    60
 
 # Repair after the tree, at the slow and the fast corner, with the final
-# hold repair on extracted wires once routed (eco.tcl)
+# hold repair on extracted wires once routed (eco.tcl). Hold is repaired to
+# 10 ps here: at 5 ps, sign-off's own extraction read the top's input hold
+# at +3.7 ps at FF against the router's +7.3 ps; at 10 ps it read +6.0 ps.
+# The ECO stage's margin stays at 5 ps, since at 10 ps its hold buffers
+# cost 57 ps of setup.
 set tree_setup_margin   5
-set hold_margin         5
+set hold_margin         10
 
 # Routing
 set route_setup_margin  5
