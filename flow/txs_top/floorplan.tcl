@@ -150,12 +150,17 @@ define_pdn_grid -name engines -voltage_domains CORE -macro -cells txs_engine \
   -halo [list $halo_x_um $halo_y_um $halo_x_um $halo_y_um]
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 
-# Table supply pins are M4 rails: M5 straps over each table reach them
+# Table supply pins are M4 rails: M5 straps over each table reach them.
+# M6 pairs every 5.4 um carry the M5 straps' current to the M7 straps: with
+# the core's M6 pairs every 10.8 um alone, the descriptor table read 1.52%
+# of drop on VSS, against the top's 1.5%, with its VSS bumps 32 um away.
 define_pdn_grid -name tables -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $halo_x_um $halo_y_um $halo_x_um $halo_y_um]
 add_pdn_stripe -grid tables -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid tables -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid tables -layers {M4 M5}
 add_pdn_connect -grid tables -layers {M5 M6}
+add_pdn_connect -grid tables -layers {M6 M7} -cut_pitch 0.078
 pdngen -failed_via_report [file join $reports 2_floorplan_failed_vias.rpt]
 
 # The engines draw about 5 W/mm2 through least-width M6 pins, so every
