@@ -319,3 +319,59 @@ numbers refer to it.
        count is then 7 edges, as measured on an idle block (section 5.2).
      - white-box test tests/mark_to_rate, rate unit tests "mark to update
        in 3 edges" and "mark ahead of parked requests"
+
+Rows A1 to A4 are the findings of a review of the area recovery of release
+1.1, by a reader who had the requirements, the plan and release 1.0 and
+read only. The fixes are those of the specification's sections 7.1 and 7.2,
+the integration notes and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 38 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - A1. An area goal alone buys the die nothing. Copies step by 129.6 um
+       in x and 32.4 um in y, so a 2:1 top of 83,000 um2 takes release
+       1.0's slot of 518.4 x 226.8 um.
+     - high
+     - Goals set in slot steps: top at most 194.4 um high and 2.2 times as
+       wide, 83,200 um2 and engines 13,600 um2 at most, beside the locked
+       goals. The top of release 1.1 is 388.8 x 194.4 um, three column
+       steps by six rows (section 7.2); the integration notes state the
+       copy steps as the assumed die bump field.
+     - sign-off goals on die_area_um2, die_height_um and width over height;
+       own floorplan check outline/height, outline/aspect and
+       outline/die_slot, seen to fail on release 1.0's outline (make
+       check-floorplan-bad)
+   * - A2. Raising the engine's utilization departs from the requirements'
+       52%.
+     - medium
+     - 52% was the starting utilization, which release 1.0 kept. Release
+       1.1 raises it to 72% at the floorplan (76% final) as area recovery,
+       derived in section 7.1 from the measured cells and the trial
+       outlines; the own floorplan check's band follows (70 to 82%).
+     - run record "Area recovery, outline trials": overflow and placed
+       timing at SS of trials from 63% to 89%; own floorplan check
+       utilization
+   * - A3. Chains reordered across chains after the tree change their
+       lengths, and the shift check and the shipped scan order fall
+       behind.
+     - medium
+     - Each chain is ordered again within itself by clock leaf in the
+       clock stage, keeping its registers, length and last register, and
+       the same stage writes the scan order of the hand-off.
+     - own floorplan check scan/chains and scan/order_file on the final
+       DEF (seen to fail on a scan order less one register); own check
+       scan-shift-engine and scan-shift-top through every chain of the
+       final netlists
+   * - A4. A missed goal or moved figures break the verdict: a pending
+       die_area_um2 row gives SIGNOFF OPEN, and the record check fails once
+       the main figures move more than 2% from runs/signoff.csv.
+     - medium
+     - Every goal is met, so none stands pending. Sign-off ran with
+       --record on the final layouts and runs/signoff.csv was committed
+       with them.
+     - sign-off runs with --record of both levels (runs table)

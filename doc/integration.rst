@@ -14,12 +14,14 @@ it. The die's routing reaches its signal pins at the four edges, its clocks
 and resets, its scan ports and its supply bumps, and may pass over it on
 every fifth M7 track.
 
-These notes describe release 1.0 (commit ``6faf3e3``). Figures come from two
-sources. Tables marked *make views* are written from the final databases
-that ``make views`` names in its manifest, and change with every layout.
-Sign-off figures name their run in the runs table. The clean run of release
-1.0 rebuilt the layouts of commit ``ac2ce72`` file for file and gave the
-same sign-off figures as the runs named here (release 1.0 record).
+These notes describe the layouts of release 1.1, the area recovery, as the
+flow of this commit builds them; release 1.0 (commit ``6faf3e3``) is
+described by the notes of that commit. Figures come from two sources.
+Tables marked *make views* are written from the final databases that
+``make views`` names in its manifest, and change with every layout.
+Sign-off figures name their run in the runs table ("area sign-off 1", the
+whole sign-off runs with ``--record`` on these layouts). Release 1.1 has no
+clean-clone release run yet.
 
 --------------------
 1  Outlines
@@ -31,11 +33,11 @@ outlines are the following.
 ==============  ======================  ============  ========================
 Level           Outline (um)            Area (um2)    Source
 ==============  ======================  ============  ========================
-``txs_top``     433.728 x 217.080       94,154        top floorplan log,
+``txs_top``     388.800 x 194.400       75,583        top floorplan log,
                                                       make views
-top core        432.864 x 216.000 at    93,499        top floorplan log
+top core        387.936 x 193.320 at    74,996        top floorplan log
                 (0.432, 0.540)
-``txs_engine``  86.832 x 181.440        15,755        engine abstract,
+``txs_engine``  75.600 x 160.380        12,125        engine abstract,
                                                       make views
 ==============  ======================  ============  ========================
 
@@ -46,11 +48,32 @@ channels between them. Their lower left corners are listed below
 ==============  ===================
 Instance        Lower left (um)
 ==============  ===================
-``u_engine_0``  (36.720, 17.856)
-``u_engine_1``  (132.192, 17.856)
-``u_engine_2``  (227.664, 17.856)
-``u_engine_3``  (323.136, 17.856)
+``u_engine_0``  (36.720, 14.592)
+``u_engine_1``  (120.960, 14.592)
+``u_engine_2``  (205.200, 14.592)
+``u_engine_3``  (289.440, 14.592)
 ==============  ===================
+
+1.1  Die slot
+~~~~~~~~~~~~~
+
+These notes take as the stated assumption that the die's bump field is one
+array of 32.4 um pitch. Each copy of the top needs a die bump of the right
+net over each of its own bumps (section 6.2), and it is placed on a grid of
+0.192 um in x and 0.048 um in y (section 2). A copy can then step from the
+next only by a multiple of 129.6 um in x, the least common multiple of the
+bump pitch and the 0.192 um grid, and of 32.4 um in y. A copy therefore
+takes a die slot of whole steps:
+
+=================  ======================  ==============================
+Release            Outline (um)            Die slot (um)
+=================  ======================  ==============================
+1.0                433.728 x 217.080       518.4 x 226.8 (4 x 7 steps)
+1.1                388.800 x 194.400       388.8 x 194.4 (3 x 6 steps)
+=================  ======================  ==============================
+
+On a die with another bump field, the slot follows from its pitches in the
+same way.
 
 -----------------------------------------
 2  Orientation, placement grid, keep-out
@@ -110,11 +133,11 @@ their edge (make views). Their neighbours are in the pin tables.
 ==============  =====  ==========
 Port            Edge   Offset (um)
 ==============  =====  ==========
-``core_clk``    south  216.876
-``core_rst_n``  south  162.156
-``scan_en``     south  173.388
-``apb_clk``     north  165.036
-``apb_rst_n``   north  157.164
+``core_clk``    south  194.412
+``core_rst_n``  south  179.436
+``scan_en``     south  380.268
+``apb_clk``     north  173.676
+``apb_rst_n``   north  180.972
 ==============  =====  ==========
 
 3.2  Budgets
@@ -210,28 +233,33 @@ views).
 Clock pin    Registers     Corner       Least   Mean    Most    Spread
                                         (ps)    (ps)    (ps)    (ps)
 ===========  ============  ===========  ======  ======  ======  ======
-top          1,722 of the  slow         258.9   275.0   294.8   35.9
-core_clk     top           fast         164.1   180.9   199.2   35.0
-top          86            slow         103.3   104.4   105.2   2.0
-apb_clk                    fast         55.1    57.5    59.5    4.5
-engine       9,026         slow         179.8   190.6   206.8   26.9
-core_clk                   fast         112.9   124.7   132.7   19.8
+top          1,722 of the  slow         251.9   274.5   320.2   68.3
+core_clk     top           fast         159.8   181.1   228.7   68.8
+top          86            slow         113.9   116.5   118.4   4.5
+apb_clk                    fast         62.2    63.9    65.1    2.9
+engine       9,026         slow         168.9   183.4   199.9   31.0
+core_clk                   fast         107.8   116.8   123.5   15.7
 ===========  ============  ===========  ======  ======  ======  ======
 
-The engines' clock pins see the top's ``core_clk`` 76.5 to 79.3 ps after
-the top's pin at the slow corner, so an engine register sits about 268 ps
-behind it, against 275.0 ps for the top's own. The Liberty views of the top
-carry the same tree as minimum and maximum clock tree paths on each clock
-pin. Flat timing across the hierarchy measured 39.6 ps of skew at SS and
-36.1 ps at FF, and 26.9 ps within an engine (own checks 3).
+The engines' clock pins see the top's ``core_clk`` 77.8 to 79.5 ps after
+the top's pin at the slow corner, so an engine register sits about 262 ps
+behind it, against 274.5 ps for the top's own. The latest of the top's
+registers are those of the grant loop in the east strip, about 318 ps
+behind the pin: their leaf buffers are moved to them after the tree is
+built. The Liberty views of the top carry the same tree as minimum and
+maximum clock tree paths on each clock pin. Flat timing across the
+hierarchy measured 76.1 ps of skew at SS and 73.4 ps at FF, against the
+specification's 100 ps, and 31.0 ps within an engine at SS (own check
+flat-timing on the final layouts, runs table "area sign-off 1").
 
-Every input has a minimum delay of 0 from that reference (162.2 ps after
-the ``core_clk`` pin and 54.2 ps after the ``apb_clk`` pin at FF in flat
+Every input has a minimum delay of 0 from that reference (152.8 ps after
+the ``core_clk`` pin and 59.3 ps after the ``apb_clk`` pin at FF in flat
 timing), so the thinnest hold margins of the design lie at the inputs. At
-FF they are +7.3 ps from ``scan_in[0]``, +8.0 ps from ``enq_data`` and
-+9.8 ps from ``apb_pwdata``, against +10.0 ps for the worst path between
-registers (flat paths 1). An input that the die changes earlier than the
-reference arrival takes that time from these margins.
+FF they are +9.2 ps from ``scan_in[0]`` and +11.4 ps from ``apb_pwdata``,
+against +9.4 ps for the worst path between registers, a scan hop in an
+engine's intake (``make flat-paths-func-fast-min`` on the same layouts). An
+input that the die changes earlier than the reference arrival takes that
+time from these margins.
 
 --------------------
 5  Resets
@@ -269,8 +297,8 @@ in the interface document, section 6.
 The top's grid ends in M9 straps of 1.6 um in pairs every 5.4 um, over M8
 straps of 0.78 um in pairs every 2.56 um, as the specification, section
 7.4, describes. The top's abstract gives its supply pins as the M9 straps
-themselves, 80 shapes of ``VDD`` and 79 of ``VSS`` (make views). The engine's
-supply pins are M6 pairs between its reserved tracks, 70 shapes of each net,
+themselves, 72 shapes of ``VDD`` and 71 of ``VSS`` (make views). The engine's
+supply pins are M6 pairs between its reserved tracks, 62 shapes of each net,
 which the top's grid reaches through its M7 and M8 straps.
 
 6.2  Bumps
@@ -282,13 +310,13 @@ top lists as its power sources. The array is the following.
 =======================  ======================================================
 Item                     Value
 =======================  ======================================================
-Bumps                    78 on a square array, 13 columns by 6 rows, 39
-                         ``VDD`` and 39 ``VSS``
+Bumps                    72 on a square array, 12 columns by 6 rows, 36
+                         ``VDD`` and 36 ``VSS``
 Pitch                    32.4 um in both directions
-First bump               ``VDD`` at (22.464, 27.540) um from the top's origin,
+First bump               ``VDD`` at (16.200, 16.200) um from the top's origin,
                          nets alternating along rows and columns
 Pad                      16 um, feeding the three M9 straps of its net under
-                         it at both ends and the middle, 351 feed points a
+                         it at both ends and the middle, 324 feed points a
                          net
 =======================  ======================================================
 
@@ -305,14 +333,16 @@ figures are the following.
 ===========  =======  ==========================  ==========  ==================
 Level        Share    Measured VDD / VSS          Power       Run
 ===========  =======  ==========================  ==========  ==================
-engine       1.0%     0.86% / 0.71%               77.03 mW    engine sign-off 5
-top          1.5%     1.16% / 1.18%               325.3 mW    clean sign-off 2
+engine       1.0%     0.79% / 0.83%               76.82 mW    area sign-off 1
+top          1.5%     1.42% / 1.28%               324.6 mW    area sign-off 1
 ===========  =======  ==========================  ==========  ==================
 
 Power is sign-off's figure on the bench's workload run at the typical corner.
-The top's figure counts each engine with its own 77.03 mW, and the macros
+The top's figure counts each engine with its own 76.82 mW, and the macros
 draw the specification's 3 mW per 1R1W and 4 mW per 256x64 macro. At 0.7 V
-the top draws about 465 mA, near 12 mA for each ``VDD`` bump.
+the top draws about 464 mA, near 13 mA for each of its 36 ``VDD`` bumps.
+The worst drop at the top lies at the middle of the engines' power pins
+(``u_engine_1`` on VDD, ``u_engine_3`` on VSS).
 
 ----------------------------------
 7  Reserved tracks and layers
@@ -326,8 +356,8 @@ and close the rest of the layer.
 ================  =====  ==========  ===============================  ======
 Level             Layer  Direction   Reserved tracks (um)             Count
 ================  =====  ==========  ===============================  ======
-``txs_top``       M7     vertical    x = 0.016 + 0.320 k              1,356
-``txs_engine``    M6     horizontal  y = 0.016 + 0.320 k              567
+``txs_top``       M7     vertical    x = 0.016 + 0.320 k              1,215
+``txs_engine``    M6     horizontal  y = 0.016 + 0.320 k              502
 ================  =====  ==========  ===============================  ======
 
 Signal wires run on M2 to M6 in the engines and on M2 to M7 at the top, and
@@ -341,8 +371,12 @@ and no trunk wire off its layers (``rules_txs_engine.rpt``,
 8  Scan
 --------------------
 
-Every flop is a scan flop, chained in placement order after placement. No
-chain mixes clocks. Each register's SI takes the QN of the one before it, so
+Every flop is a scan flop. The chains are stitched in placement order after
+the first placement and ordered again within each chain once the clock
+tree stands, leaf by leaf of the tree, each chain keeping its registers,
+length and last register; the scan order below is written at that step and
+checked against the final layout by the floorplan check. No chain mixes
+clocks. Each register's SI takes the QN of the one before it, so
 the shifted data is inverted at every stage. The chains are the following
 (``scan_chains.txt`` of each level, make views).
 
@@ -416,26 +450,23 @@ engine's Liberty views. The worst slacks are the following (make views,
 Level       Mode   Setup SS    Hold SS     Setup FF    Hold FF
                    (ps)        (ps)        (ps)        (ps)
 ==========  =====  ==========  ==========  ==========  ==========
-engine      func   +29.5       +27.6       +315.1      +11.4
-engine      shift  +8,918.5    +27.6       +4,854.1    +11.4
-top         func   +55.1       +23.6       +202.4      +9.9
-top         shift  +783.4      +25.0       +930.5      +10.0
+engine      func   +32.2       +25.0       +316.0      +9.3
+engine      shift  +4,724.2    +25.0       +4,855.0    +9.3
+top         func   +37.7       +25.5       +187.5      +10.0
+top         shift  +659.2      +25.5       +884.3      +10.0
 ==========  =====  ==========  ==========  ==========  ==========
 
 The shift rows above cover only the registers on ungated branches. With
 ``scan_en`` held at 1, OpenROAD's timer passes no rising edge through a
-clock gate, so the registers behind one go untimed (engine 10,824
-endpoints against 19,657 in the functional mode), and at SS the port paths
-too, because that corner's reference register sits behind a clock gate
-(10,664). The router's timer times all 19,657 in the shift mode, with setup
-+4,702.7 ps and hold +27.6 ps at SS and +4,848.2 ps and +11.4 ps at FF in
-the engine, and +783.4 / +23.6 ps and +930.5 / +9.8 ps at the top (shift
-endpoints 1). A chip team that times the shift mode in OpenROAD must allow
-for this.
+clock gate, so the registers behind one go untimed (engine 11,162
+endpoints at SS and FF and 11,004 at TT, against 19,657 in the functional
+mode). On release 1.0's layouts the router's timer timed all 19,657 in the
+shift mode (shift endpoints 1); that comparison was not repeated on these
+layouts. A chip team that times the shift mode in OpenROAD must allow for
+this.
 
-Sign-off, with its own extraction, measured +35.9 ps setup and +11.2 ps hold
-in the engine (engine sign-off 5) and +63.9 ps and +9.2 ps at the top (top
-sign-off 2), on the layouts of commit ``ac2ce72``.
+Sign-off, with its own extraction, measured +36.6 ps setup and +8.8 ps hold
+in the engine and +35.2 ps and +9.4 ps at the top (area sign-off 1).
 
 --------------------
 10  Known limits
@@ -452,20 +483,27 @@ pending list. The open items that bear on integration are the following.
      - Figure
      - Run
    * - Hold margin at FF
-     - +11.2 ps engine, +9.2 ps top, +7.3 ps flat (at the input
+     - +8.8 ps engine, +9.4 ps top, +9.2 ps flat (at the input
        ``scan_in[0]``)
-     - engine sign-off 5, top sign-off 2, own checks 3, flat paths 1
+     - area sign-off 1, own checks on the same layouts
+   * - Skew across the hierarchy
+     - 76.1 ps at SS against 100 ps: the grant loop's branch is late
+       (section 4.2)
+     - own checks on the same layouts
+   * - Drop at the top
+     - 1.42% on VDD against the top's 1.5%
+     - area sign-off 1
    * - Enqueues with every slot in one backlog bank
      - 724 to 729 a kcycle per engine against 1,000; three attempts reached
        at most 775 and are not merged
-     - own checks 3, enqueue bank 1 to 3
+     - own checks on the same layouts, enqueue bank 1 to 3
    * - Four-flit offers beside one-flit grants
      - drain window missed at seeds 34 and 45 of seeds 20 to 59
      - cases seeds 1 and 2
    * - Shift-mode timing in OpenROAD
      - registers behind a clock gate untimed with ``scan_en`` at 1 (engine
-       10,824 of 19,657 endpoints timed, 10,664 at SS)
-     - shift endpoints 1
+       11,162 of 19,657 endpoints timed in the read-back)
+     - make views on these layouts, shift endpoints 1
 
 --------------------------
 11  Views and commands

@@ -43,16 +43,15 @@ Grant rate                         1 a cycle per sublink, 4 a cycle in all
 Mark to new rate in force          7 cycles (measured), 11 at most, with
                                    no contention
 Revisit of every destination       at most 896 cycles (under 1 us)
-Top level cells                    9,577 synthesized, 16,967 placed,
+Top level cells                    9,731 synthesized, 18,302 placed,
                                    2 macros
-Engine cells                       40,863 synthesized, 44,801 placed,
+Engine cells                       40,863 synthesized, 43,928 placed,
                                    8 macros
-Placed instances                   196,171 (top and four engines)
+Placed instances                   194,014 (top and four engines)
 Macros                             34
-Engine outline                     86.832 x 181.440 um, frozen with the
-                                   RTL (section 7.1)
-Top outline                        433.728 x 217.080 um, frozen with the
-                                   RTL (section 7.2)
+Engine outline                     75.600 x 160.380 um (section 7.1)
+Top outline                        388.800 x 194.400 um, six bump rows by
+                                   three bump columns (section 7.2)
 =================================  ==========================================
 
 Port fields carry a 3-bit class so that a later memory plan can take up to
@@ -79,10 +78,13 @@ Two classes would save 34,872 cells of the 162,702 but no macro. One ring
 macro of each engine would then hold nothing and half of each backlog
 macro's words would go unused, so the 34-macro plan would no longer serve.
 The early estimates (engine 22,000, top 14,000, unique 36,000, about
-102,000 placed) are replaced by the measured sizes of the layouts built at
-commit ``ac2ce72`` (run record "Placed instances, by kind and cause"). The
-engine outline was derived from the engine's size at RTL freeze and is held
-since (section 7.1).
+102,000 placed) are replaced by the measured sizes of the layouts, counted
+by the own check ``cell_mix`` from the final layouts of the area recovery
+(run record "Area recovery, outline trials"). Release 1.0's layouts held
+196,171 (run record "Placed instances, by kind and cause"). The top's
+synthesized count follows the engine's timing view, which it is
+synthesized against. Both outlines were set again for release 1.1 from the
+die's bump steps and the measured cells (section 7).
 
 -----------------
 2  Top level
@@ -887,65 +889,113 @@ pins facing west, the rate-state macros to the south. The logic lies between
 the columns, with the intake, backlog pipelines and rate lanes in the south
 half and the rings and scheduler in the north half.
 
-The outline was derived from the measured size at RTL freeze and is now a
-stated figure of the floorplan, so that later netlists fit inside it. The
-logic needs the
-synthesized cell area at the starting utilization of 52%, and each macro
-column blocks its own area and a halo of 2.16 um east-west and 1.08 um
-north-south. Both columns stand on the south edge.
+Each macro column blocks its own area and a halo of 2.16 um east-west and
+1.08 um north-south. Both columns stand on the south edge.
+
+At RTL freeze the outline was derived from the synthesized cell area at a
+starting utilization of 52%, which gave 86.832 x 181.440 um (15,755 um2),
+and release 1.0 kept it. Release 1.1 raises the utilization as area
+recovery. A copy of the top steps over the die by whole bump columns and
+rows (section 7.2), so the engine's outline follows from the top's: four
+engines and the top's strips in three bump columns, and the engine row and
+the strips in six bump rows. The measured cells then decide whether that
+outline places and routes.
 
 =================================  =============================================
 Figure                             Derivation
 =================================  =============================================
-west column                        4 x 33.6 = 134.4 um of macros
+west column                        4 x 33.6 = 134.4 um of macros, so the
+                                   height is at least 136.6 um with the
+                                   margins and the halo
 east column                        2 x 33.6 + 2 x 28.0 = 123.2 um of macros
-logic area                         synthesized cell area / 0.52
-engine area                        logic area plus each column's area with
-                                   its halo
-height over width                  2.1, so that a row of four engines with
-                                   the top's strips comes out at 2:1
-height                             at least the west column with its halo
+height                             the top's 194.4 um less its margins
+                                   (1.08 um), the south strip (14.04 um) and
+                                   at least 17.28 um of north strip: at most
+                                   162.0 um; 160.38 um (594 rows)
+width                              the top's 388.8 um less its margins
+                                   (0.864 um), the west strip (36.16 um),
+                                   three channels (25.92 um) and at least
+                                   21.6 um of east strip, placed on the
+                                   engine's 0.432 um step: at most
+                                   75.63 um an engine; 75.6 um (175 steps)
+area                               12,125 um2, against 13,600 um2 at most
+                                   (the goal set by six bump rows with
+                                   release 1.0's strips)
+utilization                        6,641 um2 of synthesized cells with their
+                                   scan flops over 9,168 um2 of rows beside
+                                   the columns: 72.4% at the floorplan
+                                   (52% in release 1.0); 76.0% in the final
+                                   layout, clock tree and repairs included
+height over width                  2.12
 =================================  =============================================
 
-The engine is about 40,900 synthesized cells, against the early estimate of
-22,000, and its outline from that size is 86.832 x 181.440 um. Padding of one site beside
-each scan flop and each cell of four or more inputs takes part of the 48%
-left free. Routing on M6 over the engines loses every fifth track to the
-product rules.
+The figure of 72% stands because the trial outlines of the run record "Area
+recovery, outline trials" placed and routed globally without overflow, with
+setup met at SS after the tree, from 63% to 84% at the floorplan (up to 89%
+of the rows at global routing), and the outline of 72% closed through
+detailed routing with setup 31.7 ps and hold 9.4 ps to spare in the
+router's own timing. A smaller engine gains the die nothing: the next step
+down is five bump rows (162.0 um), which would leave at most 23.7 um for
+both strips beside engines at least 137.2 um high, about 89% full at the
+floorplan. Padding of one site beside each scan flop and each cell of four
+or more inputs takes part of the rows left free. Routing on M6 over the
+engines loses every fifth track to the product rules.
 
 7.2  Top level
 ~~~~~~~~~~~~~~
 
-The top outline was derived from the engine row and the strips at RTL
-freeze and is held at 433.728 x 217.080 um since.
+The die places the eight copies of the top on a grid of 0.192 um in x and
+0.048 um in y, with a die bump of the right net over each of the top's
+bumps, and the top's bumps stand at a 32.4 um pitch. On a die whose bump
+field is one array of 32.4 um pitch, which these notes and the integration
+notes take as the stated assumption, a copy can only step by 129.6 um in x
+(a common multiple of 32.4 um and the 0.192 um grid) and 32.4 um in y. A
+copy therefore takes a die slot of whole steps, and a smaller top gains the
+die nothing unless it drops a row or a column step. Release 1.0's
+433.728 x 217.080 um top took 518.4 x 226.8 um (four column steps, seven
+rows). The top of release 1.1 takes three column steps and six rows.
 
 =================================  =============================================
 Figure                             Derivation
 =================================  =============================================
-engine row                         4 engine widths + 3 x 12 um
-west strip                         2.0 + 16.72 + 2.0 um for the two 256x64
+height                             six bump rows, 194.4 um
+width                              three column steps, 388.8 um, so that
+                                   width over height is 2.0
+engine row                         4 x 75.6 + 3 x 8.64 = 328.32 um
+west strip                         2.16 + 16.72 + 2.16 um for the two 256x64
                                    tables in a column (42.0 um each), plus
-                                   about 9 um for both intakes, 30 um
-east strip                         24 um, so that the match stage and the four
-                                   arbiters lie beside the east port
-                                   registers
-width                              30 um + engine row + 24 um
-north strip                        19 um, set by wiring: at its east end it
-                                   carries about 360 signals (112 offer bits,
-                                   4 outcomes, 64 ``sublink_avail`` bits, 8
-                                   preference bits and 175 register bus
-                                   bits), about half the M4 and M6 tracks
-                                   of a 19 um strip
-south strip                        14 um for the dispatch registers and a
+                                   15.12 um for both intakes, 36.16 um
+east strip                         23.33 um from the engine row to the core's
+                                   edge: the offer registers, the sublink
+                                   match and the four grant arbiters with
+                                   their logic, beside the grant and credit
+                                   pins
+south strip                        14.04 um for the dispatch registers and a
                                    64-signal bus
-height                             14 um + engine height + 19 um at least,
-                                   raised to half the width for 2:1
+north strip                        the rest, 18.9 um: at its east end it
+                                   carries the offers, outcomes,
+                                   ``sublink_avail`` and preference bits and
+                                   the register bus, about 360 signals
+area                               75,583 um2, against 83,200 um2 at most
+                                   (94,154 um2 in release 1.0)
 =================================  =============================================
 
-The top's own logic (8,574 cells in the trial synthesis) fills a small part
-of the strip area, so the strips are sized by their macros, pins and wiring
-and not by cell area. The top routes on M7 over the engines, which route
-only up to M6.
+The top's own logic (9,731 synthesized cells) fills a small part of the
+strip area, so the strips are sized by their macros, pins and wiring and
+not by cell area. The grant loop is bound to the east strip: its named
+registers and each cell whose outputs serve only them or the east pins must
+be placed there, and the grant and credit pins are placed again along the
+east edge once the cells have settled. The credit counters stay free, since
+the register file in the north strip reads them; in a trial that bound them
+as well and placed the pins only once, those reads missed setup at SS by
+212 ps after the clock tree. The top routes on M7 over the
+engines, which route only up to M6, so the north and south strips carry
+every east-west signal. The placer keeps other cells out of the bound
+region, so the clock buffers whose registers all lie in the east strip are
+moved to their registers and bound with them. Global routing of the final
+top had no overflow; its tightest spot, 117% of what detailed routing can
+fill, lies in the north strip over the north-east corner of
+``u_engine_0``, and detailed routing left no violation.
 
 7.3  Pins
 ~~~~~~~~~
@@ -988,7 +1038,8 @@ The top grid is built to carry it there, as the following table shows.
 Layer      Top-level grid
 =========  =====================================================================
 M5         0.12 um pairs every 5.4 um
-M6         0.288 um pairs every 10.8 um outside the engines
+M6         0.288 um pairs every 10.8 um outside the engines, and every
+           5.4 um over the two tables
 M7         least-width straps on each of the four free tracks of every five
            over the engines, least-width pairs every 2.56 um elsewhere, none
            on a reserved track
@@ -997,12 +1048,13 @@ M9         1.6 um pairs every 5.4 um, three straps of a net under each pad
 =========  =====================================================================
 
 The supply bumps stand on a square array of 32.4 um pitch, centred on the
-core, 13 columns by 6 rows, with power and ground alternating in both
-directions (39 of each). Each 16 um pad feeds the M9 straps of its net
+core, 12 columns by 6 rows, with power and ground alternating in both
+directions (36 of each). Each 16 um pad feeds the M9 straps of its net
 under it, which gives about 12 mA for each power bump. The floorplan writes
 the feed points, and sign-off takes them as its power sources. A study of
-the floorplan with sign-off's layer resistances read a drop of about 1.6%
-at a pitch of 43.2 um, above the top's share of 1.5%, and 1.1% at 32.4 um.
+release 1.0's floorplan with sign-off's layer resistances read a drop of
+about 1.6% at a pitch of 43.2 um, above the top's share of 1.5%, and 1.1%
+at 32.4 um.
 
 ------------------
 8  Clocks
@@ -1122,8 +1174,14 @@ top ports          20        ``scan_in[3:0]`` and ``scan_out[3:0]`` for the
 
 No chain mixes clocks, and no chain ends on a synchronizer's first stage. The
 RTL ties the top's own ``scan_out[3:0]`` to 0 and passes the engines' scan
-ports through, and the flow stitches the chains after placement in
-placement order. Shift runs at 100 MHz, so a load takes 10 ns for each flop
+ports through. The flow stitches the chains after the first placement in
+placement order, and orders each chain again once the clock tree stands:
+leaf by leaf of the tree, so that most hops join two registers on one leaf
+net, each chain keeping its registers, its length and its last register.
+The scan order of the hand-off is written at that step, and the floorplan
+check traces the final layout's chains against it. In release 1.0 the
+engine carried 461 hold buffers on scan hops; the reordered engine carries
+56. Shift runs at 100 MHz, so a load takes 10 ns for each flop
 of the longest chain.
 
 Register groups of 8 bits or more with a common enable are clocked through

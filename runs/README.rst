@@ -448,9 +448,31 @@ last column gives the paths, the diagnosis and the fix.
      - 0
      - 15,755 and 94,154 um2
      - release_1_0.rst
+   * - area trials 1
+     - both
+     - engine outlines A to F to global routing (D, the one taken, to
+       GDS), top trials T0 to T5 (T2 and T4 stopped at sign-off: clock
+       slew, drop at a table)
+     - engine D +20.7 / 0 at global routing; top T5 +19.9 / 0
+     - engine D +9.4, top T5 +10.0
+     - 0 from A to E (F stopped at placement, 89% of rows)
+     - 0 (D, T5 in the router)
+     - engine 10,369 to 13,441 um2; top 388.8 x 194.4 um
+     - area_trials_1.rst
+   * - area sign-off 1
+     - both
+     - whole sign-off with --record on the layouts of c8012da: engine
+       SIGNOFF PASS (28), top SIGNOFF PASS (29); own checks; make views
+       (20 read-backs pass)
+     - +36.6 / 0 engine, +35.2 / 0 top
+     - +8.8 engine, +9.4 top
+     - 0
+     - 0
+     - 12,125 and 75,583 um2
+     - area_signoff_1.rst
 
 The routed pictures of the engine and the top with placed cells and the
-longest signal nets are doc/txs_engine.png and doc/txs_top.png (make
-view-pictures, layouts of ac2ce72); txs_engine.png here shows the engine's
+longest signal nets are doc/txs_engine.png and doc/txs_top.png (the
+view-pictures scripts on the layouts of area sign-off 1); txs_engine.png here shows the engine's
 clock nets at engine sign-off 3. Short sign-off excerpts (the --release runs of release 1.0) are
 txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt.

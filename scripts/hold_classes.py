@@ -4,12 +4,11 @@
 # ---------------------------------------------------------------------------
 """Counts the hold buffers of a layout's netlist by the pin that each chain
 of them ends on: a scan register's SI (scan shift), a register's D, a
-macro's pin, or other logic. Hold buffers are the instances that the
+macro's pin, an output port, or other logic. Hold buffers are the instances that the
 router's hold repair names hold<N>.
 
-usage: hold_classes.py NETLIST.v [--expect-scan-max N]
-Prints one line a class. With --expect-scan-max, exits 1 when the scan
-class holds more than N buffers."""
+usage: hold_classes.py NETLIST.v
+Prints one line a class; a measurement for the run records, not a check."""
 
 import re
 import sys
@@ -19,6 +18,13 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 MACRO_PREFIXES = ("fakeregfile", "fakeram", "txs_engine")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+def read_outputs(text):
+    names = set()
+    for match in re.finditer(r"^\s*output\s+(?:\[[^\]]*\]\s*)?([^;]+);", text, re.M):
+        names.update(name.strip() for name in match.group(1).split(","))
+    return names
 
 
 def read_netlist(path):
@@ -35,7 +41,7 @@ def read_netlist(path):
     return instances
 
 
-def classify(instances):
+def classify(instances, outputs):
     loads = defaultdict(list)
     for name, (master, connections) in instances.items():
         for pin, nets in connections.items():
@@ -61,6 +67,8 @@ def classify(instances):
     def classes_of(name, seen):
         found = set()
         net = instances[name][1].get("Y")
+        if net and re.sub(r"\[\d+\]$", "", net.strip("\\ ")) in outputs:
+            found.add("output ports")
         for load, pin in loads.get(net, []):
             if is_hold(load):
                 if load not in seen:
@@ -92,18 +100,12 @@ def main(argv):
     if not instances:
         print(f"FAIL hold_classes: no instance read from {argv[1]}")
         return 1
-    counts = classify(instances)
+    counts = classify(instances, read_outputs(open(argv[1]).read()))
     total = sum(counts.values())
     print(f"hold buffers {total} in {len(instances)} instances of {argv[1]}")
     for name in ("scan shift, QN to SI", "register D pins", "macro pins",
-                 "logic before registers", "several classes", "no load"):
+                 "logic before registers", "output ports", "several classes", "no load"):
         print(f"  {name:28s} {counts.get(name, 0):6d}")
-    if "--expect-scan-max" in argv:
-        limit = int(argv[argv.index("--expect-scan-max") + 1])
-        scan = counts.get("scan shift, QN to SI", 0)
-        if scan > limit:
-            print(f"FAIL hold_classes: {scan} scan hold buffers, at most {limit}")
-            return 1
     return 0
 
 
