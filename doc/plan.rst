@@ -931,13 +931,15 @@ height over width                  2.12
 
 The figure of 72% stands because the trial outlines of the run record "Area
 recovery, outline trials" placed and routed globally without overflow, with
-setup met at SS after the tree, from 63% to 84% at the floorplan (up to 89%
+setup met at SS at placement and on global routes, from 63% to 84% at the
+floorplan (up to 89%
 of the rows at global routing), and the outline of 72% closed through
 detailed routing with setup 31.7 ps and hold 9.4 ps to spare in the
 router's own timing. A smaller engine gains the die nothing: the next step
 down is five bump rows (162.0 um), which would leave at most 23.7 um for
 both strips beside engines at least 137.2 um high, about 89% full at the
-floorplan. Padding of one site beside each scan flop and each cell of four
+floorplan; such an engine (trial F) missed setup at placement and its
+detailed placement failed after the tree. Padding of one site beside each scan flop and each cell of four
 or more inputs takes part of the rows left free. Routing on M6 over the
 engines loses every fifth track to the product rules.
 

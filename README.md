@@ -14,8 +14,9 @@ registers are in [doc/interface.rst](doc/interface.rst), and the design review i
 
 Release 1.0 is commit `6faf3e3`. From a clean clone of it, `make signoff` gave SIGNOFF PASS at both levels with
 the locked goals, `make views` built and read back every view, and `signoff run --release` gave SIGNOFF PASS at
-both levels (`runs/release_1_0.rst`). It still builds from its commit with the same locked limits:
-`git checkout 6faf3e3`, then `make signoff` and `make views` in a clean clone beside the locked limits.
+both levels (`runs/release_1_0.rst`). To rebuild it, clone the repository at `6faf3e3` beside the locked limits
+and run `make signoff` and `make views` there; the locked limits, bench and model are those it was signed off
+with. That rebuild was not run again after release 1.0.
 
 Release 1.1, area recovery, is in progress. Its layouts are those that the flow of commit `c8012da` builds: an engine
 of 75.6 x 160.38 um and a top of 388.8 x 194.4 um, which takes a die slot of three bump columns by six rows against
