@@ -116,3 +116,11 @@ cores) again setting the length and the engine's taking 814 s. Since
 commit ``6faf3e3`` only records, the README, the integration notes and two
 reading scripts with a make target outside CI had changed. Nothing else ran
 on the machine.
+
+A tenth trial, on a fresh clone of commit ``5651ff6`` with an empty HOME,
+passed 13 of 13 steps in 1,624 s (27 min 6 s for the whole script). The
+floorplan checks now read the final layouts, so CI builds both levels
+through routing; its eleven other steps took 424 s one after another, the engine's
+mutant run took 607 s and the top's 1,624 s, which again set the length.
+Since commit ``5651ff6`` only the README and the specification's text have
+changed. Nothing else ran on the machine.
