@@ -17,7 +17,7 @@ check_macros
 # ---------------------------------------------------------------------------
 
 source [file join $flow_dir $level clock.tcl]
-join_region_loads
+join_region_clock_buffers
 detailed_placement
 check_placement -verbose
 
@@ -44,7 +44,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-join_region_loads
+join_region_clock_buffers
 detailed_placement
 check_placement -verbose
 check_supplies

@@ -88,7 +88,7 @@ if {$repair} {
       $inst setPlacementStatus LOCKED
     }
   }
-  join_region_loads
+  join_region_clock_buffers
   detailed_placement
   foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before [$inst getName]]} {

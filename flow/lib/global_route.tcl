@@ -34,7 +34,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-join_region_loads
+join_region_clock_buffers
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

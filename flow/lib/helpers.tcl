@@ -267,20 +267,14 @@ proc bind_units_to_box {name patterns x0 y0 x1 y1} {
   return $bound
 }
 
-# The placer and the legalizer keep every cell that is not a region's member
-# out of that region, and the cells that the flow adds (port buffers, clock
-# tree, repair and hold buffers) join none: the tree builder, for one,
-# leaves the leaf buffers of a region's registers at its edge, 40 um from
-# their registers. Each added cell that serves a region therefore joins it
-# before the cells are placed again, in two ways:
-# - a clock buffer placed outside whose sinks are all members of one region
-#   moves to the centre of its sinks and joins. Other buffers outside stay
-#   where repair put them: moved to their loads, a buffer beside a far
-#   driver would leave that driver a long wire;
-# - one placed inside whose loads are members of that region or ports, with
-#   a member among its loads or driving its input, joins where it stands,
-#   repeated until no cell joins.
-# Levels without a region are left as they are.
+# The placer and the legalizer keep every cell that is not a region's
+# member out of that region, and the tree builder leaves the leaf buffers
+# of a region's registers at its edge, up to 66 um from them. Before the
+# cells are placed again, each clock buffer outside a region whose sinks
+# all belong to that region moves to the centre of its sinks and joins it.
+# The buffers are chosen first and moved after, so that one pass moves
+# only the buffers next to the sinks. Other buffers stay where repair put
+# them, and a level without a region is left as it is.
 proc inside_region {inst region} {
   lassign [inst_center $inst] x y
   foreach box [$region getBoundaries] {
@@ -291,83 +285,44 @@ proc inside_region {inst region} {
   return 0
 }
 
-# The region that a free cell serves, with the members it drives and
-# whether every load is a member or a port: {region loads all_members}
-proc served_region {inst} {
-  set region ""
-  set loads {}
-  set fits 1
-  set ports 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isOutputSignal] && [llength [$net getBTerms]] > 0} {
-      set ports 1
-    }
-    foreach other [$net getITerms] {
-      if {$other eq $iterm} {
-        continue
-      }
-      set side [expr {[$iterm isOutputSignal] ? [$other isInputSignal] : [$other isOutputSignal]}]
-      if {!$side} {
-        continue
-      }
-      set other_region [[$other getInst] getRegion]
-      if {$other_region eq "NULL"} {
-        if {[$iterm isOutputSignal]} {
-          set fits 0
-        }
-        continue
-      }
-      if {$region ne "" && $other_region ne $region} {
-        set fits 0
-        continue
-      }
-      set region $other_region
-      if {[$iterm isOutputSignal]} {
-        lappend loads [$other getInst]
-      }
-    }
-  }
-  return [list $region $loads $fits $ports]
-}
-
-proc free_cells {} {
-  set found {}
-  foreach inst [[block] getInsts] {
-    if {[$inst getRegion] eq "NULL" && [[$inst getMaster] getType] eq "CORE" && ![ends_cone $inst]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-proc join_region_loads {} {
+proc join_region_clock_buffers {} {
   if {[llength [[block] getRegions]] == 0} {
     return 0
   }
-
-  # Clock buffers outside whose sinks are all members follow their sinks
   set moved {}
-  foreach inst [free_cells] {
-    set output [output_net $inst]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+  foreach inst [[block] getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || ![is_repeater [$inst getMaster]]} {
       continue
     }
-    lassign [served_region $inst] region loads fits ports
-    if {$region ne "" && $fits && !$ports && $loads ne {} && ![inside_region $inst $region]
-          && [$inst getPlacementStatus] eq "PLACED"} {
-      set xs 0
-      set ys 0
-      foreach load $loads {
-        lassign [inst_center $load] x y
-        incr xs $x
-        incr ys $y
-      }
-      lappend moved [list $inst $region [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]]
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
     }
+    set region ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink_region [[$iterm getInst] getRegion]
+      if {$sink_region eq "NULL" || ($region ne "" && $sink_region ne $region)} {
+        set sinks {}
+        break
+      }
+      set region $sink_region
+      lappend sinks [$iterm getInst]
+    }
+    if {$sinks eq {} || [inside_region $inst $region]} {
+      continue
+    }
+    set xs 0
+    set ys 0
+    foreach sink $sinks {
+      lassign [inst_center $sink] x y
+      incr xs $x
+      incr ys $y
+    }
+    lappend moved [list $inst $region [expr {$xs / [llength $sinks]}] [expr {$ys / [llength $sinks]}]]
   }
   foreach entry $moved {
     lassign $entry inst region x y
@@ -375,7 +330,6 @@ proc join_region_loads {} {
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $region addInst $inst
   }
-
   puts "[llength $moved] clock buffers moved to the region of their sinks"
   return [llength $moved]
 }

@@ -34,7 +34,6 @@ save_stage 3_1_scan
 # Each port that switches meets a buffer first, so that no port drives or
 # loads logic directly; the chains' scan outputs exist only from here on.
 buffer_ports
-join_region_loads
 
 # ---------------------------------------------------------------------------
 # Timing-driven placement
@@ -51,7 +50,6 @@ global_placement -timing_driven -routability_driven -density $place_density \
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
-join_region_loads
 detailed_placement
 check_placement -verbose
 check_supplies
