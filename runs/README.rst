@@ -469,6 +469,65 @@ last column gives the paths, the diagnosis and the fix.
      - 0 (D, T5 in the router)
      - engine 10,369 to 13,441 um2; top 388.8 x 194.4 um
      - area_trials_1.rst
+   * - engine D, partial sign-off
+     - engine
+     - slack, power and ir groups only (own --out) on trial D
+     - +36.6 / 0
+     - +8.8
+     - 0
+     - n/a
+     - 12,125 um2; drop 0.79 / 0.83%
+     - area_trials_1.rst
+   * - top T2, whole sign-off (stopped)
+     - top
+     - stopped after clocks failed: clock slew 63.1 ps at TT against 60
+       at four registers of the sublink match; hold +3.7 at FF
+     - passed
+     - +3.7
+     - 0
+     - n/a
+     - 75,583 um2
+     - area_trials_1.rst
+   * - top T3 and T4, partial sign-off
+     - top
+     - slack and clocks groups only (own --out)
+     - T3 +44.3 / 0, T4 +56.1 / 0
+     - T3 +3.1, T4 +6.0
+     - 0
+     - n/a
+     - clock slew 37.1 and 37.5 ps
+     - area_trials_1.rst
+   * - top T4, whole sign-off (stopped)
+     - top
+     - stopped after ir failed: VSS 1.52% (10.67 mV) at the descriptor
+       table against 1.5%
+     - passed
+     - passed
+     - 0
+     - n/a
+     - 75,583 um2
+     - area_trials_1.rst
+   * - top T5, partial sign-off
+     - top
+     - power, ir, slack and clocks groups (own --out), beside the engine's
+       run, which emptied the engine's folder: engines counted with no
+       power, so its drop does not stand
+     - +35.2 / 0
+     - +9.4
+     - 0
+     - n/a
+     - clock slew 40.5 ps
+     - area_trials_1.rst
+   * - engine, whole sign-off with --record (first)
+     - engine
+     - SIGNOFF PASS (28) on engine D; its rows of runs/signoff.csv were
+       discarded from the working copy, and the run was made again
+     - +36.6 / 0
+     - +8.8
+     - 0
+     - 0
+     - 12,125 um2
+     - area_signoff_1.rst
    * - area sign-off 1
      - both
      - whole sign-off with --record on the layouts of c8012da: engine
