@@ -10,7 +10,9 @@ Area recovery, sign-off of the final layouts
 -------
 
 The layouts are those that the flow of commit ``c8012da`` builds in the
-working build: engine D and top T5 of the run record "Area recovery,
+working build; the flow of ``31f9bba``, which simplifies how clock buffers
+join the east strip, rebuilt both levels equal to them by sha256 (final
+DEF, GDS, netlist, SPEF and scan order, and the engine's views): engine D and top T5 of the run record "Area recovery,
 outline trials". Both levels ran the whole sign-off command with
 ``--record``, one after the other, on a machine of 15 cores and 47 GB,
 with the configurations that hold the new goals. Each run wrote its

@@ -18,7 +18,8 @@ both levels (`runs/release_1_0.rst`). To rebuild it, clone the repository at `6f
 and run `make signoff` and `make views` there; the locked limits, bench and model are those it was signed off
 with. That rebuild was not run again after release 1.0.
 
-Release 1.1, area recovery, is in progress. Its layouts are those that the flow of commit `c8012da` builds: an engine
+Release 1.1, area recovery, is in progress. Its layouts are those that the flow of commit `c8012da` builds, and that of `31f9bba`, which builds
+them equal by sha256: an engine
 of 75.6 x 160.38 um and a top of 388.8 x 194.4 um, which takes a die slot of three bump columns by six rows against
 release 1.0's four by seven. On these layouts the whole sign-off command, run with `--record`, gave SIGNOFF PASS
 at both levels with the new goals (engine 28 checks, top 29; the record check writes there and compares
