@@ -4,8 +4,8 @@
 # ---------------------------------------------------------------------------
 """Counts the hold buffers of a layout's netlist by the pin that each chain
 of them ends on: a scan register's SI (scan shift), a register's D, a
-macro's pin, an output port, or other logic. Hold buffers are the instances that the
-router's hold repair names hold<N>.
+macro's pin, an output port, or other logic. Hold buffers are the
+instances that the router's hold repair names hold<N>.
 
 usage: hold_classes.py NETLIST.v
 Prints one line a class; a measurement for the run records, not a check."""
@@ -27,8 +27,7 @@ def read_outputs(text):
     return names
 
 
-def read_netlist(path):
-    text = open(path).read()
+def read_netlist(text):
     body = text[text.index(");") + 2:] if ");" in text else text
     instances = {}
     for match in INSTANCE.finditer(body):
@@ -96,11 +95,12 @@ def main(argv):
     if len(argv) < 2:
         print(__doc__)
         return 2
-    instances = read_netlist(argv[1])
+    text = open(argv[1]).read()
+    instances = read_netlist(text)
     if not instances:
         print(f"FAIL hold_classes: no instance read from {argv[1]}")
         return 1
-    counts = classify(instances, read_outputs(open(argv[1]).read()))
+    counts = classify(instances, read_outputs(text))
     total = sum(counts.values())
     print(f"hold buffers {total} in {len(instances)} instances of {argv[1]}")
     for name in ("scan shift, QN to SI", "register D pins", "macro pins",
