@@ -932,16 +932,16 @@ height over width                  2.12
 The figure of 72% stands because the trial outlines of the run record "Area
 recovery, outline trials" placed and routed globally without overflow, with
 setup met at SS at placement and on global routes, from 63% to 84% at the
-floorplan (up to 89%
-of the rows at global routing), and the outline of 72% closed through
-detailed routing with setup 31.7 ps and hold 9.4 ps to spare in the
-router's own timing. A smaller engine gains the die nothing: the next step
-down is five bump rows (162.0 um), which would leave at most 23.7 um for
-both strips beside engines at least 137.2 um high, about 89% full at the
+floorplan (up to 89% of the rows at global routing), and the outline of 72%
+closed through detailed routing with setup 31.7 ps and hold 9.4 ps to spare
+in the router's own timing. A smaller engine gains the die nothing: the next
+step down is five bump rows (162.0 um), which would leave at most 23.7 um
+for both strips beside engines at least 137.2 um high, about 89% full at the
 floorplan; such an engine (trial F) missed setup at placement and its
-detailed placement failed after the tree. Padding of one site beside each scan flop and each cell of four
-or more inputs takes part of the rows left free. Routing on M6 over the
-engines loses every fifth track to the product rules.
+detailed placement failed after the tree. Padding of one site beside each
+scan flop and each cell of four or more inputs takes part of the rows left
+free. Routing on M6 over the engines loses every fifth track to the product
+rules.
 
 7.2  Top level
 ~~~~~~~~~~~~~~
@@ -949,9 +949,10 @@ engines loses every fifth track to the product rules.
 The die places the eight copies of the top on a grid of 0.192 um in x and
 0.048 um in y, with a die bump of the right net over each of the top's
 bumps, and the top's bumps stand at a 32.4 um pitch. On a die whose bump
-field is one array of 32.4 um pitch, which these notes and the integration
-notes take as the stated assumption, a copy can only step by 129.6 um in x
-(a common multiple of 32.4 um and the 0.192 um grid) and 32.4 um in y. A
+field is one array of 32.4 um pitch, which the specification and the
+integration notes take as the stated assumption, a copy can only step by
+129.6 um in x (a common multiple of 32.4 um and the 0.192 um grid) and
+32.4 um in y. A
 copy therefore takes a die slot of whole steps, and a smaller top gains the
 die nothing unless it drops a row or a column step. Release 1.0's
 433.728 x 217.080 um top took 518.4 x 226.8 um (four column steps, seven
@@ -1052,7 +1053,8 @@ M9         1.6 um pairs every 5.4 um, three straps of a net under each pad
 The supply bumps stand on a square array of 32.4 um pitch, centred on the
 core, 12 columns by 6 rows, with power and ground alternating in both
 directions (36 of each). Each 16 um pad feeds the M9 straps of its net
-under it, which gives about 12 mA for each power bump. The floorplan writes
+under it, which gives about 13 mA for each power bump (324.6 mW at 0.7 V
+over 36 bumps, area sign-off 1). The floorplan writes
 the feed points, and sign-off takes them as its power sources. A study of
 release 1.0's floorplan with sign-off's layer resistances read a drop of
 about 1.6% at a pitch of 43.2 um, above the top's share of 1.5%, and 1.1%
