@@ -288,6 +288,15 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - 13 of 13 steps, 1,624 s in all
      - ci_trials.rst
+   * - CI trial 11
+     - both
+     - CI passed with the mutant runs beside the other steps, on 4132e2a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 steps, 1,764 s in all
+     - ci_trials.rst
    * - clean sign-off 1, first attempt
      - both
      - stopped at synthesis in 0.3 s, FLOW_HOME unset

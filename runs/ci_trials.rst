@@ -124,3 +124,10 @@ through routing; its eleven other steps took 424 s one after another, the engine
 mutant run took 607 s and the top's 1,624 s, which again set the length.
 Since commit ``5651ff6`` only the README and the specification's text have
 changed. Nothing else ran on the machine.
+
+An eleventh trial, on a fresh clone of commit ``4132e2a`` (after the region
+joining was reduced to clock buffers, with layouts equal by sha256), with
+an empty HOME, passed 13 of 13 steps in 1,764 s (29 min 26 s for the whole
+script): its eleven other steps took 477 s one after another, the engine's
+mutant run 593 s and the top's 1,764 s. Later commits change the hold
+buffer counting script, which CI does not run, and text only.
