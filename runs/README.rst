@@ -548,6 +548,18 @@ last column gives the paths, the diagnosis and the fix.
      - 0
      - 12,125 and 75,583 um2
      - area_signoff_1.rst
+   * - flat trace 1
+     - engine alone and top with engines, flat
+     - the engine's worst setup path at SS, timed with either level's
+       parasitics from the router or from sign-off's extraction; stored and
+       recomputed delays of three arcs
+     - +36.1 alone, +16.3 flat (sign-off's extraction); +31.7 alone, +11.8
+       flat (router's SPEF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - flat_trace_1.rst
 
 The routed pictures of the engine and the top with placed cells and the
 longest signal nets are doc/txs_engine.png and doc/txs_top.png (the
