@@ -552,10 +552,12 @@ last column gives the paths, the diagnosis and the fix.
      - engine alone and top with engines, flat
      - the engine's worst setup path at SS, timed with either level's
        parasitics from the router or from sign-off's extraction; stored and
-       recomputed delays of three arcs
+       recomputed delays of three arcs; the flat check on sign-off's
+       extraction
      - +36.1 alone, +16.3 flat (sign-off's extraction); +31.7 alone, +11.8
        flat (router's SPEF)
-     - n/a
+     - flat check at FF: +0.7 on sign-off's extraction, +9.2 on the
+       router's SPEF (input ``scan_in[0]``)
      - n/a
      - n/a
      - n/a

@@ -100,3 +100,39 @@ Why the flat session stores these delays was not found: the input slews,
 the parasitics, the thread count, the constraints and the number of engine
 parasitics read were ruled out as above. Nothing in the flow or the checks
 was changed by this run, and the flat check keeps its figure.
+
+5  The flat check on sign-off's extraction
+------------------------------------------
+
+The flat check itself was also run with sign-off's extraction in place of
+the router's SPEF: ``make flat-paths-func-slow-max`` and
+``flat-paths-func-fast-min`` with ``CHECKS_LAYOUT`` set to a folder of links
+that hold each level's final netlist and, as ``final.spef``, sign-off's
+parasitics of that level from area sign-off 1. Sign-off extracts once and
+writes the same parasitics for SS, TT and FF (the files compare equal at
+both levels). The following table gives the check's figures in the
+functional mode.
+
+================================  ==============  ======================
+Figure                            Router's SPEF   Sign-off's extraction
+================================  ==============  ======================
+Setup at SS                       +11.8 ps        +16.3 ps
+Hold at SS                        +25.0 ps        +24.2 ps
+Setup at FF                       +149.2 ps       +139.6 ps
+Hold at FF                        +9.2 ps         +0.7 ps
+Skew of ``core_clk``, SS / FF     76.1 / 73.4 ps  87.1 / 82.0 ps
+================================  ==============  ======================
+
+The hold path at FF is the same in both: the input ``scan_in[0]`` through
+its input buffer and two hold buffers to the SI pin of
+``u_mark_intake.spare_record[8]``. Its minimum input delay is 0 from the
+clock's arrival at a reference register that sign-off's constraint helper
+takes at the mean arrival of all ``core_clk`` registers, which in flat
+timing lie mostly in the engines. With sign-off's extraction the capture
+clock reaches the register 36.1 ps after the reference, against 28.7 ps
+with the router's SPEF. The top's own sign-off, in which the engines are
+timing views, gives +9.4 ps for the top at FF. How much of the 8.5 ps comes
+from the extraction and how much from the flat session's stored delays
+of section 4 was not traced. Both figures meet the limit of 0, and no
+change was made for them.
+

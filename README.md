@@ -129,14 +129,15 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   arbitration serves whichever head meets returning credit. The specification now states that service and a drain
   bound once the queue is alone, which passes at all 41 seeds (`runs/cases_seeds_2.rst`).
 - Hold at FF is the thinnest margin: +8.8 ps in the engine, +9.4 ps at the top and +9.2 ps in flat timing, at
-  the input `scan_in[0]`; the worst between registers is +9.4 ps.
+  the input `scan_in[0]`; the worst between registers is +9.4 ps. Flat timing on sign-off's extraction in place
+  of the router's SPEF gives that input +0.7 ps (`runs/flat_trace_1.rst`).
 - Flat setup reads +11.8 ps at SS on the engine's worst path, which the engine's own sign-off reads at +36.6 ps.
   Of the difference, 4.5 ps come from the router's SPEF against sign-off's extraction and 19.8 ps from delays that
   the flat timing session stores on the path's last three cells, which its own delay report does not reproduce,
   with equal slews and parasitics (`runs/flat_trace_1.rst`). The cause inside the flat session was not found;
   the flat figure is the more pessimistic one, and the check keeps it.
 - Skew across the hierarchy rose to 76.1 ps (limit 100): the grant loop's leaf buffers are moved to their registers
-  after the tree is built, and that branch is not balanced again.
+  after the tree is built, and that branch is not balanced again. Flat timing on sign-off's extraction reads 87.1 ps at SS.
 - The top's placed instances rose from 16,967 to 18,302 (load and slew buffers on the longer nets to the east strip,
   rebuilt cones, hold buffers at the 10 ps margin), while the engines' fell; the total fell to 194,014. Repair
   buffers were not pruned to those that a limit needs.
