@@ -20,8 +20,9 @@ described by the notes of that commit. Figures come from two sources.
 Tables marked *make views* are written from the final databases that
 ``make views`` names in its manifest, and change with every layout.
 Sign-off figures name their run in the runs table ("area sign-off 1", the
-whole sign-off runs with ``--record`` on these layouts). Release 1.1 has no
-clean-clone release run yet.
+whole sign-off runs with ``--record`` on these layouts). Release 1.1 is
+commit ``3ebea28``, whose clean-clone run built the same layouts ("release
+1.1" in the runs table).
 
 --------------------
 1  Outlines

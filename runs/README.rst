@@ -562,9 +562,21 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - flat_trace_1.rst
+   * - release 1.1
+     - both
+     - clean clone of 3ebea28: make signoff (SIGNOFF PASS at both levels,
+       own checks 10 of 11), make views (20 read-backs pass), --release
+       engine SIGNOFF PASS, and top SIGNOFF PASS
+     - +36.6 / 0 engine, +35.2 / 0 top
+     - +8.8 engine, +9.4 top
+     - 0
+     - 0
+     - 12,125 and 75,583 um2
+     - release_1_1.rst
 
 The routed pictures of the engine and the top with placed cells and the
 longest signal nets are doc/txs_engine.png and doc/txs_top.png (the
 view-pictures scripts on the layouts of area sign-off 1); txs_engine.png here shows the engine's
 clock nets at engine sign-off 3. Short sign-off excerpts (the --release runs of release 1.0) are
-txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt.
+txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt, and those of
+release 1.1 are release_1_1_engine_excerpt.txt and release_1_1_top_excerpt.txt.

@@ -18,14 +18,14 @@ both levels (`runs/release_1_0.rst`). To rebuild it, clone the repository at `6f
 and run `make signoff` and `make views` there; the locked limits, bench and model are those it was signed off
 with. That rebuild was not run again after release 1.0.
 
-Release 1.1, area recovery, is in progress. Its layouts are those that the flow of commit `c8012da` builds, and that of `31f9bba`, which builds
-them equal by sha256: an engine
-of 75.6 x 160.38 um and a top of 388.8 x 194.4 um, which takes a die slot of three bump columns by six rows against
-release 1.0's four by seven. On these layouts the whole sign-off command, run with `--record`, gave SIGNOFF PASS
-at both levels with the new goals (engine 28 checks, top 29; the record check writes there and compares
-nothing), and `runs/signoff.csv` holds their figures ("area sign-off 1" in `runs/README.rst`). The clean-clone run
-of a release commit, its `make views` and the two `--release` runs of release 1.1 have not been run yet. Of the
-project's own checks 10 of 11 pass on these layouts, as in release 1.0.
+Release 1.1, area recovery, is commit `3ebea28`. From a clean clone of it, `make signoff` gave SIGNOFF PASS at
+both levels with the new goals, `make views` built and read back every view, and `signoff run --release` gave
+SIGNOFF PASS at both levels (`runs/release_1_1.rst`). Its layouts are an engine of 75.6 x 160.38 um and a top
+of 388.8 x 194.4 um, which takes a die slot of three bump columns by six rows against release 1.0's four by seven.
+They equal by sha256 those of the whole sign-off runs with `--record` ("area sign-off 1" in `runs/README.rst`),
+whose figures `runs/signoff.csv` holds and against which both runs of the clean clone compared their own. Of the
+project's own checks 10 of 11 pass, as in release 1.0. Later commits change records, documents and a probe script
+only.
 
 Neither release is signed off at two items of the project's own list in `signoff/pending`, which the sign-off
 command does not judge. The own check of one enqueue a cycle into one backlog bank fails at 724 to 729 a kcycle
@@ -34,7 +34,8 @@ non-zero from the first.
 
 The RTL is frozen at commit `d28fc72` (`runs/rtl_freeze.rst`), and the bench and the model are locked as release
 1.0 has them. Each figure below comes from the record runs of release 1.1's layouts ("area sign-off 1") and the own
-checks on the same layouts, unless its row names another run recorded in `runs/`.
+checks on the same layouts, unless its row names another run recorded in `runs/`. The clean run of release 1.1 gave
+the same figures.
 
 The following table gives each target of the requirements against what was measured.
 
@@ -80,7 +81,7 @@ by 129.6 um in x and 32.4 um in y, given a die bump field of one 32.4 um array (
 the outlines were set in those steps (specification, sections 7.1 and 7.2) and judged at placement and global
 routing (`runs/area_trials_1.rst`).
 
-| Figure | Release 1.0 | Release 1.1 layouts |
+| Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
 | Engine outline, area | 86.832 x 181.440 um, 15,755 um2 | 75.600 x 160.380 um, 12,125 um2 |
 | Top outline, area | 433.728 x 217.080 um, 94,154 um2 | 388.800 x 194.400 um, 75,583 um2 |
@@ -120,7 +121,6 @@ A user of the block must know the following first.
 
 Each open item stands in `signoff/pending` with its figure and reason, or is listed here as a weakness.
 
-- Release 1.1's clean-clone run, views and `--release` runs are not yet run, so release 1.1 has no release commit.
 - One enqueue a cycle with every slot in one backlog bank: the own check `one-bank` fails at 724 to 729 a kcycle
   against 1,000. The bank does one op a cycle and is busy in every cycle; three attempts that carry enqueues in
   fetches and settles reached at most 775 and are not merged (`runs/enqueue_bank_1.rst`).
@@ -160,7 +160,8 @@ every chain and against the hand-off's scan order; a four-state simulation with 
 reset; flat timing across the hierarchy; the placed instance count under its ceiling; coverage and mutants of both
 levels in CI; hand-off views with their read-back (`make views`), the integration notes
 ([doc/integration.rst](doc/integration.rst)); release 1.0 from a clean clone (`runs/release_1_0.rst`); the area
-recovery's outlines, with the grant loop in the east strip, signed off at both levels with the new goals.
+recovery's outlines, with the grant loop in the east strip, signed off at both levels with the new goals; release
+1.1 from a clean clone (`runs/release_1_1.rst`).
 
 ## Build and test
 
