@@ -126,9 +126,10 @@ Skew of ``core_clk``, SS / FF     76.1 / 73.4 ps  87.1 / 82.0 ps
 The hold path at FF is the same in both: the input ``scan_in[0]`` through
 its input buffer and two hold buffers to the SI pin of
 ``u_mark_intake.spare_record[8]``. Its minimum input delay is 0 from the
-clock's arrival at a reference register that sign-off's constraint helper
-takes at the mean arrival of all ``core_clk`` registers, which in flat
-timing lie mostly in the engines. With sign-off's extraction the capture
+clock's arrival at a reference register, which sign-off's SDC procedure
+``at_mean_arrival`` takes at the mean clock arrival of the registers. In
+flat timing most ``core_clk`` registers lie in the engines, and the
+reference register is one of engine 1. With sign-off's extraction the capture
 clock reaches the register 36.1 ps after the reference, against 28.7 ps
 with the router's SPEF. The top's own sign-off, in which the engines are
 timing views, gives +9.4 ps for the top at FF. How much of the 8.5 ps comes
