@@ -573,6 +573,15 @@ last column gives the paths, the diagnosis and the fix.
      - 0
      - 12,125 and 75,583 um2
      - release_1_1.rst
+   * - CI trial 12
+     - both
+     - CI passed with the mutant runs beside the other steps, on 606671d
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 of 13 steps, 1,864 s in all
+     - ci_trials.rst
 
 The routed pictures of the engine and the top with placed cells and the
 longest signal nets are doc/txs_engine.png and doc/txs_top.png (the

@@ -131,3 +131,14 @@ an empty HOME, passed 13 of 13 steps in 1,764 s (29 min 26 s for the whole
 script): its eleven other steps took 477 s one after another, the engine's
 mutant run 593 s and the top's 1,764 s. Later commits change the hold
 buffer counting script, which CI does not run, and text only.
+
+A twelfth trial, on a fresh clone of commit ``606671d`` (release 1.1's
+commit ``3ebea28`` and the records after it) with the locked limits beside
+it and an empty HOME, passed 13 of 13 steps in 1,864 s (31 min 6 s for the
+whole script): its eleven other steps took 465 s one after another, the
+engine's mutant run 716 s and the top's 1,864 s. Two starts before it were
+stopped within a minute. The first had no locked limits beside the clone.
+The second reused the first's folder, into which the first's processes,
+still running, wrote by absolute path, and its bench step failed on the
+other run's files. The trial above ran in a new folder with no other run
+on the machine.

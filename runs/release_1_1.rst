@@ -116,6 +116,7 @@ the following.
   (87.1 ps with sign-off's extraction).
 - The top's placed instances: 18,302 against release 1.0's 16,967, while the
   total fell to 194,014. Repair buffers were not pruned.
-- CI time: 27 and 29 minutes in CI trials 10 and 11 against an aim of 20.
+- CI time: 27, 29 and 31 minutes in CI trials 10, 11 and 12 against an aim
+  of 20.
 - The views' shift-mode read-back in OpenROAD times 11,162 of the engine's
   19,657 endpoints.

@@ -141,8 +141,8 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
 - The top's placed instances rose from 16,967 to 18,302 (load and slew buffers on the longer nets to the east strip,
   rebuilt cones, hold buffers at the 10 ps margin), while the engines' fell; the total fell to 194,014. Repair
   buffers were not pruned to those that a limit needs.
-- CI runs the mutants of both levels beside its other steps and took 31, 38, 27 and 29 minutes on clean clones against an
-  aim of 20 (`runs/ci_trials.rst`, trials 7, 9, 10 and 11); the top's mutant run alone takes that long at the 3 cores that
+- CI runs the mutants of both levels beside its other steps and took 31, 38, 27, 29 and 31 minutes on clean clones
+  against an aim of 20 (`runs/ci_trials.rst`, trials 7, 9, 10, 11 and 12); the top's mutant run alone takes that long at the 3 cores that
   its memory allows.
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`.
 - In the shift mode, OpenROAD's timer passes no rising edge through a clock gate whose test enable is held at 1, so
