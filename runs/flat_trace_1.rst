@@ -96,6 +96,12 @@ more pessimistic reading of this path. The stored minimum delays are lower
 in flat as well, which would make flat hold the more pessimistic reading on
 such arcs; the hold paths were not probed.
 
+Reading sign-off's extraction for engine 1 into the flat session warns
+that 251 loads of 167 nets are not joined to their drivers by resistors,
+which the engine alone does not. With the router's SPEF there is no such
+warning, and the stored delays differ in the same way (6.70 : 54.93 ps on
+the first arc), so those loads are not the cause.
+
 Why the flat session stores these delays was not found: the input slews,
 the parasitics, the thread count, the constraints and the number of engine
 parasitics read were ruled out as above. Nothing in the flow or the checks
