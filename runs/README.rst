@@ -573,6 +573,27 @@ last column gives the paths, the diagnosis and the fix.
      - 0
      - 12,125 and 75,583 um2
      - release_1_1.rst
+   * - CI trial 12, first start
+     - both
+     - stopped by hand within a minute: the clone had no locked limits
+       beside it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_trials.rst
+   * - CI trial 12, second start
+     - both
+     - started in the first start's folder while its processes still ran;
+       bench-top failed in 1 s on files in its output folder that the
+       command had not written; stopped by hand
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_trials.rst
    * - CI trial 12
      - both
      - CI passed with the mutant runs beside the other steps, on 606671d

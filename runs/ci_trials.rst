@@ -138,7 +138,7 @@ it and an empty HOME, passed 13 of 13 steps in 1,864 s (31 min 6 s for the
 whole script): its eleven other steps took 465 s one after another, the
 engine's mutant run 716 s and the top's 1,864 s. Two starts before it were
 stopped within a minute. The first had no locked limits beside the clone.
-The second reused the first's folder, into which the first's processes,
-still running, wrote by absolute path, and its bench step failed on the
-other run's files. The trial above ran in a new folder with no other run
+The second reused the first's folder while the first's processes were
+still running, and its bench step failed in 1 s because the sign-off
+output folder held files that the command had not written in that run. The trial above ran in a new folder with no other run
 on the machine.

@@ -25,8 +25,8 @@ by sha256 to those that the flow of ``c8012da`` builds). It reads the
 kit's SS libraries, links either the engine alone or the top with its four
 engines, reads the chosen parasitics and constraints, and prints the worst
 setup path through ``_60635_/CON``, the timing graph's stored delay of three
-arcs on that path (minimum and maximum) and the delay calculator's report
-of the same arcs. Sign-off's extraction was taken from the parasitics
+arcs on that path (minimum and maximum), the slews at their pins and the
+delay calculator's report of the same arcs. Sign-off's extraction was taken from the parasitics
 folders of the two area sign-off 1 runs. Each session took 20 to 40 s.
 A flat session with sign-off's extraction was started as follows, from the
 repository with the build folder in place::

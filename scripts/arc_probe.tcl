@@ -5,6 +5,7 @@
 # A reading aid for runs/flat_trace_1.rst, not a check. The environment
 # names the level (engine or flat), the layout folder, the parasitics and
 # the arcs as FROM:TO pin pairs. In flat, the arcs are those of u_engine_1.
+# Each pin's slews are printed beside its arcs.
 
 set root   [file normalize [file join [file dirname [info script]] ..]]
 set level  $::env(PROBE_LEVEL)
@@ -49,17 +50,20 @@ if {$with_sdc} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-}
-
-set first [lindex [split [lindex $arcs 0] :] 1]
-if {$with_sdc} {
+  set first [lindex [split [lindex $arcs 0] :] 1]
   report_checks -path_delay max -digits 1 -fields {input_pin slew cap} \
     -through [get_pins $prefix$first]
 }
 foreach arc $arcs {
   lassign [split $arc :] from to
+  foreach name [list $from $to] {
+    set pin [get_pins $prefix$name]
+    puts [format "PROBE slew %s rise %.1f / %.1f fall %.1f / %.1f (max / min)" $prefix$name \
+      [get_property $pin slew_max_rise] [get_property $pin slew_min_rise] \
+      [get_property $pin slew_max_fall] [get_property $pin slew_min_fall]]
+  }
   puts "PROBE edge $prefix$from -> $prefix$to (stored, min:max)"
   report_edges -from [get_pins $prefix$from] -to [get_pins $prefix$to]
   puts "PROBE dcalc $prefix$from -> $prefix$to (recomputed, max)"
-  report_dcalc -from [get_pins $prefix$from] -to [get_pins $prefix$to] -max -digits 2
+  report_dcalc -from [get_pins $prefix$from] -to [get_pins $prefix$to] -max -digits 4
 }

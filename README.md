@@ -132,18 +132,19 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   the input `scan_in[0]`; the worst between registers is +9.4 ps. Flat timing on sign-off's extraction in place
   of the router's SPEF gives that input +0.7 ps (`runs/flat_trace_1.rst`).
 - Flat setup reads +11.8 ps at SS on the engine's worst path, which the engine's own sign-off reads at +36.6 ps.
-  Of the difference, 4.5 ps come from the router's SPEF against sign-off's extraction and 19.8 ps from delays that
-  the flat timing session stores on the path's last three cells, which its own delay report does not reproduce,
-  with equal slews and parasitics (`runs/flat_trace_1.rst`). The cause inside the flat session was not found;
-  the flat figure is the more pessimistic one, and the check keeps it.
+  Of the difference, 4.5 ps come from the router's SPEF against sign-off's extraction and 19.8 ps from the flat
+  timing session, 19.5 ps of it in delays that the session stores on the path's last three cells and that its own
+  delay report does not reproduce, with equal slews and parasitics (`runs/flat_trace_1.rst`). The cause inside the
+  flat session was not found; the flat figure is the more pessimistic one, and the check keeps it.
 - Skew across the hierarchy rose to 76.1 ps (limit 100): the grant loop's leaf buffers are moved to their registers
-  after the tree is built, and that branch is not balanced again. Flat timing on sign-off's extraction reads 87.1 ps at SS.
+  after the tree is built, and that branch is not balanced again. Flat timing on sign-off's extraction reads 87.1 ps
+  at SS.
 - The top's placed instances rose from 16,967 to 18,302 (load and slew buffers on the longer nets to the east strip,
   rebuilt cones, hold buffers at the 10 ps margin), while the engines' fell; the total fell to 194,014. Repair
   buffers were not pruned to those that a limit needs.
 - CI runs the mutants of both levels beside its other steps and took 31, 38, 27, 29 and 31 minutes on clean clones
-  against an aim of 20 (`runs/ci_trials.rst`, trials 7, 9, 10, 11 and 12); the top's mutant run alone takes that long at the 3 cores that
-  its memory allows.
+  against an aim of 20 (`runs/ci_trials.rst`, trials 7, 9, 10, 11 and 12); the top's mutant run alone takes that
+  long at the 3 cores that its memory allows.
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`.
 - In the shift mode, OpenROAD's timer passes no rising edge through a clock gate whose test enable is held at 1, so
   the views' read-back in `make views` times only the registers on ungated branches there (engine 11,162 of 19,657
