@@ -73,6 +73,7 @@ module txs_eng_sched #(
   localparam int CONTEXT_W = $clog2(CONTEXT_DEPTH + 1);
   localparam int VISIT_W   = $clog2(VISIT_DEPTH + 1);
   localparam int OUTCOME_W = $clog2(SETTLE_INTERVAL);
+  localparam int KEEP_W    = $clog2(VISIT_DEPTH + 8);
 
   // ---------------------------------------------------------------------------
   // Declarations
@@ -112,9 +113,18 @@ module txs_eng_sched #(
   logic [NUM_CLASSES-1:0][24:0]         context_amount;
   logic [NUM_CLASSES-1:0]               context_eligible;
   logic [NUM_CLASSES-1:0]               context_pop;
+  logic [NUM_CLASSES-1:0]               context_consume;
+  logic [NUM_CLASSES-1:0]               context_drop;
+  logic                                 consume_eligible;
 
   logic [NUM_CLASSES-1:0]               front_valid;
   logic [NUM_CLASSES-1:0]               front_ready;
+  logic [NUM_CLASSES-1:0]               second_ready;
+  logic [NUM_CLASSES-1:0]               second_valid;
+  logic [NUM_CLASSES-1:0]               second_eligible;
+  logic [NUM_CLASSES-1:0]               second_blocked;
+  logic [NUM_CLASSES-1:0][7:0]          second_slot;
+  logic [NUM_CLASSES-1:0][3:0]          second_sublinks;
   logic [NUM_CLASSES-1:0]               front_eligible;
   logic [NUM_CLASSES-1:0][7:0]          front_slot;
   logic [NUM_CLASSES-1:0][9:0]          front_dest;
@@ -122,19 +132,12 @@ module txs_eng_sched #(
   logic [NUM_CLASSES-1:0][3:0]          front_mask;
   logic [NUM_CLASSES-1:0][1:0]          front_pick;
   logic [NUM_CLASSES-1:0][8:0]          front_bytes;
+  logic [NUM_CLASSES-1:0][1:0]          front_count;
   logic [NUM_CLASSES-1:0][24:0]         front_rest;
 
   logic [1:0]                           current;
   logic                                 turn_over;
   logic                                 visit_active;
-  logic [7:0]                           visit_slot;
-  logic [9:0]                           visit_dest;
-  logic [3:0]                           visit_sublinks;
-  logic [3:0]                           visit_mask;
-  logic [1:0]                           visit_pick;
-  logic [8:0]                           visit_bytes;
-  logic [24:0]                          visit_rest;
-  logic [1:0]                           visit_count;
 
   logic                                 start_current;
   logic [NUM_CLASSES-1:0]               current_onehot;
@@ -145,12 +148,9 @@ module txs_eng_sched #(
   logic [1:0]                           chosen;
   logic [7:0]                           offer_slot;
   logic [9:0]                           offer_dest;
-  logic [3:0]                           offer_sublinks;
   logic [3:0]                           offer_mask;
   logic [1:0]                           offer_pick;
   logic [8:0]                           offer_bytes;
-  logic [24:0]                          offer_rest;
-  logic [1:0]                           offer_count;
   logic                                 visit_eligible;
   logic [7:0]                           watch_slot;
   logic                                 watch_hit;
@@ -159,11 +159,12 @@ module txs_eng_sched #(
   logic [NUM_CLASSES-1:0][8:0]          class_bytes;
   logic [NUM_CLASSES-1:0]               class_spent;
   logic [NUM_CLASSES-1:0][15:0]         class_spend;
-  logic [NUM_CLASSES-1:0]               class_last;
-  logic [3:0]                           next_mask;
-  logic [1:0]                           next_pick;
+  logic [NUM_CLASSES-1:0]               class_end;
+  logic [NUM_CLASSES-1:0]               class_yield;
   logic                                 deficit_spent;
+  logic                                 offer_end;
   logic                                 offer_last;
+  logic                                 offer_keep;
 
   logic [NUM_CLASSES-1:0][15:0]         deficit;
   logic [NUM_CLASSES-1:0][16:0]         refilled;
@@ -175,12 +176,17 @@ module txs_eng_sched #(
 
   logic [7:0]                           stage0_slot;
   logic                                 stage0_last;
+  logic                                 stage0_keep;
   logic [4:1]                           stage_valid;
   logic [4:1][7:0]                      stage_slot;
   logic [4:1][1:0]                      stage_class;
   logic [4:1][8:0]                      stage_bytes;
   logic [4:1]                           stage_last;
+  logic [4:1]                           stage_keep;
   logic                                 granted;
+  logic                                 outcome_granted;
+  logic                                 end_enter;
+  logic                                 keep_dropped;
   logic [24:0]                          gathered;
   logic [24:0]                          visit_total;
 
@@ -189,6 +195,9 @@ module txs_eng_sched #(
   logic [VISIT_DEPTH-1:0][1:0]          end_class;
   logic [VISIT_DEPTH-1:0][24:0]         end_total;
   logic [VISIT_DEPTH-1:0]               end_granted;
+  logic [VISIT_DEPTH-1:0]               end_keep;
+  logic                                 keep_waiting;
+  logic                                 keep_issue;
   logic [VISIT_DEPTH-1:0]               end_free;
   logic [VISIT_DEPTH-1:0]               end_write;
   logic [VISIT_DEPTH-1:0]               end_settle;
@@ -212,6 +221,13 @@ module txs_eng_sched #(
   logic [1:0]                           interim_class;
   logic [24:0]                          interim_bytes;
 
+  logic [NUM_CLASSES-1:0][KEEP_W-1:0]  keep_count;
+  logic [NUM_CLASSES-1:0]               dispose_behind;
+  logic [NUM_CLASSES-1:0]               disposable;
+  logic [NUM_CLASSES-1:0]               aside_eligible;
+  logic [NUM_CLASSES-1:0]               aside_blocked;
+  logic [NUM_CLASSES-1:0][3:0]          aside_sublinks;
+  logic [NUM_CLASSES-1:0][7:0]          aside_slot;
   logic [NUM_CLASSES-1:0]               park_candidate;
   logic [NUM_CLASSES-1:0]               move_candidate;
   logic                                 dispose_park;
@@ -375,8 +391,9 @@ module txs_eng_sched #(
       context_room <= '1;
     end else begin
       for (int c = 0; c < NUM_CLASSES; c++) begin
-        context_used[c] <= context_used[c] + CONTEXT_W'(head_take[c]) - CONTEXT_W'(context_pop[c]);
-        context_room[c] <= context_used[c] + CONTEXT_W'(head_take[c]) - CONTEXT_W'(context_pop[c]) < CONTEXT_W'(CONTEXT_DEPTH);
+        context_used[c] <= context_used[c] + CONTEXT_W'(head_take[c]) - CONTEXT_W'(context_pop[c] || context_drop[c]);
+        context_room[c] <= context_used[c] + CONTEXT_W'(head_take[c]) - CONTEXT_W'(context_pop[c] || context_drop[c])
+                         < CONTEXT_W'(CONTEXT_DEPTH);
       end
     end
   end
@@ -398,10 +415,19 @@ module txs_eng_sched #(
       .write_amount   (context_amount[c]),
       .write_eligible (context_eligible[c]),
       .pop            (context_pop[c]),
+      .drop_second    (context_drop[c]),
+      .consume        (context_consume[c]),
+      .consume_eligible (consume_eligible),
       .available      (class_avail[c]),
       .preferred      (sublink_pref),
       .front_valid    (front_valid[c]),
       .front_ready    (front_ready[c]),
+      .second_ready   (second_ready[c]),
+      .second_valid   (second_valid[c]),
+      .second_eligible (second_eligible[c]),
+      .second_blocked (second_blocked[c]),
+      .second_slot    (second_slot[c]),
+      .second_sublinks (second_sublinks[c]),
       .front_eligible (front_eligible[c]),
       .front_slot     (front_slot[c]),
       .front_dest     (front_dest[c]),
@@ -409,6 +435,7 @@ module txs_eng_sched #(
       .front_mask     (front_mask[c]),
       .front_pick     (front_pick[c]),
       .front_bytes    (front_bytes[c]),
+      .front_count    (front_count[c]),
       .front_rest     (front_rest[c])
     );
   end
@@ -417,10 +444,11 @@ module txs_eng_sched #(
   // Offer selection
   // ---------------------------------------------------------------------------
 
-  // A visit offers in consecutive cycles. Between visits the current class
-  // goes on while its turn lasts, and otherwise the next ready class in
-  // round-robin order takes over in the same cycle. A class whose turn ended
-  // has its quantum already added, so it goes on at once when it is alone.
+  // A visit offers from its class's front in consecutive cycles. Between
+  // visits the current class goes on while its turn lasts, and otherwise the
+  // next ready class in round-robin order takes over in the same cycle. A
+  // class whose turn ended has its quantum already added, so it goes on at
+  // once when it is alone.
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       current_onehot[c] = current == c[1:0];
@@ -437,75 +465,68 @@ module txs_eng_sched #(
         next_class = order[k];
       end
     end
-    if (!(|order_ready[NUM_CLASSES-1:1])) begin
-      next_class = current;
-    end
   end
 
   // Offers pause while a rate lane's debit buffer is crowded, so the debits
-  // of the offers in flight still find room there.
+  // of the offers in flight still find room there. Readiness is registered,
+  // and a front whose sublinks lost their credit in this cycle still offers
+  // with its registered mask. Credit returned before the matching stage can
+  // grant it, so the offer is not held back.
   assign any_ready     = |front_ready;
   assign start_current = !visit_active && !turn_over && |(front_ready & current_onehot);
   assign offering      = visit_room && !debit_hold && (visit_active || any_ready);
   assign chosen        = (visit_active || start_current) ? current : next_class;
 
-  always_comb begin
-    if (visit_active) begin
-      offer_slot     = visit_slot;
-      offer_dest     = visit_dest;
-      offer_sublinks = visit_sublinks;
-      offer_mask     = visit_mask;
-      offer_pick     = visit_pick;
-      offer_bytes    = visit_bytes;
-      offer_rest     = visit_rest;
-      offer_count    = visit_count;
-    end else begin
-      offer_slot     = front_slot[chosen];
-      offer_dest     = front_dest[chosen];
-      offer_sublinks = front_sublinks[chosen];
-      offer_mask     = front_mask[chosen];
-      offer_pick     = front_pick[chosen];
-      offer_bytes    = front_bytes[chosen];
-      offer_rest     = front_rest[chosen];
-      offer_count    = 2'd0;
-    end
-  end
+  assign offer_slot     = front_slot[chosen];
+  assign offer_dest     = front_dest[chosen];
+  assign offer_mask     = front_mask[chosen];
+  assign offer_pick     = front_pick[chosen];
+  assign offer_bytes    = front_bytes[chosen];
 
   // Each class works out its offer as if it were chosen, so the choice only
   // selects. A visit goes on past four offers while no other queue of its
   // class is ready, and past its turn while no other class is ready, so a
-  // lone queue is offered every cycle. Its next offer takes the sublinks
-  // available now.
+  // lone queue is offered every cycle. A visit that ends at its class's turn
+  // end keeps its queue at the front, with its offers counted on, so the
+  // class stays ready for its next turn. Every other end pops the front.
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      class_mask[c]  = (visit_active ? visit_sublinks : front_sublinks[c]) & class_avail[c];
+      class_mask[c]  = front_sublinks[c] & class_avail[c];
       class_pick[c]  = sublink_pref + 2'd3;
       for (int k = 2; k >= 0; k--) begin
         if (class_mask[c][2'(sublink_pref + 2'(k))]) begin
           class_pick[c] = sublink_pref + 2'(k);
         end
       end
-      class_bytes[c] = visit_active ? visit_bytes : front_bytes[c];
+      class_bytes[c] = front_bytes[c];
       class_spent[c] = deficit[c][15:9] == 7'd0 && deficit[c][8:0] <= class_bytes[c];
       class_spend[c] = class_spent[c] ? deficit[c] - {7'd0, class_bytes[c]} + quantum_used[c] : deficit[c] - {7'd0, class_bytes[c]};
-      class_last[c]  = (visit_active ? visit_rest == 25'd0 || !visit_eligible : front_rest[c] == 25'd0)
+      class_end[c]   = front_rest[c] == 25'd0
+                    || (visit_active && !visit_eligible)
                     || class_mask[c] == 4'd0
-                    || (visit_active && visit_count == 2'd3 && front_ready[c])
-                    || (class_spent[c] && (front_ready & ~(NUM_CLASSES'(1) << c)) != '0);
+                    || (front_count[c] == 2'd3 && second_ready[c]);
+      class_yield[c] = class_spent[c] && (front_ready & ~(NUM_CLASSES'(1) << c)) != '0;
     end
   end
 
-  assign next_mask     = class_mask[chosen];
-  assign next_pick     = class_pick[chosen];
   assign deficit_spent = |(class_spent & chosen_onehot);
-  assign offer_last    = |(class_last & chosen_onehot);
+  assign offer_end     = |(class_end & chosen_onehot);
+  assign offer_last    = offer_end || |(class_yield & chosen_onehot);
+  assign offer_keep    = offer_last && !offer_end;
 
+  // Front pops and refreshes
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      context_pop[c] = (offering && !visit_active && chosen == c[1:0])
-                    || ((dispose_park || dispose_move) && dispose_class == c[1:0]);
+      context_pop[c]     = (offering && chosen == c[1:0] && offer_end)
+                        || ((dispose_park || dispose_move) && dispose_class == c[1:0] && !dispose_behind[c]);
+      context_drop[c]    = (dispose_park || dispose_move) && dispose_class == c[1:0] && dispose_behind[c];
+      context_consume[c] = offering && chosen == c[1:0] && !offer_end;
     end
   end
+
+  // An offer that keeps the front refreshes its eligibility from the rate
+  // lanes' results, which a context waiting in the buffer does not follow.
+  assign consume_eligible = watch_hit ? op_eligible[watch_slot[0]] : (!visit_active || visit_eligible);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -521,7 +542,7 @@ module txs_eng_sched #(
 
   // A visit starts from an eligible front and then follows the rate lanes'
   // results for its slot, the same results that set the eligible bits.
-  assign watch_slot = visit_active ? visit_slot : offer_slot;
+  assign watch_slot = offer_slot;
   assign watch_hit  = op_valid[watch_slot[0]] && op_slot[8*watch_slot[0] +: 8] == watch_slot;
 
   always_ff @(posedge clk) begin
@@ -529,19 +550,6 @@ module txs_eng_sched #(
       visit_eligible <= op_eligible[watch_slot[0]];
     end else if (offering && !visit_active) begin
       visit_eligible <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (offering) begin
-      visit_slot     <= offer_slot;
-      visit_dest     <= offer_dest;
-      visit_sublinks <= offer_sublinks;
-      visit_mask     <= next_mask;
-      visit_pick     <= next_pick;
-      visit_bytes    <= (offer_rest > 25'd256) ? 9'd256 : offer_rest[8:0];
-      visit_rest     <= (offer_rest > 25'd256) ? offer_rest - 25'd256 : 25'd0;
-      visit_count    <= offer_count + 2'd1;
     end
   end
 
@@ -618,6 +626,7 @@ module txs_eng_sched #(
       nom_mask    <= '0;
       stage0_slot <= '0;
       stage0_last <= 1'b0;
+      stage0_keep <= 1'b0;
     end else begin
       nom_valid   <= offering;
       nom_dest    <= offer_dest;
@@ -627,6 +636,7 @@ module txs_eng_sched #(
       nom_mask    <= offer_mask;
       stage0_slot <= offer_slot;
       stage0_last <= offer_last;
+      stage0_keep <= offer_keep;
     end
   end
 
@@ -647,10 +657,17 @@ module txs_eng_sched #(
     stage_class <= {stage_class[3:1], nom_class};
     stage_bytes <= {stage_bytes[3:1], nom_bytes};
     stage_last  <= {stage_last[3:1], stage0_last};
+    stage_keep  <= {stage_keep[3:1], stage0_keep};
   end
 
-  assign granted     = nom_granted && stage_valid[4];
-  assign visit_total = gathered + (granted ? {16'd0, stage_bytes[4]} : 25'd0);
+  assign granted         = nom_granted && stage_valid[4];
+  assign visit_total     = gathered + (granted ? {16'd0, stage_bytes[4]} : 25'd0);
+  assign outcome_granted = gathered != 25'd0 || granted;
+
+  // A visit that kept its queue at the front and was granted nothing has
+  // nothing to settle.
+  assign keep_dropped = stage_valid[4] && stage_last[4] && stage_keep[4] && !outcome_granted;
+  assign end_enter    = stage_valid[4] && stage_last[4] && !keep_dropped;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -677,28 +694,33 @@ module txs_eng_sched #(
 
   // An ended visit waits here for its settle, or for its push when nothing
   // was granted. Offers stop while the visits that may still end could not
-  // all find a place.
+  // all find a place. A visit that kept its queue at the front settles as an
+  // interim settle does, and other ends wait behind it, so a queue's settles
+  // stay in order.
   always_comb begin
     end_free  = ~end_valid;
     end_write = '0;
     for (int i = VISIT_DEPTH - 1; i >= 0; i--) begin
       if (end_free[i]) begin
         end_write = '0;
-        end_write[i] = stage_valid[4] && stage_last[4];
+        end_write[i] = end_enter;
       end
     end
   end
+
+  assign keep_waiting = |(end_valid & end_keep);
 
   always_comb begin
     end_settle = '0;
     end_rotate = '0;
     for (int i = VISIT_DEPTH - 1; i >= 0; i--) begin
       if (end_valid[i] && end_granted[i] && admit[end_class[i][1]] && !interim_valid
+          && (end_keep[i] || !keep_waiting)
           && !lane_banks[end_slot[i][1:0]] && !bank_reserved[end_slot[i][1:0]]) begin
         end_settle = '0;
         end_settle[i] = 1'b1;
       end
-      if (end_valid[i] && !end_granted[i] && admit[end_class[i][1]] && !interim_valid) begin
+      if (end_valid[i] && !end_granted[i] && admit[end_class[i][1]] && !interim_valid && !keep_waiting) begin
         end_rotate = '0;
         end_rotate[i] = 1'b1;
       end
@@ -707,6 +729,7 @@ module txs_eng_sched #(
 
   assign settle_issue = |end_settle;
   assign rotate_issue = |end_rotate;
+  assign keep_issue   = |(end_settle & end_keep);
 
   always_comb begin
     settle_slot  = '0;
@@ -733,7 +756,7 @@ module txs_eng_sched #(
   end
 
   assign settle_valid = settle_issue || interim_issue;
-  assign settle_keep  = interim_valid;
+  assign settle_keep  = interim_valid || keep_issue;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -749,13 +772,14 @@ module txs_eng_sched #(
         end_slot[i]    <= stage_slot[4];
         end_class[i]   <= stage_class[4];
         end_total[i]   <= visit_total;
-        end_granted[i] <= gathered != 25'd0 || granted;
+        end_granted[i] <= outcome_granted;
+        end_keep[i]    <= stage_keep[4];
       end
     end
   end
 
   always_comb begin
-    end_count_next = end_count + VISIT_W'(stage_valid[4] && stage_last[4]) - VISIT_W'(settle_issue) - VISIT_W'(rotate_issue);
+    end_count_next = end_count + VISIT_W'(end_enter) - VISIT_W'(settle_issue) - VISIT_W'(rotate_issue);
     ends_kept      = ends_pending - VISIT_W'(stage_valid[4] && stage_last[4]);
     ends_held      = end_count_next + ends_kept;
   end
@@ -784,7 +808,7 @@ module txs_eng_sched #(
   // such a settle neither pushes nor empties it, and ended visits wait
   // behind it to keep one queue's settles in order.
   assign interim_write = stage_valid[4] && !stage_last[4] && unsettled == '1
-                      && (gathered != 25'd0 || granted) && !interim_valid;
+                      && outcome_granted && !interim_valid;
   assign interim_issue = interim_valid && admit[interim_class[1]]
                       && !lane_banks[interim_slot[1:0]] && !bank_reserved[interim_slot[1:0]];
 
@@ -816,13 +840,43 @@ module txs_eng_sched #(
   // Fronts that cannot offer
   // ---------------------------------------------------------------------------
 
-  // A front whose slot is not eligible is parked. A front with none of its
+  // A front kept by a visit leaves only once that visit's settles are
+  // issued, so a fetch of its queue finds them done. Kept fronts are counted
+  // from the offer to the settle, or to an outcome with nothing granted.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      keep_count <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        keep_count[c] <= keep_count[c]
+                       + KEEP_W'(offering && offer_keep && chosen == c[1:0])
+                       - KEEP_W'(keep_dropped && stage_class[4] == c[1:0])
+                       - KEEP_W'(keep_issue && settle_class == c[1:0]);
+      end
+    end
+  end
+
+  // A head whose slot is not eligible is parked. A head with none of its
   // sublinks available goes to the tail while other sublinks of its class
-  // are available, and waits when none is.
+  // are available, and waits when none is. Its registered mask and the
+  // availability of this cycle must both be empty, or a head whose credit
+  // has just returned would be moved in the cycle it becomes ready.
+  //
+  // While a visit offers from its class's front, the context behind it is
+  // judged instead, in cycles whose offer cannot end the visit.
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      park_candidate[c] = front_valid[c] && !front_eligible[c];
-      move_candidate[c] = front_valid[c] && front_eligible[c] && front_mask[c] == 4'd0
+      dispose_behind[c] = visit_active && current == c[1:0];
+      disposable[c]     = dispose_behind[c]
+                        ? second_valid[c] && front_rest[c] != 25'd0 && visit_eligible
+                          && front_count[c] != 2'd3 && class_mask[c] != 4'd0
+                        : front_valid[c] && keep_count[c] == '0 && !interim_valid;
+      aside_eligible[c] = dispose_behind[c] ? second_eligible[c] : front_eligible[c];
+      aside_blocked[c]  = dispose_behind[c] ? second_blocked[c] : front_eligible[c] && front_mask[c] == 4'd0;
+      aside_sublinks[c] = dispose_behind[c] ? second_sublinks[c] : front_sublinks[c];
+      aside_slot[c]     = dispose_behind[c] ? second_slot[c] : front_slot[c];
+      park_candidate[c] = disposable[c] && !aside_eligible[c];
+      move_candidate[c] = disposable[c] && aside_blocked[c] && (aside_sublinks[c] & class_avail[c]) == 4'd0
                        && class_avail[c] != 4'd0 && admit[c / 2] && !rotate_issue;
     end
   end
@@ -855,9 +909,9 @@ module txs_eng_sched #(
   end
 
   always_ff @(posedge clk) begin
-    push_slot  <= rotate_issue ? rotate_slot : front_slot[dispose_class];
+    push_slot  <= rotate_issue ? rotate_slot : aside_slot[dispose_class];
     push_class <= push_admit_class;
-    park_slot  <= front_slot[dispose_class];
+    park_slot  <= aside_slot[dispose_class];
     park_class <= dispose_class;
   end
 
