@@ -20,6 +20,9 @@ module txs_top_tb;
   localparam int  PROGRESS_LIMIT     = 6000;
   localparam int  LINK_BUFFER        = 64;
   localparam int  MASK_SETTLE_CYCLES = 16;
+  localparam int  AMPLE_BUFFER       = 256;
+  localparam int  NO_IDLE_PERMILLE   = 990;
+  localparam int  RETURN_TO_GRANT    = 7;
 
   // ---------------------------------------------------------------------------
   // Clocks, resets and ports
@@ -272,6 +275,7 @@ module txs_top_tb;
   // until a return carries them back, up to four a return.
   credit_return_t link_queue [SUBLINKS][$];
   credit_return_t raw_returns [SUBLINKS][$];
+  longint      raw_return_edge [SUBLINKS];
   int          link_free [SUBLINKS][PORT_CLASSES];
   int          link_next_class [SUBLINKS];
   bit          link_withhold [SUBLINKS][PORT_CLASSES];
@@ -623,6 +627,7 @@ module txs_top_tb;
       if (raw_returns[s].size() > 0 && (credit_ready || raw_returns[s][0].ignore_ready)) begin
         chosen = raw_returns[s].pop_front();
         found  = 1;
+        if (credit_ready) raw_return_edge[s] = cycle + 1;
       end
       else if (credit_ready) begin
         for (int k = 0; k < num_classes && !found; k++) begin
@@ -3282,6 +3287,264 @@ module txs_top_tb;
     marks_unmerged = 0;
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Scheduler: class turns, class shares, credit return to grant
+  // ---------------------------------------------------------------------------
+  // Misses of these tests are gathered and reported at the end, so that
+  // every case of a run prints its figures
+  string misses [$];
+
+  function void miss(string message);
+    $display("MISS at cycle %0d: %s", cycle, message);
+    misses.push_back(message);
+  endfunction
+
+  function void report_misses();
+    if (misses.size() > 0) fail($sformatf("%0d checks missed, first: %s", misses.size(), misses[0]));
+  endfunction
+
+  // 256 flits of buffer for every class of every sublink, freed a cycle
+  // after each grant, so that one engine's offers always find credit. The
+  // first return waits for bring-up to read NUM_CLASSES.
+  function void link_ample();
+    link_defaults();
+    for (int s = 0; s < SUBLINKS; s++)
+      for (int c = 0; c < PORT_CLASSES; c++) link_buffer[s][c] = AMPLE_BUFFER;
+    link_delay_low  = 1;
+    link_delay_high = 1;
+    link_init_hold  = 1;
+  endfunction
+
+  // Class 0 on one deep queue beside one short class-1 record every few
+  // cycles. Each class-1 record ends a class-0 turn and empties its own
+  // queue, and the engine goes on offering in every cycle.
+  task test_sched_idle();
+    int     engine;
+    int     heavy_slot;
+    int     light_slot;
+    int     heavy;
+    int     light;
+    int     class1_bytes = 256;
+    int     class1_interval = 20;
+    longint rate;
+
+    void'($value$plusargs("class1_bytes=%d", class1_bytes));
+    void'($value$plusargs("class1_interval=%d", class1_interval));
+    cycle_limit = 30000;
+    link_ample();
+    bring_up();
+    link_release_initial();
+
+    engine     = random_range(0, ENGINES - 1);
+    heavy_slot = random_range(0, SLOTS - 1);
+    light_slot = (heavy_slot + 1) % SLOTS;
+    heavy      = destination_of(engine, heavy_slot);
+    light      = destination_of(engine, light_slot);
+    table_stage(heavy, 1, engine, heavy_slot, 4'hF);
+    table_stage(light, 1, engine, light_slot, 4'hF);
+    table_flush();
+    for (int c = 0; c < num_classes; c++) set_engine_register(engine, ENG_QUANTUM + 8'(4 * c), 2048);
+
+    // Six records outlast the window at one grant a cycle
+    for (int k = 0; k < 6; k++) enqueue_now(heavy, 0, 65280);
+    enq_destinations = '{light};
+    enq_classes      = '{1};
+    enq_bytes_low    = class1_bytes;
+    enq_bytes_high   = class1_bytes;
+    enq_interval     = class1_interval;
+    enq_generate     = 1;
+    wait_cycles(400);
+
+    window_begin();
+    wait_cycles(1000);
+    rate = per_kcycle(window_grants_engine[engine]);
+    figure("engine", engine);
+    figure("class_1_record_bytes", class1_bytes);
+    figure("class_1_record_interval", class1_interval);
+    figure("engine_grants_per_kcycle", rate);
+    figure("class_0_grants", window_grants_destination[heavy]);
+    figure("class_1_grants", window_grants_destination[light]);
+    figure("class_0_bytes_left", queues.waiting(heavy, 0));
+    if (queues.waiting(heavy, 0) == 0)
+      fail("class 0 ran out of backlog in the window, so the figure does not measure a backlogged engine");
+
+    // No offer is refused with this credit, so one offer a cycle gives
+    // 1,000 grants a kcycle. The bound leaves 1% for bubbles at visit ends.
+    check_at_least($sformatf("engine %0d grants per 1000 cycles, class 0 backlogged beside %0d bytes of class 1 every %0d cycles",
+                             engine, class1_bytes, class1_interval), rate, NO_IDLE_PERMILLE);
+    enq_interval = 0;
+    drain(20000);
+    check_registers();
+  endtask
+
+  // Deep queues of 65,280-byte records, `per_class` of them in each class
+  // that `quanta` lists, on one engine. Over 4,000 cycles each class takes
+  // its quantum's share of the bytes. A window that cuts two rounds is off
+  // by at most one round's quanta and an offer at each edge.
+  task share_case(string name, int engine, int per_class, int quanta[$]);
+    int     classes = quanta.size() < num_classes ? quanta.size() : num_classes;
+    int     first_slot = random_range(0, SLOTS - 1);
+    int     records = (20 + per_class - 1) / per_class;
+    int     destinations [$];
+    longint weight_sum = 0;
+    longint total = 0;
+    longint bytes;
+    longint expected;
+    longint slack;
+    longint left;
+
+    for (int c = 0; c < classes; c++)
+      for (int q = 0; q < per_class; q++) begin
+        int slot = (first_slot + c * per_class + q) % SLOTS;
+        table_stage(destination_of(engine, slot), 1, engine, slot, 4'hF);
+        destinations.push_back(destination_of(engine, slot));
+      end
+    table_flush();
+    for (int c = 0; c < classes; c++) begin
+      set_engine_register(engine, ENG_QUANTUM + 8'(4 * c), quanta[c]);
+      weight_sum += quanta[c];
+    end
+
+    // Each class holds more than the engine grants in the case
+    for (int k = 0; k < records; k++)
+      for (int c = 0; c < classes; c++)
+        for (int q = 0; q < per_class; q++) enqueue_now(destinations[c * per_class + q], c, 65280);
+    wait_sources_empty();
+    wait_cycles(500 + random_range(0, 99));
+
+    window_begin();
+    wait_cycles(4000);
+    for (int c = 0; c < classes; c++) total += window_bytes_engine_class[engine][c];
+    figure($sformatf("%s_engine", name), engine);
+    figure($sformatf("%s_bytes_per_kcycle", name), per_kcycle(total));
+    if (per_kcycle(total) < GRANT_BYTES_MAX * FULL_RATE_PERMILLE)
+      miss($sformatf("%s: engine %0d took %0d bytes per 1000 cycles with every class backlogged, expected at least %0d",
+                     name, engine, per_kcycle(total), GRANT_BYTES_MAX * FULL_RATE_PERMILLE));
+    slack = weight_sum + 2 * GRANT_BYTES_MAX;
+    for (int c = 0; c < classes; c++) begin
+      bytes    = window_bytes_engine_class[engine][c];
+      expected = (total * quanta[c]) / weight_sum;
+      left     = 0;
+      for (int q = 0; q < per_class; q++) left += queues.waiting(destinations[c * per_class + q], c);
+      figure($sformatf("%s_class_%0d_share_permille", name, c), total > 0 ? (1000 * bytes) / total : 0);
+      figure($sformatf("%s_class_%0d_expected_permille", name, c), (1000 * quanta[c]) / weight_sum);
+      figure($sformatf("%s_class_%0d_bytes", name, c), bytes);
+      if (left == 0)
+        fail($sformatf("%s: class %0d ran out of backlog, so the shares do not measure backlogged classes", name, c));
+      if (bytes < expected - slack || bytes > expected + slack)
+        miss($sformatf("%s: class %0d of engine %0d took %0d of %0d bytes with quantum %0d, expected %0d +- %0d",
+                       name, c, engine, bytes, total, quanta[c], expected, slack));
+    end
+    clean_slate();
+  endtask
+
+  task test_sched_shares();
+    int quanta [3][$];
+    int depths [2];
+    int first;
+    int index = 0;
+
+    cycle_limit = 80000;
+    link_ample();
+    bring_up();
+    link_release_initial();
+
+    quanta[0] = '{4096, 8192};
+    quanta[1] = '{2048, 2048, 2048, 2048};
+    quanta[2] = '{1024, 1024, 1024, 4096};
+    depths    = '{1, 8};
+    first     = random_range(0, ENGINES - 1);
+    for (int set = 0; set < 3; set++)
+      foreach (depths[k]) begin
+        string name = "quanta";
+        for (int c = 0; c < quanta[set].size() && c < num_classes; c++) name = $sformatf("%s_%0d", name, quanta[set][c]);
+        name = $sformatf("%s_%0d_per_class", name, depths[k]);
+        share_case(name, (first + index) % ENGINES, depths[k], quanta[set]);
+        index++;
+      end
+    report_misses();
+  endtask
+
+  // One queue of class c allowed only sublink 0 waits with no credit on any
+  // sublink. One return of 4 flits of class c on sublink 0 reaches the
+  // engine's sublink_avail at edge 3 and its grant at edge 7.
+  task test_sched_credit();
+    int     trials = 12;
+    bit     used [ENGINES][SLOTS];
+    int     engines [$];
+    int     slots [$];
+    int     classes [$];
+    int     destination;
+    int     traffic_class;
+    int     idle;
+    longint latency;
+    longint worst = 0;
+    longint best = 1000000;
+    longint start;
+
+    void'($value$plusargs("trials=%d", trials));
+    cycle_limit = 20000 + 1500 * trials;
+    link_defaults();
+    // The link keeps its buffer space, so only the test's returns add credit
+    link_init_hold = 1;
+    for (int s = 0; s < SUBLINKS; s++)
+      for (int c = 0; c < PORT_CLASSES; c++) link_withhold[s][c] = 1;
+    bring_up();
+
+    for (int e = 0; e < ENGINES; e++)
+      for (int slot = 0; slot < SLOTS; slot++) used[e][slot] = 0;
+    for (int t = 0; t < trials; t++) begin
+      int engine = t % ENGINES;
+      int slot;
+      do slot = random_range(0, SLOTS - 1); while (used[engine][slot]);
+      used[engine][slot] = 1;
+      engines.push_back(engine);
+      slots.push_back(slot);
+      classes.push_back(random_range(0, num_classes - 1));
+      table_stage(destination_of(engine, slot), 1, engine, slot, 4'b0001);
+    end
+    table_flush();
+
+    for (int t = 0; t < trials; t++) begin
+      destination   = destination_of(engines[t], slots[t]);
+      traffic_class = classes[t];
+      idle          = random_range(60, 333);
+      window_begin();
+      enqueue_now(destination, traffic_class, 2048);
+      wait_sources_empty();
+      wait_cycles(idle);
+
+      raw_return_edge[0] = -1;
+      raw_returns[0].push_back('{traffic_class, 4, 0, 1'b0});
+      start = cycle;
+      while (first_grant_cycle[destination] < 0 && cycle - start < 200) wait_cycles(1);
+      latency = (first_grant_cycle[destination] < 0 || raw_return_edge[0] < 0) ? -1 :
+                first_grant_cycle[destination] - raw_return_edge[0];
+      $display("trial %0d: engine %0d slot %0d class %0d, %0d idle cycles, return to grant %0d cycles", t,
+               engines[t], slots[t], traffic_class, idle, latency);
+      figure($sformatf("trial_%0d_return_to_grant_cycles", t), latency);
+      if (latency < 0) latency = 1000000;
+      if (latency > worst) worst = latency;
+      if (latency < best) best = latency;
+      if (latency != RETURN_TO_GRANT)
+        miss($sformatf("engine %0d slot %0d class %0d, waiting %0d cycles: credit return to grant %0d cycles, expected %0d",
+                       engines[t], slots[t], traffic_class, idle, latency, RETURN_TO_GRANT));
+
+      // The rest of the record, one return a grant
+      for (int k = 0; k < 7; k++) raw_returns[0].push_back('{traffic_class, 4, 0, 1'b0});
+      start = cycle;
+      while (queues.waiting(destination, traffic_class) > 0 && cycle - start < 3000) wait_cycles(8);
+      if (queues.waiting(destination, traffic_class) > 0)
+        fail($sformatf("engine %0d slot %0d class %0d still holds %0d bytes after 28 more flits", engines[t], slots[t],
+                       traffic_class, queues.waiting(destination, traffic_class)));
+      wait_cycles(20);
+    end
+    figure("return_to_grant_fewest_cycles", best);
+    figure("return_to_grant_most_cycles", worst);
+    report_misses();
+    check_registers();
+  endtask
+
   endclass
 
   txs_bench bench;
@@ -3385,6 +3648,7 @@ module txs_top_tb;
     bench_running = 0;
     for (int s = 0; s < SUBLINKS; s++) begin
       link_next_class[s] = 0;
+      raw_return_edge[s] = -1;
       for (int c = 0; c < PORT_CLASSES; c++) link_free[s][c] = 0;
     end
     table_model = new();
@@ -3416,6 +3680,9 @@ module txs_top_tb;
       "review_rate":  bench.test_review_rate();
       "cases":        bench.test_cases();
       "lanes":        bench.test_lanes();
+      "sched_idle":   bench.test_sched_idle();
+      "sched_shares": bench.test_sched_shares();
+      "sched_credit": bench.test_sched_credit();
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();
