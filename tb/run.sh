@@ -24,12 +24,7 @@ runs="+test=workload +seed=1 +apb_load_period_ns=2.5
 +test=review_rate +seed=7
 +test=review_rate +seed=17
 +test=cases +seed=8 +apb_load_period_ns=2.5
-+test=lanes +seed=9 +apb_load_period_ns=2.5
-+test=sched_idle +seed=21
-+test=sched_idle +seed=22 +class1_bytes=512
-+test=sched_idle +seed=23 +class1_interval=40
-+test=sched_shares +seed=24 +apb_load_period_ns=2.5
-+test=sched_credit +seed=25"
++test=lanes +seed=9 +apb_load_period_ns=2.5"
 
 if [ $# -gt 0 ]; then
   design="$*"

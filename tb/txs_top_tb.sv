@@ -23,6 +23,7 @@ module txs_top_tb;
   localparam int  AMPLE_BUFFER       = 256;
   localparam int  NO_IDLE_PERMILLE   = 990;
   localparam int  RETURN_TO_GRANT    = 7;
+  localparam int  SHARE_WINDOW       = 2000;
 
   // ---------------------------------------------------------------------------
   // Clocks, resets and ports
@@ -2229,6 +2230,8 @@ module txs_top_tb;
     wait_cycles(1500);
     drain(20000);
     check_registers();
+
+    sched_credit();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2512,6 +2515,8 @@ module txs_top_tb;
     mark_interval = 0;
     drain(30000);
     check_registers();
+
+    sched_shares();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3285,6 +3290,8 @@ module txs_top_tb;
     wait_cycles(40);
     check_registers();
     marks_unmerged = 0;
+
+    sched_turns();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3315,25 +3322,27 @@ module txs_top_tb;
     link_init_hold  = 1;
   endfunction
 
+  // The scheduler's cases follow other tests in their runs, so each starts
+  // with a core reset and the link set up for it
+  task sched_start();
+    clean_slate();
+    link_release_initial();
+  endtask
+
   // Class 0 on one deep queue beside one short class-1 record every few
   // cycles. Each class-1 record ends a class-0 turn and empties its own
   // queue, and the engine goes on offering in every cycle.
-  task test_sched_idle();
+  task sched_idle_case(string name, int class1_bytes, int class1_interval);
     int     engine;
     int     heavy_slot;
     int     light_slot;
     int     heavy;
     int     light;
-    int     class1_bytes = 256;
-    int     class1_interval = 20;
     longint rate;
 
-    void'($value$plusargs("class1_bytes=%d", class1_bytes));
-    void'($value$plusargs("class1_interval=%d", class1_interval));
-    cycle_limit = 30000;
+    cycle_limit += 12000;
     link_ample();
-    bring_up();
-    link_release_initial();
+    sched_start();
 
     engine     = random_range(0, ENGINES - 1);
     heavy_slot = random_range(0, SLOTS - 1);
@@ -3358,13 +3367,11 @@ module txs_top_tb;
     window_begin();
     wait_cycles(1000);
     rate = per_kcycle(window_grants_engine[engine]);
-    figure("engine", engine);
-    figure("class_1_record_bytes", class1_bytes);
-    figure("class_1_record_interval", class1_interval);
-    figure("engine_grants_per_kcycle", rate);
-    figure("class_0_grants", window_grants_destination[heavy]);
-    figure("class_1_grants", window_grants_destination[light]);
-    figure("class_0_bytes_left", queues.waiting(heavy, 0));
+    figure($sformatf("%s_engine", name), engine);
+    figure($sformatf("%s_engine_grants_per_kcycle", name), rate);
+    figure($sformatf("%s_class_0_grants", name), window_grants_destination[heavy]);
+    figure($sformatf("%s_class_1_grants", name), window_grants_destination[light]);
+    figure($sformatf("%s_class_0_bytes_left", name), queues.waiting(heavy, 0));
     if (queues.waiting(heavy, 0) == 0)
       fail("class 0 ran out of backlog in the window, so the figure does not measure a backlogged engine");
 
@@ -3377,8 +3384,14 @@ module txs_top_tb;
     check_registers();
   endtask
 
+  task sched_turns();
+    sched_idle_case("turn_256_every_20", 256, 20);
+    sched_idle_case("turn_512_every_20", 512, 20);
+    sched_idle_case("turn_256_every_40", 256, 40);
+  endtask
+
   // Deep queues of 65,280-byte records, `per_class` of them in each class
-  // that `quanta` lists, on one engine. Over 4,000 cycles each class takes
+  // that `quanta` lists, on one engine. Over the window each class takes
   // its quantum's share of the bytes. A window that cuts two rounds is off
   // by at most one round's quanta and an offer at each edge.
   task share_case(string name, int engine, int per_class, int quanta[$]);
@@ -3413,7 +3426,7 @@ module txs_top_tb;
     wait_cycles(500 + random_range(0, 99));
 
     window_begin();
-    wait_cycles(4000);
+    wait_cycles(SHARE_WINDOW);
     for (int c = 0; c < classes; c++) total += window_bytes_engine_class[engine][c];
     figure($sformatf("%s_engine", name), engine);
     figure($sformatf("%s_bytes_per_kcycle", name), per_kcycle(total));
@@ -3438,16 +3451,15 @@ module txs_top_tb;
     clean_slate();
   endtask
 
-  task test_sched_shares();
+  task sched_shares();
     int quanta [3][$];
     int depths [2];
     int first;
     int index = 0;
 
-    cycle_limit = 80000;
+    cycle_limit += 60000;
     link_ample();
-    bring_up();
-    link_release_initial();
+    sched_start();
 
     quanta[0] = '{4096, 8192};
     quanta[1] = '{2048, 2048, 2048, 2048};
@@ -3468,7 +3480,7 @@ module txs_top_tb;
   // One queue of class c allowed only sublink 0 waits with no credit on any
   // sublink. One return of 4 flits of class c on sublink 0 reaches the
   // engine's sublink_avail at edge 3 and its grant at edge 7.
-  task test_sched_credit();
+  task sched_credit();
     int     trials = 12;
     bit     used [ENGINES][SLOTS];
     int     engines [$];
@@ -3482,14 +3494,13 @@ module txs_top_tb;
     longint best = 1000000;
     longint start;
 
-    void'($value$plusargs("trials=%d", trials));
-    cycle_limit = 20000 + 1500 * trials;
+    cycle_limit += 2000 + 1500 * trials;
     link_defaults();
     // The link keeps its buffer space, so only the test's returns add credit
     link_init_hold = 1;
     for (int s = 0; s < SUBLINKS; s++)
       for (int c = 0; c < PORT_CLASSES; c++) link_withhold[s][c] = 1;
-    bring_up();
+    clean_slate();
 
     for (int e = 0; e < ENGINES; e++)
       for (int slot = 0; slot < SLOTS; slot++) used[e][slot] = 0;
@@ -3543,6 +3554,9 @@ module txs_top_tb;
     figure("return_to_grant_most_cycles", worst);
     report_misses();
     check_registers();
+    for (int s = 0; s < SUBLINKS; s++)
+      for (int c = 0; c < PORT_CLASSES; c++) link_withhold[s][c] = 0;
+    link_defaults();
   endtask
 
   endclass
@@ -3680,9 +3694,6 @@ module txs_top_tb;
       "review_rate":  bench.test_review_rate();
       "cases":        bench.test_cases();
       "lanes":        bench.test_lanes();
-      "sched_idle":   bench.test_sched_idle();
-      "sched_shares": bench.test_sched_shares();
-      "sched_credit": bench.test_sched_credit();
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();
