@@ -310,9 +310,10 @@ Reset           Clock     Length   core_clk     apb_clk
 
 After a core reset the block clears both destination tables and the engine
 memories. ``enq_ready``, ``mark_ready`` and ``credit_ready`` rise 258 to 259
-core cycles after ``core_rst_n`` rises, and the link layer then returns its
-free buffer space as credit. The port behaviour during each reset is given
-in the interface document, section 6.
+core cycles after ``core_rst_n`` rises, counted from the first ``core_clk``
+edge after the rise, and the link layer then returns its free buffer space
+as credit. The port behaviour during each reset is given in the interface
+document, section 6.
 
 --------------------
 6  Supply
@@ -527,12 +528,14 @@ pending list. The open items that bear on integration are the following.
      - 1.42% on VDD against the top's 1.5%
      - area sign-off 1
    * - Enqueues with every slot in one backlog bank
-     - 724 to 729 a kcycle per engine against 1,000; three attempts reached
-       at most 775 and are not merged
-     - own checks on the same layouts, enqueue bank 1 to 3
+     - 726 to 728 a kcycle per engine against 1,000, with 16 destinations
+       in one bank, random classes and records of 64 to 320 bytes at the
+       full port rate. Three attempts reached at most 775 and are not
+       merged.
+     - own check one-bank, enqueue bank 1 to 3
    * - Four-flit offers beside one-flit grants
-     - drain window missed at seeds 34 and 45 of seeds 20 to 59
-     - cases seeds 1 and 2
+     - drain window missed at seeds 40 and 52 of seeds 20 to 59
+     - cases seeds 1 to 3
    * - Shift-mode timing in OpenROAD
      - registers behind a clock gate untimed with ``scan_en`` at 1 (engine
        11,162 of 19,657 endpoints timed in the read-back)

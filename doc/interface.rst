@@ -76,9 +76,11 @@ when the lookup stage holds, for example in the cycle of a table command.
 An engine takes one descriptor a cycle while the destinations in use are
 spread over its four backlog banks (bank = slot[1:0]). When every
 destination in use of an engine lies in one bank, that bank's one op a
-cycle is shared by enqueues, fetches and settles, and the engine takes 725
-descriptors a kcycle (measured). This is a bank limit, and ``enq_ready``
-then falls as the engine's credits run out.
+cycle is shared by enqueues, fetches and settles. With 16 destinations of
+one engine in one bank, random classes and records of 64 to 320 bytes at the
+full port rate, the engine takes 726 to 728 descriptors a kcycle, and 725
+with records of 1 to 64 and of 1 to 2,000 bytes (measured). This is a bank
+limit, and ``enq_ready`` then falls as the engine's credits run out.
 
 A transfer is accepted even when it is later dropped. The drops are a
 descriptor whose table entry is not valid, whose class is ``NUM_CLASSES`` or
@@ -172,15 +174,17 @@ Bits       Field           Meaning
 =========  ==============  =================================================
 
 A slot must be given to one destination at a time, and a slot must not be
-given to another destination while any of its queues holds backlog.
+given to another destination while any of its queues holds backlog. An
+entry may allow no sublink. Its queues are then not offered and hold up no
+other queue.
 
 ---------------------------------
 4  Latencies seen at the ports
 ---------------------------------
 
 The latencies below are those of an idle block. The mark bound and the APB
-range are guaranteed. The other figures are planned or measured, and no
-port protocol depends on them.
+range are guaranteed. The other figures are measured, and no port protocol
+depends on them.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +193,7 @@ port protocol depends on them.
    * - Path
      - Latency
    * - Descriptor handshake to its first grant
-     - 18 cycles (planned), for an empty queue with credit on its named
+     - 23 cycles (measured), for an empty queue with credit on its named
        sublink
    * - Mark handshake to the new rate in force
      - 7 cycles (measured), at most 11 with no contention, which means no
@@ -200,8 +204,8 @@ port protocol depends on them.
      - 3 cycles at the earliest, 7 when no offer named that sublink
    * - ``core_rst_n`` rising to ``enq_ready``, ``mark_ready`` and
        ``credit_ready`` rising
-     - 258 to 259 cycles (measured), never before the 256-cycle table
-       clear ends
+     - 258 to 259 cycles (measured), counted from the first ``core_clk``
+       edge after the rise, never before the 256-cycle table clear ends
    * - APB setup phase to ``apb_pready``
      - 2 to 8 ``apb_clk`` cycles
    * - APB write of ``TABLE_CMD`` to lookups
@@ -267,14 +271,18 @@ following.
      - Both are kept. Pushes of different cycles keep their order, and the
        order of pushes made in one cycle is free.
    * - Credit return and grant on one counter in one cycle
-     - The counter becomes count + returned - granted. The grant is checked
-       against the count before the return.
+     - The counter becomes min(``CREDIT_LIMIT``, count + returned -
+       granted), and ``STATUS.credit_overflow`` is set when that sum passes
+       the limit. The grant is checked against the count before the return.
    * - Credit return that would pass ``CREDIT_LIMIT``
      - The counter holds at the limit and ``STATUS.credit_overflow`` is set.
    * - Credit return with a class of ``NUM_CLASSES`` or more
      - Ignored, and ``STATUS.credit_class_error`` is set.
    * - ``CREDIT_LIMIT`` written below a counter
-     - The counter keeps its value until a return is added to it.
+     - The counter keeps its value until a return is added to it. Any
+       return, one of 0 flits too, then sets it to the limit and sets
+       ``STATUS.credit_overflow`` (with a grant in that cycle, the row above
+       applies).
    * - ``CREDIT_LIMIT`` written below 4
      - Stored as 4, and reads back 4.
    * - Offers of several engines on one sublink
@@ -291,18 +299,22 @@ following.
    * - ``REVISIT_MAX`` cleared by a write in the cycle of an op
      - Free: the register holds 0 or that op's elapsed count.
    * - APB access across a core reset, or during the clear after it
-     - An access whose handshake on the core side completed before the
-       synchronized core reset was asserted completes normally, and a write
-       of it is then undone by the reset. An access still waiting on the
-       core then, or started during the reset or the clear, completes with
-       ``apb_pslverr`` = 1 and ``apb_prdata`` = 0.
+     - An access that the core acknowledged at least one ``apb_clk`` cycle
+       before the synchronized core reset was asserted completes normally,
+       and a write of it is then undone by the reset. One acknowledged later
+       may complete with an error. An access still waiting on the core
+       then, or started during the reset or the clear, completes with
+       ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. An access that starts
+       within three ``apb_clk`` cycles after the clear ends may also
+       complete with an error.
    * - APB access across an APB reset
      - Abandoned, and the core side finishes or drops it. A write may or may
        not take effect. The first access after the reset completes normally.
    * - Register writes and traffic
      - ``SUBLINK_PREF``, ``MARK_CLASS_MASK`` and the engine registers take
-       effect a few cycles after the write completes. Transfers in those
-       cycles may see either value.
+       effect before the write completes (``RECOVERY_PERIOD`` at the next
+       epoch). Transfers accepted before the write completes may see either
+       value.
 
 ------------------------------
 6  Reset at the ports
@@ -347,10 +359,11 @@ first cycle in which the synchronized core reset is asserted.
        the fall to the second edge after the rise
 
 The clear ends, and ``enq_ready``, ``mark_ready`` and ``credit_ready`` rise,
-258 to 259 cycles after ``core_rst_n`` rises (measured). A core reset alone
-discards every descriptor, mark, offer and grant in the block, restarts the
-credit counters at 0, returns every core register to its reset value and
-clears the table. An APB reset alone leaves the core domain untouched. Each
+258 to 259 cycles after ``core_rst_n`` rises, counted from the first
+``core_clk`` edge after the rise (measured). A core reset alone discards
+every descriptor, mark, offer and grant in the block, restarts the credit
+counters at 0, returns every core register to its reset value and clears
+the table. An APB reset alone leaves the core domain untouched. Each
 reset must last at least 40 ns (36 ``core_clk`` and 4 ``apb_clk`` cycles)
 with both clocks running.
 
@@ -427,16 +440,21 @@ Offset     Name             Type  Reset  Fields
 =========  ===============  ====  =====  =============================================
 0x00 + 4c  QUANTUM[c]       RW    2048   [15:0] bytes added to class c's deficit a
                                          turn, c below NUM_CLASSES, values below
-                                         256 act as 256
+                                         256 act as 256 and read back as written
 0x10       RATE_MAX         RW    2048   [11:0] 1/8 byte per cycle
 0x14       RATE_MIN         RW    8      [11:0] 1/8 byte per cycle
 0x18       RATE_INCREASE    RW    64     [11:0] 1/8 byte per cycle
 0x1C       MARK_GAIN        RW    4      [3:0] g, used as given, values of 10 or more
                                          leave alpha unchanged
-0x20       RECOVERY_PERIOD  RW    2048   [15:0] cycles, values below 1024 act as 1024,
-                                         a new value takes effect at the next epoch
+0x20       RECOVERY_PERIOD  RW    2048   [15:0] cycles, values below 1024 act as 1024
+                                         and read back as written, a new value takes
+                                         effect at the next epoch
 0x24       FAST_STAGES      RW    5      [2:0] recovery steps before increases
-0x28       BUCKET           RW    8192   [13:0] token bucket size in bytes
+0x28       BUCKET           RW    8192   [13:0] token bucket size in bytes. A slot
+                                         reaches its current rate Rc (1/8 byte per
+                                         cycle) only while BUCKET is at least 1,024
+                                         bytes and at least Rc/8 x 896 bytes. A
+                                         smaller bucket holds it below Rc.
 0x40       OFFERS           RO    0      offers made
 0x44       GRANTED          RO    0      offers granted
 0x48       ENQUEUES         RO    0      enqueues completed
@@ -460,8 +478,9 @@ only buffers between the levels. The engine's ports are the following.
 Port                 Dir    Width            Function
 ===================  =====  ===============  =========================================
 ``core_clk``         in     1                core clock
-``core_rst_n``       in     1                top's synchronized core reset, registered
-                                             once more in the engine
+``core_rst_n``       in     1                top's registered copy of its synchronized
+                                             core reset, registered again in the
+                                             engine
 ``enq_valid``        in     1                enqueue valid
 ``enq_slot``         in     8                slot
 ``enq_class``        in     2                class
@@ -515,8 +534,8 @@ with one ``reg_ack`` pulse, with ``reg_rdata`` valid in that cycle. ``reg_sel``
 falls in the cycle after the acknowledge and stays low for at least one cycle
 before the next request.
 
-The engine enters and leaves reset one cycle after the top's core logic,
-because of its own reset register. Its south pins take the enqueue and mark
-streams and return their credits, and its north pins carry the offers,
-outcomes, ``sublink_avail``, ``sublink_pref``, the register bus, the scan
-ports and the clock.
+The engine enters and leaves reset two cycles after the top's core logic,
+because of the top's boundary register and its own. Its south pins take the
+enqueue and mark streams and return their credits, and its north pins carry
+the offers, outcomes, ``sublink_avail``, ``sublink_pref``, the register bus,
+the scan ports and the clock.

@@ -245,8 +245,10 @@ slave raises a new request only while it sees the acknowledge low.
 
 A synchronized copy of the core's clear-done status is kept in ``apb_clk``.
 An access started while the core domain is in reset or clearing completes
-with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. Section 9 gives
-the outcome of an access that a core reset meets.
+with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect. An access that
+starts within three ``apb_clk`` cycles after the clear ends may also
+complete with an error. Section 9 gives the outcome of an access that a core
+reset meets.
 
 ``txs_regs`` decodes the core-domain registers, runs the table commands and
 drives the register bus to the engines. The bus selects one engine with
@@ -351,9 +353,12 @@ record to an empty queue costs an ENQ, a FETCH and a SETTLE unless the
 enqueue rides along. With slots spread over the four banks (bank =
 slot[1:0]) an engine takes one enqueue a cycle (996 to 1,000 a kcycle
 measured with random slots and the top's credit loop). When every slot in
-use lies in one bank, that bank limits the engine to 725 enqueues a kcycle
-(measured). This is a bank limit, and software should spread busy
-destinations over the four values of slot[1:0].
+use lies in one bank, that bank limits the engine. With 16 destinations of
+one engine in one bank, random classes and records of 64 to 320 bytes at
+the full port rate, an engine takes 726 to 728 enqueues a kcycle, and the
+engine unit test gives 725 with records of 1 to 64 and of 1 to 2,000 bytes
+(measured). Software should therefore spread busy destinations over the
+four values of slot[1:0].
 
 3.4  Active rings
 ~~~~~~~~~~~~~~~~~
@@ -459,7 +464,13 @@ The scheduler takes heads from the ring prefetch and sends a FETCH for each.
 The result becomes a visit context (slot, class, destination, sublinks,
 remaining backlog) in a small context buffer per class. Contexts are fetched
 far enough ahead that the engine can offer once a cycle while it is
-backlogged with credit.
+backlogged with credit. A visit offers from the context at the front of its
+class's buffer, which stays there until the visit ends.
+
+A class is ready while the context at the front of its buffer is eligible
+and has a usable sublink, as registered in the cycle before. Another queue
+of a visit's class is ready while the context behind the visit's front is
+eligible and has a usable sublink.
 
 Classes share the engine by deficit weighted round robin with a quantum per
 class (``QUANTUM[c]``), and quanta below 256 act as 256. Each class keeps a
@@ -474,37 +485,52 @@ the same cycle, and when no other class is ready the current class goes on.
 
 A visit offers in consecutive cycles, min(256, remaining) bytes each, from
 one queue. The usable mask of each offer is the allowed sublinks AND
-``sublink_avail`` for the class at that moment, and the named sublink is the
-first set bit of the mask at or after ``sublink_pref`` (cyclic). The visit
-ends at the first of the following:
+``sublink_avail`` for the class in the cycle before, and the named sublink
+is the first set bit of the mask at or after ``sublink_pref`` (cyclic). The
+visit ends at the first of the following:
 
-* 4 offers made while another queue of its class is ready
+* 4 offers made while another queue of its class is ready, counted over
+  the visit's turns
 * its class's turn ended while another class is ready
 * the queue's remaining bytes all offered
 * the slot no longer eligible, as the rate lanes' results for it show
-* no usable sublink left
+* no usable sublink left in the cycle of the offer
 
 So a visit goes on past four offers while no other queue of its class is
 ready, and past its class's turn while no other class is ready, and a lone
-queue is offered every cycle. A head that cannot offer is moved aside in the
-background and never holds the turn. If its slot is not eligible it is
-parked (its bit is set and a parked-revisit request goes to the slot's
-lane). If none of its sublinks is available it goes to the tail of its ring
-while other sublinks of its class are available, and waits while none is.
-No new offer is made while ``debit_hold`` is high.
+queue is offered every cycle. A visit that ends at its class's turn end
+keeps its context at the front with the remaining bytes, so its class stays
+ready and the visit goes on at the class's next turn. Its granted bytes are
+settled as an interim settle. Every other end removes the context, and the
+queue returns to its ring through its settle, or directly when nothing was
+granted.
+
+A head that cannot offer is moved aside in the background and never holds
+the turn. While a visit runs, the context behind its front is judged in its
+place. If its slot is not eligible it is parked (its bit is set and a
+parked-revisit request goes to the slot's lane). If none of its sublinks is
+available, both in the cycle before and in the present one, it goes to the
+tail of its ring while other sublinks of its class are available, and waits
+while none is. A front kept at a turn end is moved or parked only once that
+visit's settles are issued. No new offer is made while ``debit_hold`` is
+high.
 
 A queue whose allowed sublinks are short of credit while other sublinks of
 its class have credit therefore goes to the tail of its ring whenever it
 heads it, and is served only if it heads the ring when its credit returns.
 Its share of its engine's grants equals that of the other queues of its ring
 only on average, and its wait is not bounded while those queues are fed
-faster than their sublinks serve them. A queue alone on its sublinks is
+faster than their sublinks serve them. A queue that is the only backlogged
+queue of its class in its engine and the only one offered on its sublinks is
 granted at least once every 32 cycles when the link frees each flit within 6
-cycles of its grant and returns one flit a cycle: 17 cycles for 4 flits to
-return and be granted (section 5.3), and 15 for the next visit after the
-last outcome, the settle in its bank and the push to an offer (sections 2.3,
-5.4 and 5.6). Such a queue drains within 32 x (ceil(bytes / 256) + 1)
-cycles.
+cycles of its grant and returns one flit a cycle. After a grant that takes
+the last credit, the visit ends with its next offer. The last outcome
+returns 5 cycles after the grant, the settle issues in the next cycle, the
+bank pushes the queue 4 cycles later, and the push reaches an offer 12
+cycles after that (section 5.6), 22 cycles after the grant. The next grant
+came 26 cycles after the last in every interval measured. The 4 flits return
+and can be granted within 17 cycles (section 5.3), inside that time. Such a
+queue drains within 32 x (ceil(bytes / 256) + 1) cycles.
 
 Bytes of an offer in flight are reserved against the visit's remaining bytes
 and the class deficit until the outcome returns. A granted offer sends a
@@ -532,6 +558,18 @@ random slots, top's credit loop              996 to 1,000 enqueues a kcycle
 every slot in one bank                       725 enqueues a kcycle
 credit outage of class 1 for 10,000 cycles   longest gap of class-0 offers 9 cycles
 ===========================================  ======================================
+
+The top-level bench measured the class turns and the credit path on one
+engine as follows, with ample credit except in the last row.
+
+============================================================  =========================================
+Case                                                          Measured
+============================================================  =========================================
+one deep class-0 queue, 256 bytes of class 1 every 20 cycles  1,000 grants a kcycle
+one queue a class, quanta 4096 and 8192                       byte shares 0.344 and 0.656
+one queue a class, quanta 1024, 1024, 1024 and 4096           byte shares 0.146, 0.146, 0.146 and 0.562
+one head without credit, one 4-flit return on its sublink     granted 7 cycles after the return
+============================================================  =========================================
 
 -----------------------
 4  Memory organization
@@ -764,19 +802,25 @@ pending-push buffer.
 Edge   Stage
 =====  =====================================================================
 p      push registered in the pending-push buffer
-p+1    byte written into the ring macro, tail index and count advance
-p+2    prefetch read address captured (entries written at p+1 or earlier)
-p+3    ring word registered, up to 8 slot numbers enter the class FIFO (est.)
-p+4    FETCH read address captured in the backlog bank
-p+5    backlog word registered (est.)
-p+6    visit context registered
-p+7    first offer in the engine's offer register
+p+1    ring write register holds the slot and its tail index, tail advances
+p+2    byte written into the ring macro, committed count advances
+p+3    ring read register holds the word address (committed entries only)
+p+4    ring macro captures the read address, fill register set
+p+5    ring word registered, up to 8 slot numbers in the class's word
+       buffer (est.)
+p+6    prefetch head register holds the slot
+p+7    fetch lane register holds the slot and class
+p+8    FETCH read address captured in the backlog bank
+p+9    backlog word registered (est.)
+p+10   update register holds the destination, sublinks and backlog
+p+11   visit context registered
+p+12   first offer in the engine's offer register
 =====  =====================================================================
 
 A descriptor for an empty queue, on an idle block with credit, therefore
-reaches the east pins as a grant at edge 18 after its port handshake (push at
-edge 8, offer at edge 15, grant at edge 18). This figure is planned and is
-not part of the port protocol.
+reaches the east pins as a grant at edge 23 after its port handshake (push at
+edge 8, offer at edge 20, grant at edge 23), as measured. This figure is not
+part of the port protocol.
 
 ----------------------
 6  Rate lane load
@@ -1135,11 +1179,12 @@ any register (section 11).
 ports. Each enters a two-flop ``txs_reset_sync`` in its own domain and reaches
 the logic only through it, and every flop behind it has a synchronous reset
 or none. The synchronized reset is asserted from the second edge of its
-clock after the port falls. The engines register the
-core reset once more at their boundary, so they enter and leave reset one
-cycle after the top's core logic. The synchronizer flops have no reset of
-their own, so both clocks must run while a reset is asserted. No port
-accepts a transfer while the logic behind it is in reset.
+clock after the port falls. The top registers the synchronized core reset
+again to drive each engine's ``core_rst_n`` pin, and the engine registers it
+once more, so the engines enter and leave reset two cycles after the top's
+core logic. The synchronizer flops have no reset of their own, so both
+clocks must run while a reset is asserted. No port accepts a transfer while
+the logic behind it is in reset.
 
 A core reset alone has the following effects:
 
@@ -1153,17 +1198,19 @@ A core reset alone has the following effects:
 * after the reset ends, both table copies are cleared in 256 cycles and the
   engine memories in 128 cycles, and the engines then return their credits
 * ``enq_ready``, ``mark_ready`` and ``credit_ready`` rise when the table
-  clear ends, 258 to 259 cycles after ``core_rst_n`` rises (measured)
+  clear ends, 258 to 259 cycles after ``core_rst_n`` rises, counted from the
+  first ``core_clk`` edge after the rise (measured)
 * credit counters restart at 0, and the link layer returns its free buffer
   space after ``credit_ready`` rises
 
-An APB access keeps its outcome if its handshake on the core side completed
-before the synchronized core reset was asserted. It completes normally, and
-a write of it is then undone by the reset. An access still waiting on the
-core when the reset is asserted, or started during the reset or the clear,
-completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. A sweep of a core
-reset over 80 start points of one access gave 59 normal completions and 21
-errors.
+An access that the core acknowledged at least one ``apb_clk`` cycle before
+the synchronized core reset was asserted completes normally, and a write of
+it is then undone by the reset. One acknowledged later may complete with an
+error, since the reset clears the acknowledge before the APB side has seen
+it through its synchronizer. An access still waiting on the core when the
+reset is asserted, or started during the reset or the clear, completes with
+``apb_pslverr`` = 1 and ``apb_prdata`` = 0. A sweep of a core reset over 80
+start points of one access gave 59 normal completions and 21 errors.
 
 An APB reset alone leaves the core domain untouched. ``apb_pready`` is low
 from just after the second ``apb_clk`` edge after ``apb_rst_n`` falls, and
@@ -1192,10 +1239,11 @@ apb_rst_n      40 ns    36 cycles   4 cycles    APB synchronizer (20 ns), the
                                                 (2.2 ns): 32.2 ns
 =============  =======  ==========  ==========  ================================
 
-Both lengths also cover the core synchronizer, the engine boundary register
-and one cycle in reset (4 core cycles), and the APB synchronizer and one
-cycle in reset (3 APB cycles). So each side of the handshake sees the other
-side's request or acknowledge fall before the reset ends.
+Both lengths also cover the core synchronizer, the top's and the engine's
+boundary registers and one cycle in reset (5 core cycles), and the APB
+synchronizer and one cycle in reset (3 APB cycles). So each side of the
+handshake sees the other side's request or acknowledge fall before the reset
+ends.
 
 ---------------------------------
 10  Scan and clock gating
