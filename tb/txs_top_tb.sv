@@ -24,6 +24,7 @@ module txs_top_tb;
   localparam int  NO_IDLE_PERMILLE   = 990;
   localparam int  RETURN_TO_GRANT    = 7;
   localparam int  SHARE_WINDOW       = 2000;
+  localparam int  NEXT_QUEUE_WAIT    = 100;
 
   // ---------------------------------------------------------------------------
   // Clocks, resets and ports
@@ -3388,6 +3389,68 @@ module txs_top_tb;
     sched_idle_case("turn_256_every_20", 256, 20);
     sched_idle_case("turn_512_every_20", 512, 20);
     sched_idle_case("turn_256_every_40", 256, 40);
+    sched_next_queue();
+  endtask
+
+  // Two deep queues in each class of one engine, the second allowed only
+  // sublink 3. A visit ends after four offers while the queue behind it is
+  // ready, so the second queue of each class waits a few class rounds at
+  // most, where a visit through the whole first record would take about
+  // 1,000 cycles.
+  task sched_next_queue();
+    int     engine;
+    int     first_slot;
+    int     first [$];
+    int     second [$];
+    longint last [$];
+    longint gap [$];
+    longint seen [$];
+
+    cycle_limit += 12000;
+    link_ample();
+    sched_start();
+    engine     = random_range(0, ENGINES - 1);
+    first_slot = random_range(0, SLOTS - 2 * num_classes);
+    for (int c = 0; c < num_classes; c++) begin
+      first.push_back(destination_of(engine, first_slot + 2 * c));
+      second.push_back(destination_of(engine, first_slot + 2 * c + 1));
+      table_stage(first[c], 1, engine, first_slot + 2 * c, 4'hF);
+      table_stage(second[c], 1, engine, first_slot + 2 * c + 1, 4'b1000);
+    end
+    table_flush();
+    for (int c = 0; c < num_classes; c++) begin
+      enqueue_now(first[c], c, 65280);
+      enqueue_now(second[c], c, 65280);
+    end
+    wait_sources_empty();
+    wait_cycles(300);
+
+    window_begin();
+    for (int c = 0; c < num_classes; c++) begin
+      last.push_back(cycle);
+      gap.push_back(0);
+      seen.push_back(0);
+    end
+    repeat (1500) begin
+      wait_cycles(1);
+      for (int c = 0; c < num_classes; c++) begin
+        if (window_grants_destination[second[c]] != seen[c]) begin
+          seen[c] = window_grants_destination[second[c]];
+          last[c] = cycle;
+        end
+        if (cycle - last[c] > gap[c]) gap[c] = cycle - last[c];
+      end
+    end
+    figure("next_queue_engine", engine);
+    for (int c = 0; c < num_classes; c++) begin
+      figure($sformatf("next_queue_class_%0d_first_grants", c), window_grants_destination[first[c]]);
+      figure($sformatf("next_queue_class_%0d_second_grants", c), window_grants_destination[second[c]]);
+      figure($sformatf("next_queue_class_%0d_longest_wait_cycles", c), gap[c]);
+      check_at_most($sformatf("cycles between grants of class %0d's second queue, allowed only sublink 3, behind a deep queue",
+                              c), gap[c], NEXT_QUEUE_WAIT);
+    end
+    drain(20000);
+    check_registers();
   endtask
 
   // Deep queues of 65,280-byte records, `per_class` of them in each class
