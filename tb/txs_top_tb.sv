@@ -3390,6 +3390,7 @@ module txs_top_tb;
     sched_idle_case("turn_512_every_20", 512, 20);
     sched_idle_case("turn_256_every_40", 256, 40);
     sched_next_queue();
+    sched_blocked_behind();
   endtask
 
   // Two deep queues in each class of one engine, the second allowed only
@@ -3397,6 +3398,70 @@ module txs_top_tb;
   // ready, so the second queue of each class waits a few class rounds at
   // most, where a visit through the whole first record would take about
   // 1,000 cycles.
+  // In every class of every engine a deep queue, one allowed only sublink 0,
+  // which never gets credit, and another deep queue, in that order. The
+  // queue without credit is moved aside while the first queue's visit runs,
+  // so the third queue is behind it after four offers and waits a few class
+  // rounds at most.
+  task sched_blocked_behind();
+    int     first [$];
+    int     third [$];
+    int     first_slot;
+    longint last [$];
+    longint gap [$];
+    longint seen [$];
+    longint worst = 0;
+
+    cycle_limit += 14000;
+    link_ample();
+    for (int c = 0; c < PORT_CLASSES; c++) link_withhold[0][c] = 1;
+    sched_start();
+    first_slot = random_range(0, SLOTS - 3 * num_classes);
+    for (int e = 0; e < ENGINES; e++)
+      for (int c = 0; c < num_classes; c++) begin
+        int slot = first_slot + 3 * c;
+        table_stage(destination_of(e, slot), 1, e, slot, 4'b1110);
+        table_stage(destination_of(e, slot + 1), 1, e, slot + 1, 4'b0001);
+        table_stage(destination_of(e, slot + 2), 1, e, slot + 2, 4'b1110);
+        first.push_back(destination_of(e, slot));
+        third.push_back(destination_of(e, slot + 2));
+      end
+    table_flush();
+    for (int k = 0; k < 3; k++)
+      for (int e = 0; e < ENGINES; e++)
+        for (int c = 0; c < num_classes; c++) enqueue_now(destination_of(e, first_slot + 3 * c + k), c, 65280);
+    wait_sources_empty();
+    wait_cycles(300);
+
+    window_begin();
+    foreach (third[i]) begin
+      last.push_back(cycle);
+      gap.push_back(0);
+      seen.push_back(0);
+    end
+    repeat (1500) begin
+      wait_cycles(1);
+      foreach (third[i]) begin
+        if (window_grants_destination[third[i]] != seen[i]) begin
+          seen[i] = window_grants_destination[third[i]];
+          last[i] = cycle;
+        end
+        if (cycle - last[i] > gap[i]) gap[i] = cycle - last[i];
+      end
+    end
+    foreach (third[i]) begin
+      if (gap[i] > worst) worst = gap[i];
+      check_at_most($sformatf("cycles between grants of engine %0d class %0d's third queue, behind one without credit",
+                              i / num_classes, i % num_classes), gap[i], NEXT_QUEUE_WAIT);
+    end
+    figure("blocked_behind_longest_wait_cycles", worst);
+    figure("blocked_behind_first_grants", window_grants_destination[first[0]]);
+    figure("blocked_behind_third_grants", window_grants_destination[third[0]]);
+    for (int c = 0; c < PORT_CLASSES; c++) link_withhold[0][c] = 0;
+    drain(30000);
+    check_registers();
+  endtask
+
   task sched_next_queue();
     int     engine;
     int     first_slot;
