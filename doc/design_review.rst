@@ -170,7 +170,7 @@ numbers refer to it.
        in the matching stage until it returns. The same check failed at 2
        of 40 other seeds, on a queue that shares its engine with 16 others:
        it was served throughout but had not drained in the bench's window
-       of 10,000 cycles. That queue drew 0.77 and 0.71 of an equal share,
+       of 10,000 cycles. That queue drew 0.81 and 0.81 of an equal share,
        as the stated arbitration serves whichever backlogged head meets the
        returning credit. The specification now states this service and a
        drain bound for a queue alone on its sublink (sections 2.3 and 3.6).
@@ -234,7 +234,7 @@ numbers refer to it.
        enqueue a cycle and the row stays open.
      - engine unit tests "random slots" (996 to 1,000 enqueues a kcycle
        with the top's credit loop) and "every slot in bank 0" (725), bench run
-       test=workload, own check one-bank (fails at 724 to 729)
+       test=workload, own check one-bank (fails at 726 to 728)
    * - 21. Deficit and turn under blocked heads. A visit with no offer kept
        its deficit while each turn added the quantum, so a 9,000-cycle
        credit outage built about 2 MB of deficit and class 1 then starved
@@ -412,8 +412,8 @@ timing. The fixes are those of the specification's sections 7, 10, 11 and
        register of the final layout, and it fails on the engine with its
        spares taken out (``spare-reach-bad``).
      - own check ``spare-reach`` on the final layouts of both levels (worst
-       second group 17.5 um in the engine and 17.8 um at the top, trial
-       layouts of run record "Spares trial 1")
+       second group 19.1 um in the engine and 17.3 um at the top, layouts
+       of run record "Scheduler repair")
    * - B3. Pins and chains move when the top is synthesized again, because
        its pins followed the cell positions after the first placement. The
        die is laid out to those pins.
@@ -439,8 +439,8 @@ timing. The fixes are those of the specification's sections 7, 10, 11 and
        and runs after both levels' sign-off runs (section 12.3).
      - own check ``flat-timing`` on sign-off's extraction in ``make
        signoff``, with the thinnest hold at FF at +5 ps or more, or its
-       cause recorded (+5.8 ps at ``enq_data[10]`` on layouts S6, spares
-       sign-off 1)
+       cause recorded (+8.9 ps at ``apb_pwdata[29]`` on scheduler layout 1,
+       scheduler sign-off 1)
    * - B5. Release 1.1's exact figures taken as caps fail on honest rises. A
        rebuilt tree, hold buffers on the inputs and a top synthesized again
        each add instances and power, and trials T4 to T5 of run record
@@ -450,6 +450,6 @@ timing. The fixes are those of the specification's sections 7, 10, 11 and
      - Instances are bounded by the own check's ceiling of 204,000 with
        the spares in, and power by the drop shares of the levels. The
        release's run record gives each rise by class and cause.
-     - own check ``cell_mix`` (199,706 placed instances on layouts S6 of
-       run record "Spares trial 1", 4,576 of them spares and ties); sign-off's
-       ir group at both levels (engine 0.84%, top 1.43% at most)
+     - own check ``cell_mix`` (202,524 placed instances on scheduler layout
+       1, 4,849 of them spares and ties); sign-off's ir group at both levels
+       (engine 0.98%, top 1.43% at most)

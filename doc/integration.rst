@@ -631,15 +631,15 @@ the tie nets of a group ``spare_g<n>_low`` and ``spare_g<n>_high``.
 
 Every register of either level has two complete groups within 20 um,
 counted as the Manhattan distance from the register's centre to the
-farthest cell of each group. The trial layouts of run record "Spares
-trial 1" gave the following (own check ``spare-reach``).
+farthest cell of each group. The layouts of run record "Scheduler repair"
+gave the following (own check ``spare-reach``).
 
 ==============  ======  ======  ==================  ==================
 Level           Groups  Cells   Worst nearest       Worst second
                                 group (um)          group (um)
 ==============  ======  ======  ==================  ==================
-``txs_engine``  63      819     16.4                17.5
-``txs_top``     100     1,300   15.7                17.8
+``txs_engine``  65      845     17.0                19.1
+``txs_top``     113     1,469   16.0                17.3
 ==============  ======  ======  ==================  ==================
 
 A change in the metal layers alone can therefore build, near any register,

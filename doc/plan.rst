@@ -43,12 +43,12 @@ Grant rate                         1 a cycle per sublink, 4 a cycle in all
 Mark to new rate in force          7 cycles (measured), 11 at most, with
                                    no contention
 Revisit of every destination       at most 896 cycles (under 1 us)
-Top level cells                    9,543 synthesized, 19,698 placed,
-                                   2 macros (release 1.2)
-Engine cells                       40,863 synthesized, 45,002 placed,
-                                   8 macros (release 1.2)
-Placed instances                   199,706 (top and four engines, spares
-                                   included, release 1.2)
+Top level cells                    9,692 synthesized, 20,428 placed,
+                                   2 macros
+Engine cells                       41,207 synthesized, 45,524 placed,
+                                   8 macros
+Placed instances                   202,524 (top and four engines, spares
+                                   included)
 Macros                             34
 Engine outline                     75.600 x 160.380 um (section 7.1)
 Top outline                        388.800 x 194.400 um, six bump rows by
@@ -1347,7 +1347,9 @@ each level's final layout, and fails when a register has fewer than two
 complete groups within 20 um. On the trial layouts of run record "Spares
 trial 1" the worst second group lay 17.5 um from a register in the engine
 and 17.8 um at the top, and the check failed on the engine's layout with
-its spares taken out.
+its spares taken out. The layouts of run record "Scheduler repair" hold 65
+groups (845 cells) in the engine and 113 (1,469 cells) at the top, with the
+worst second group at 19.1 and 17.3 um.
 
 11.3  Count and area
 ~~~~~~~~~~~~~~~~~~~~
