@@ -767,13 +767,69 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - 13 of 13 steps, 1,791 s in all
      - ci_trials.rst
+   * - scheduler layout 1
+     - both
+     - both levels laid out again from the repaired scheduler's RTL (07cf1be); router's report
+     - +34.7 / 0 engine, +38.0 / 0 top
+     - +7.7 engine, +7.4 top
+     - 0
+     - 0
+     - 12,125 and 75,583 um2
+     - scheduler_repair_1.rst
+   * - engine sign-off on scheduler layout 1, first
+     - engine
+     - sign-off with --record stopped at the design check: the bench had 17 runs against 12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_1.rst
+   * - engine sign-off on scheduler layout 1, second
+     - engine
+     - sign-off with --record on the bench of 0c1875f: SIGNOFF PASS, 28 checks; mutant 8 survived, so the bench gained a case and the run was superseded
+     - +40.5 / 0
+     - +4.9
+     - 0
+     - 0
+     - 12,125 um2
+     - scheduler_repair_1.rst
+   * - top sign-off on scheduler layout 1, first
+     - top
+     - sign-off with --record on the bench of 0c1875f, stopped by hand after about four minutes when the bench changed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_1.rst
+   * - sign-off on scheduler layout 1, bench of c9f68db
+     - both
+     - sign-off with --record: SIGNOFF PASS at both levels; the top's mutant 29 survived, so the bench gained a case and both runs were superseded
+     - +40.5 / 0 engine, +31.1 / 0 top
+     - +4.9 engine, +9.7 top
+     - 0
+     - 0
+     - 12,125 and 75,583 um2
+     - scheduler_repair_1.rst
+   * - scheduler sign-off 1
+     - both
+     - sign-off with --record on scheduler layout 1 and the bench of 3822449: SIGNOFF PASS at both levels; own checks 12 of 13 (one-bank as listed); flat of record +43.9 / +8.9, skew 68.0 ps
+     - +40.5 / 0 engine, +31.1 / 0 top
+     - +4.9 engine, +9.7 top
+     - 0
+     - 0
+     - 12,125 and 75,583 um2
+     - scheduler_repair_1.rst
 
 The routed pictures of the engine and the top with placed cells, the
 longest signal nets and a frame round each spare group are doc/txs_engine.png
-and doc/txs_top.png (the view-pictures scripts on the layouts of spares
-trial S6); txs_engine.png here shows the engine's clock nets at engine
+and doc/txs_top.png (the view-pictures scripts on scheduler layout 1);
+txs_engine.png here shows the engine's clock nets at engine
 sign-off 3. Short sign-off excerpts (the --release runs of release 1.0) are
 txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt, those of
 release 1.1 are release_1_1_engine_excerpt.txt and
-release_1_1_top_excerpt.txt, and those of spares sign-off 1 are
-spares_signoff_1_engine_excerpt.txt and spares_signoff_1_top_excerpt.txt.
+release_1_1_top_excerpt.txt, those of spares sign-off 1 are
+spares_signoff_1_engine_excerpt.txt and spares_signoff_1_top_excerpt.txt,
+and those of scheduler sign-off 1 are scheduler_signoff_1_engine_excerpt.txt
+and scheduler_signoff_1_top_excerpt.txt.

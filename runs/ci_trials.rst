@@ -159,3 +159,14 @@ it and an empty HOME, ran ``.ci/run`` whole and passed 13 of 13 steps in
 1,791 s (29 min 53 s for the whole script): its eleven other steps took
 497 s one after another, the engine's mutant run 627 s and the top's
 1,791 s. Nothing else heavy ran on the machine.
+
+A fifteenth trial, on a fresh clone of commit ``49d4812`` (the repaired
+scheduler, its bench cases and the documents of the repaired layouts) with
+the locked limits beside it and an empty HOME, ran CI's eleven steps other
+than the mutant runs (``make ci THREADS=4 CI_MUTANTS=``), and all passed in
+583 s, beside the top's record sign-off at ``-j 3``. Both levels' final DEF
+equal by sha256 those of the layouts that the record runs signed off. The
+mutant runs were left out to keep the machine's memory for the record run,
+whose mutants check ran the same bench: engine 27 of 30 and 16 of 20, top
+29 of 30 and 16 of 20. So this trial does not show CI's whole time or its mutant steps on
+this commit.
