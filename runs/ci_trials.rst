@@ -170,3 +170,11 @@ mutant runs were left out to keep the machine's memory for the record run,
 whose mutants check ran the same bench: engine 27 of 30 and 16 of 20, top
 29 of 30 and 16 of 20. So this trial does not show CI's whole time or its mutant steps on
 this commit.
+
+A sixteenth trial, on a fresh clone of commit ``da5b4e4`` (the scheduler
+repair and its records) with the locked limits beside it and an empty HOME,
+ran ``.ci/run`` whole and passed 13 of 13 steps in 2,373 s (39 min 33 s).
+Its eleven other steps passed one after another, the engine's mutant run
+started 1,090 s in, after the top's mutant build, and the top's mutant run
+ended last. The top's mutants caught 29 of 30 (one set aside) and 16 of 20,
+as in the record run.

@@ -238,7 +238,7 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
 - The pin tables in `doc/` are inputs of the floorplan, but a change of them does not enter the layout stages'
   content stamps, so it does not redo a layout by itself.
 - CI runs the mutants of both levels beside its other steps and took 31, 38, 27, 29, 31 and 30 minutes on clean clones
-  against an aim of 20 (`runs/ci_trials.rst`, trials 7, 9, 10, 11, 12 and 14); the top's mutant run alone takes that
+  against an aim of 20, and 40 minutes on the scheduler repair (`runs/ci_trials.rst`, trials 7, 9, 10, 11, 12, 14 and 16); the top's mutant run alone takes that
   long at the 3 cores that its memory allows.
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`. The repair's
   own logic leaves one in the engine: with one bit of a front's offer count stuck, the context behind a visit is
