@@ -3398,6 +3398,29 @@ module txs_top_tb;
   // ready, so the second queue of each class waits a few class rounds at
   // most, where a visit through the whole first record would take about
   // 1,000 cycles.
+  // Longest time between grants of each destination over a window
+  task grant_waits(int destinations[$], int cycles, output longint gap[$]);
+    longint last [$];
+    longint seen [$];
+
+    gap.delete();
+    foreach (destinations[i]) begin
+      last.push_back(cycle);
+      gap.push_back(0);
+      seen.push_back(window_grants_destination[destinations[i]]);
+    end
+    repeat (cycles) begin
+      wait_cycles(1);
+      foreach (destinations[i]) begin
+        if (window_grants_destination[destinations[i]] != seen[i]) begin
+          seen[i] = window_grants_destination[destinations[i]];
+          last[i] = cycle;
+        end
+        if (cycle - last[i] > gap[i]) gap[i] = cycle - last[i];
+      end
+    end
+  endtask
+
   // In every class of every engine a deep queue, one allowed only sublink 0,
   // which never gets credit, and another deep queue, in that order. The
   // queue without credit is moved aside while the first queue's visit runs,
@@ -3407,9 +3430,7 @@ module txs_top_tb;
     int     first [$];
     int     third [$];
     int     first_slot;
-    longint last [$];
     longint gap [$];
-    longint seen [$];
     longint worst = 0;
 
     cycle_limit += 14000;
@@ -3434,21 +3455,7 @@ module txs_top_tb;
     wait_cycles(300);
 
     window_begin();
-    foreach (third[i]) begin
-      last.push_back(cycle);
-      gap.push_back(0);
-      seen.push_back(0);
-    end
-    repeat (1500) begin
-      wait_cycles(1);
-      foreach (third[i]) begin
-        if (window_grants_destination[third[i]] != seen[i]) begin
-          seen[i] = window_grants_destination[third[i]];
-          last[i] = cycle;
-        end
-        if (cycle - last[i] > gap[i]) gap[i] = cycle - last[i];
-      end
-    end
+    grant_waits(third, 1500, gap);
     foreach (third[i]) begin
       if (gap[i] > worst) worst = gap[i];
       check_at_most($sformatf("cycles between grants of engine %0d class %0d's third queue, behind one without credit",
@@ -3467,9 +3474,7 @@ module txs_top_tb;
     int     first_slot;
     int     first [$];
     int     second [$];
-    longint last [$];
     longint gap [$];
-    longint seen [$];
 
     cycle_limit += 12000;
     link_ample();
@@ -3491,21 +3496,7 @@ module txs_top_tb;
     wait_cycles(300);
 
     window_begin();
-    for (int c = 0; c < num_classes; c++) begin
-      last.push_back(cycle);
-      gap.push_back(0);
-      seen.push_back(0);
-    end
-    repeat (1500) begin
-      wait_cycles(1);
-      for (int c = 0; c < num_classes; c++) begin
-        if (window_grants_destination[second[c]] != seen[c]) begin
-          seen[c] = window_grants_destination[second[c]];
-          last[c] = cycle;
-        end
-        if (cycle - last[c] > gap[c]) gap[c] = cycle - last[c];
-      end
-    end
+    grant_waits(second, 1500, gap);
     figure("next_queue_engine", engine);
     for (int c = 0; c < num_classes; c++) begin
       figure($sformatf("next_queue_class_%0d_first_grants", c), window_grants_destination[first[c]]);
