@@ -767,6 +767,15 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - 13 of 13 steps, 1,791 s in all
      - ci_trials.rst
+   * - rebuild of d597332
+     - both
+     - both levels rebuilt on a new machine from release 1.2's flow and RTL before the repair; router's report engine +34.8 / +7.4; not compared by sha256, since no earlier build was kept
+     - +34.8 / 0 engine
+     - +7.4 engine
+     - n/a
+     - 0
+     - 12,125 and 75,583 um2
+     - n/a
    * - scheduler layout 1
      - both
      - both levels laid out again from the repaired scheduler's RTL (07cf1be); router's report
@@ -811,6 +820,15 @@ last column gives the paths, the diagnosis and the fix.
      - 0
      - 0
      - 12,125 and 75,583 um2
+     - scheduler_repair_1.rst
+   * - early, equivalence and views on scheduler layout 1
+     - both
+     - make early (SIGNOFF PARTIAL, 5 of 5 at each level), make equiv-engine equiv-top (proved), make views (20 read-backs passed), and a flat-arrival probe that found the grant loop latest at 303 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - scheduler_repair_1.rst
    * - scheduler sign-off 1
      - both

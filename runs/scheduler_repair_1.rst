@@ -56,6 +56,13 @@ which stays there until the visit ends (commit ``07cf1be``).
 The visit registers are gone. The engine's synthesis grew from 40,855 to
 41,207 cells.
 
+Bench runs on drafts of the repair failed before ``07cf1be`` and decided
+its form. With the offer count reset at each turn, a queue kept at the front
+never reached four offers, and the lanes run's marked slot got 123,392 bytes
+against at least 160,212. Contexts moved aside from behind a visit were not
+released from the class's count, so the buffer filled and the cases run's
+new slot waited 1,000 cycles against 200. Both were mended in the commit.
+
 Tried and dropped: holding back a start whose front had lost its credit in
 that cycle. It cost the four-flit queue of the bench's small-grant case
 about 5% of its grants, since such offers often meet restored credit at the

@@ -41,7 +41,7 @@ The scheduler repair follows release 1.2 (`runs/scheduler_repair_1.rst`). A clas
 of its context buffer and keeps its queue there at a turn end, so an engine backlogged with credit offers once a
 cycle and classes share it by quantum with one queue or many; a head waiting for credit is granted 7 cycles after
 its credit returns. The engine's scheduling RTL changed at `07cf1be`, the bench gained the scheduler's cases inside
-three of its twelve runs (`0c1875f`, `c9f68db`, `3822449`), and both levels were laid out again by the flow as it stands. The
+three of its twelve runs (`0c1875f`, `c9f68db`, `3822449`; `bafc4a9` shares one loop between two cases, with every figure unchanged), and both levels were laid out again by the flow as it stands. The
 sign-off runs with `--record` ("scheduler sign-off 1") gave SIGNOFF PASS at both levels, and `runs/signoff.csv` now
 holds their figures. Of the project's own checks 12 of 13 pass, one-bank failing as listed. This is not a release: no
 clean clone was signed off with `--release` after the repair.
