@@ -3393,11 +3393,6 @@ module txs_top_tb;
     sched_blocked_behind();
   endtask
 
-  // Two deep queues in each class of one engine, the second allowed only
-  // sublink 3. A visit ends after four offers while the queue behind it is
-  // ready, so the second queue of each class waits a few class rounds at
-  // most, where a visit through the whole first record would take about
-  // 1,000 cycles.
   // Longest time between grants of each destination over a window
   task grant_waits(int destinations[$], int cycles, output longint gap[$]);
     longint last [$];
@@ -3469,6 +3464,11 @@ module txs_top_tb;
     check_registers();
   endtask
 
+  // Two deep queues in each class of one engine, the second allowed only
+  // sublink 3. A visit ends after four offers while the queue behind it is
+  // ready, so the second queue of each class waits a few class rounds at
+  // most, where a visit through the whole first record would take about
+  // 1,000 cycles.
   task sched_next_queue();
     int     engine;
     int     first_slot;
