@@ -164,17 +164,16 @@ numbers refer to it.
      - medium
      - A sublink has credit when its class holds at least 4 flits, whatever
        the offer's size, in the arbiters, the matching stage and
-       ``sublink_avail``. That alone left four-flit offers starved beside
-       four-flit grants of another engine when the link returns one flit a
-       cycle, so an engine refused for credit now has 4 flits kept for it
-       in the matching stage until it returns. The same check failed at 2
-       of 40 other seeds, on a queue that shares its engine with 16 others:
-       it was served throughout but had not drained in the bench's window
-       of 10,000 cycles. That queue drew 0.81 and 0.81 of an equal share,
-       as the stated arbitration serves whichever backlogged head meets the
-       returning credit. The specification now states this service and a
-       drain bound for a queue alone on its sublink (sections 2.3 and 3.6).
-       The row stays open.
+       ``sublink_avail``. An engine refused for credit has 4 flits kept for
+       it in the matching stage until it returns, so that four-flit grants
+       of another engine cannot starve it while the link returns one flit a
+       cycle. The stated arbitration serves whichever backlogged head meets
+       the returning credit, so a queue that shares its engine with 16
+       others is served throughout but can miss the bench's drain window of
+       10,000 cycles (seeds 40 and 52 of seeds 20 to 59, 0.81 of an equal
+       share at both). The specification states this service and a drain
+       bound for a queue alone on its sublink (sections 2.3 and 3.6). The
+       row stays open.
      - bench run test=cases (small grants beside a four-flit offer with
        one-flit returns, longest wait 860 cycles, and the drain bound once
        alone); sublink matching unit test; the records of the cases run at
@@ -228,13 +227,15 @@ numbers refer to it.
      - 12 enqueue credits and a 12-entry intake buffer, which leave 5 cycles
        for bank waits. The bank budget is stated: a bank does one op a
        cycle, and with every slot in use in one bank an engine takes 725
-       enqueues a kcycle, a bank limit (section 3.3). Three attempts that
+       enqueues a kcycle in the first 1,500 cycles of the stream into an
+       idle engine, a bank limit (section 3.3). Three attempts that
        carry more enqueues in fetches and settles reached at most 775 and
        are not merged, so the limit stands against the requirement of one
        enqueue a cycle and the row stays open.
      - engine unit tests "random slots" (996 to 1,000 enqueues a kcycle
        with the top's credit loop) and "every slot in bank 0" (725), bench run
-       test=workload, own check one-bank (fails at 726 to 728)
+       test=workload, own check one-bank (fails at 726 to 728 in the same
+       window)
    * - 21. Deficit and turn under blocked heads. A visit with no offer kept
        its deficit while each turn added the quantum, so a 9,000-cycle
        credit outage built about 2 MB of deficit and class 1 then starved

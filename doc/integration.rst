@@ -512,26 +512,24 @@ pending list. The open items that bear on integration are the following.
      - Figure
      - Run
    * - Hold margin at FF
-     - +8.8 ps engine, +9.4 ps top, +9.2 ps flat on the router's SPEF and
-       +0.7 ps flat on sign-off's extraction (at the input ``scan_in[0]``),
-       in release 1.1. The top's own constraints now give its inputs a
-       minimum delay of -10 ps (section 4.2).
-     - area sign-off 1, own checks on the same layouts, run record "Flat
-       trace, first run"
+     - +4.9 ps engine, +9.7 ps top, +9.0 ps flat on the router's SPEF and
+       +8.9 ps flat on sign-off's extraction (at the input
+       ``apb_pwdata[29]``). The top's own constraints give its ``core_clk``
+       inputs a minimum delay of -10 ps (section 4.2).
+     - scheduler sign-off 1, own checks on the same layouts
    * - Skew across the hierarchy
-     - 76.1 ps at SS against 100 ps in release 1.1, with the grant loop's
-       branch late. The tree of release 1.2 read 48.6 ps on the router's
-       SPEF (section 4.2).
-     - own checks on release 1.1's layouts, trial layouts of run record
-       "Spares trial 1"
+     - 68.0 ps at SS and 67.1 ps at FF on sign-off's extraction and 58.5 ps
+       at SS on the router's SPEF, against 100 ps (aim 50 ps). The grant
+       loop's offer and matching registers arrive latest.
+     - own checks on the layouts of scheduler sign-off 1
    * - Drop at the top
-     - 1.42% on VDD against the top's 1.5%
-     - area sign-off 1
+     - 1.43% on VDD against the top's 1.5%
+     - scheduler sign-off 1
    * - Enqueues with every slot in one backlog bank
      - 726 to 728 a kcycle per engine against 1,000, with 16 destinations
        in one bank, random classes and records of 64 to 320 bytes at the
-       full port rate. Three attempts reached at most 775 and are not
-       merged.
+       full port rate, in the first 1,500 cycles of the stream into an idle
+       engine. Three attempts reached at most 775 and are not merged.
      - own check one-bank, enqueue bank 1 to 3
    * - Four-flit offers beside one-flit grants
      - drain window missed at seeds 40 and 52 of seeds 20 to 59

@@ -79,8 +79,9 @@ destination in use of an engine lies in one bank, that bank's one op a
 cycle is shared by enqueues, fetches and settles. With 16 destinations of
 one engine in one bank, random classes and records of 64 to 320 bytes at the
 full port rate, the engine takes 726 to 728 descriptors a kcycle, and 725
-with records of 1 to 64 and of 1 to 2,000 bytes (measured). This is a bank
-limit, and ``enq_ready`` then falls as the engine's credits run out.
+with records of 1 to 64 and of 1 to 2,000 bytes (measured in the first
+1,500 cycles of the stream into an idle engine). This is a bank limit, and
+``enq_ready`` then falls as the engine's credits run out.
 
 A transfer is accepted even when it is later dropped. The drops are a
 descriptor whose table entry is not valid, whose class is ``NUM_CLASSES`` or

@@ -356,9 +356,10 @@ measured with random slots and the top's credit loop). When every slot in
 use lies in one bank, that bank limits the engine. With 16 destinations of
 one engine in one bank, random classes and records of 64 to 320 bytes at
 the full port rate, an engine takes 726 to 728 enqueues a kcycle, and the
-engine unit test gives 725 with records of 1 to 64 and of 1 to 2,000 bytes
-(measured). Software should therefore spread busy destinations over the
-four values of slot[1:0].
+engine unit test gives 725 with records of 1 to 64 and of 1 to 2,000 bytes,
+both measured in the first 1,500 cycles of the stream into an idle engine.
+Software should therefore spread busy destinations over the four values of
+slot[1:0].
 
 3.4  Active rings
 ~~~~~~~~~~~~~~~~~
@@ -547,17 +548,18 @@ bank.
 
 The engine unit test measured the following offer and enqueue rates.
 
-===========================================  ======================================
+===========================================  ===================================================
 Case                                         Measured
-===========================================  ======================================
+===========================================  ===================================================
 deep backlog                                 1,000 offers a kcycle
 one 64-byte record per queue                 1,000 offers a kcycle
 one queue alone                              1,000 offers a kcycle
 one queue per class                          1,000 offers a kcycle
 random slots, top's credit loop              996 to 1,000 enqueues a kcycle
-every slot in one bank                       725 enqueues a kcycle
+every slot in one bank                       725 enqueues a kcycle in the first 1,500 cycles
+                                             of the stream into an idle engine
 credit outage of class 1 for 10,000 cycles   longest gap of class-0 offers 9 cycles
-===========================================  ======================================
+===========================================  ===================================================
 
 The top-level bench measured the class turns and the credit path on one
 engine as follows, with ample credit except in the last row.
@@ -1156,14 +1158,12 @@ The top's tree is built with the east strip's region lifted, and the region
 is restored after it. The tree builder can then place the grant loop's leaf
 buffers beside their registers and balance them with the rest of the tree.
 Each leaf buffer whose sinks all lie in the region then joins it in place,
-so that the placer does not push it out again. In release 1.1 the region
-stayed in place while the tree was built, the builder left those buffers
-at the region's edge, up to 66 um from their registers, and they were moved
-to their registers afterwards. That branch was then late. The grant loop's
-registers were clocked about 318 ps after the clock pin at SS, against a
-mean of 274.5 ps for the top's registers, and flat timing read 76.1 ps of
-``core_clk`` skew across the hierarchy at SS (run record "Area recovery,
-outline trials").
+so that the placer does not push it out again. A tree built with the region
+in place leaves those buffers at the region's edge, up to 66 um from their
+registers, and moving them afterwards makes the branch late. The grant
+loop's registers are then clocked about 318 ps after the clock pin at SS,
+against a mean of 274.5 ps for the top's registers (run record "Area
+recovery, outline trials").
 
 The top's tree aims at 50 ps at most of ``core_clk`` skew across the
 hierarchy on sign-off's extraction, half the limit. On the trial layouts
