@@ -22,6 +22,7 @@ module txs_top_tb;
   localparam int  MASK_SETTLE_CYCLES = 16;
   localparam int  AMPLE_BUFFER       = 256;
   localparam int  NO_IDLE_PERMILLE   = 990;
+  localparam int  NO_IDLE_GAP        = 1;
   localparam int  RETURN_TO_GRANT    = 7;
   localparam int  SHARE_WINDOW       = 2000;
   localparam int  NEXT_QUEUE_WAIT    = 100;
@@ -2233,6 +2234,7 @@ module txs_top_tb;
     check_registers();
 
     sched_credit();
+    sched_kept_front();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3391,6 +3393,12 @@ module txs_top_tb;
     sched_idle_case("turn_256_every_40", 256, 40);
     sched_next_queue();
     sched_blocked_behind();
+    sched_fed_case("short_same_class", 0, 20, 0, 2);
+    sched_fed_case("fed_deep_queue", 1, 1, 255, 3);
+    drain(20000);
+    check_registers();
+    sched_short_queues();
+    report_misses();
   endtask
 
   // Longest time between grants of each destination over a window
@@ -3505,6 +3513,146 @@ module txs_top_tb;
       check_at_most($sformatf("cycles between grants of class %0d's second queue, allowed only sublink 3, behind a deep queue",
                               c), gap[c], NEXT_QUEUE_WAIT);
     end
+    drain(20000);
+    check_registers();
+  endtask
+
+  // Longest run of cycles without a grant of one engine
+  function void follow_engine_gap(int engine, ref longint seen, ref longint last, ref longint gap);
+    if (count_grants_engine[engine] != seen) begin
+      seen = count_grants_engine[engine];
+      last = cycle;
+    end
+    if (cycle - last > gap) gap = cycle - last;
+  endfunction
+
+  // Deep class-0 queue at slot 10 beside 256 bytes every 20 cycles at slot
+  // 11. When it starts with one record and is fed, its fetched bytes run out
+  // about every 270 cycles while its queue holds more.
+  task sched_fed_case(string name, int short_class, int records, int feed_interval, int windows);
+    int     warm = 400;
+    int     engine;
+    int     deep;
+    int     short_queue;
+    longint seen;
+    longint last;
+    longint counted;
+    longint grants;
+    longint gap = 0;
+    longint lowest = 1000;
+
+    cycle_limit += 12000;
+    link_ample();
+    sched_start();
+
+    engine      = random_range(0, ENGINES - 1);
+    deep        = destination_of(engine, 10);
+    short_queue = destination_of(engine, 11);
+    table_stage(deep, 1, engine, 10, 4'hF);
+    table_stage(short_queue, 1, engine, 11, 4'hF);
+    table_flush();
+
+    for (int k = 0; k < records; k++) enqueue_now(deep, 0, 65280);
+    enq_destinations = '{short_queue};
+    enq_classes      = '{short_class};
+    enq_bytes_low    = 256;
+    enq_bytes_high   = 256;
+    enq_interval     = 20;
+    enq_generate     = 1;
+
+    // Windows of 1000 cycles after the warm-up
+    for (int k = 1; k <= warm + 1000 * windows; k++) begin
+      wait_cycles(1);
+      if (feed_interval > 0 && k % feed_interval == 0) enqueue_now(deep, 0, 65280);
+      if (k == warm) begin
+        window_begin();
+        seen    = count_grants_engine[engine];
+        counted = seen;
+        last    = cycle;
+      end
+      else if (k > warm) begin
+        follow_engine_gap(engine, seen, last, gap);
+        if ((k - warm) % 1000 == 0) begin
+          grants = seen - counted;
+          counted = seen;
+          figure($sformatf("%s_window_%0d_grants", name, (k - warm) / 1000), grants);
+          if (grants < lowest) lowest = grants;
+        end
+      end
+    end
+
+    figure($sformatf("%s_engine", name), engine);
+    figure($sformatf("%s_fewest_grants_per_kcycle", name), lowest);
+    figure($sformatf("%s_longest_idle_cycles", name), gap);
+    figure($sformatf("%s_deep_grants", name), window_grants_destination[deep]);
+    figure($sformatf("%s_short_grants", name), window_grants_destination[short_queue]);
+    figure($sformatf("%s_deep_bytes_left", name), queues.waiting(deep, 0));
+    if (queues.waiting(deep, 0) == 0)
+      fail($sformatf("%s: the deep queue ran out of backlog, so the windows do not measure a backlogged engine", name));
+    if (lowest < NO_IDLE_PERMILLE)
+      miss($sformatf("%s: engine %0d took %0d grants in a window of 1000 cycles, deep queue beside 256 bytes of class %0d every 20 cycles, expected at least %0d",
+                     name, engine, lowest, short_class, NO_IDLE_PERMILLE));
+    if (gap > NO_IDLE_GAP)
+      miss($sformatf("%s: engine %0d went %0d cycles without a grant while backlogged, expected at most %0d",
+                     name, engine, gap, NO_IDLE_GAP));
+    traffic_stop();
+    enq_interval = 0;
+  endtask
+
+  // Deep queue beside three 768-byte queues of its class, in rounds that
+  // outlast the deep queue's return
+  task sched_short_queues();
+    int     rounds = 4;
+    int     round_cycles = 120;
+    int     engine;
+    int     deep;
+    int     shorts [$];
+    longint seen;
+    longint last;
+    longint gap = 0;
+    longint short_grants = 0;
+
+    cycle_limit += 6000;
+    link_ample();
+    sched_start();
+
+    engine = random_range(0, ENGINES - 1);
+    deep   = destination_of(engine, 10);
+    table_stage(deep, 1, engine, 10, 4'hF);
+    for (int slot = 11; slot < 14; slot++) begin
+      table_stage(destination_of(engine, slot), 1, engine, slot, 4'hF);
+      shorts.push_back(destination_of(engine, slot));
+    end
+    table_flush();
+    for (int k = 0; k < 4; k++) enqueue_now(deep, 0, 65280);
+    wait_sources_empty();
+    wait_cycles(300);
+
+    window_begin();
+    for (int r = 0; r < rounds; r++) begin
+      foreach (shorts[i]) enqueue_now(shorts[i], 0, 768);
+      seen = count_grants_engine[engine];
+      last = cycle;
+      repeat (round_cycles) begin
+        wait_cycles(1);
+        follow_engine_gap(engine, seen, last, gap);
+      end
+      foreach (shorts[i])
+        if (queues.waiting(shorts[i], 0) > 0)
+          fail($sformatf("short queue at destination %0d still holds %0d bytes after %0d cycles, so the round does not measure its end",
+                         shorts[i], queues.waiting(shorts[i], 0), round_cycles));
+    end
+
+    foreach (shorts[i]) short_grants += window_grants_destination[shorts[i]];
+    figure("short_queues_engine", engine);
+    figure("short_queues_grants_per_kcycle", per_kcycle(window_grants_engine[engine]));
+    figure("short_queues_short_grants", short_grants);
+    figure("short_queues_longest_idle_cycles", gap);
+    if (queues.waiting(deep, 0) == 0)
+      fail("the deep queue beside short queues ran out of backlog, so the rounds do not measure a backlogged engine");
+    if (gap > NO_IDLE_GAP)
+      miss($sformatf("engine %0d went %0d cycles without a grant, deep queue beside three 768-byte queues of its class, expected at most %0d",
+                     engine, gap, NO_IDLE_GAP));
     drain(20000);
     check_registers();
   endtask
@@ -3676,6 +3824,96 @@ module txs_top_tb;
     for (int s = 0; s < SUBLINKS; s++)
       for (int c = 0; c < PORT_CLASSES; c++) link_withhold[s][c] = 0;
     link_defaults();
+  endtask
+
+  // Slot 22 at RATE_MIN in class 0 beside unmarked slot 23 in class 1.
+  // Quanta of two offers put the lane's results for slot 22 in class 1's
+  // cycles.
+  task sched_kept_front();
+    int     windows = 4;
+    int     engine;
+    int     limited;
+    int     full;
+    int     rate;
+    longint start_bytes;
+    longint part;
+    longint most = 0;
+    longint bytes;
+    longint bound;
+    longint part_bound;
+    longint expected;
+    longint others;
+    rate_state_t starts [$];
+    txs_rate_envelope envelope;
+
+    cycle_limit += 8000;
+    link_ample();
+    sched_start();
+
+    engine  = random_range(0, ENGINES - 1);
+    limited = destination_of(engine, 22);
+    full    = destination_of(engine, 23);
+    table_stage(limited, 1, engine, 22, 4'hF);
+    table_stage(full, 1, engine, 23, 4'hF);
+    table_flush();
+    set_engine_register(engine, ENG_MARK_GAIN, 0);
+    set_engine_register(engine, ENG_RATE_MIN, 64);
+    set_engine_register(engine, ENG_RECOVERY_PERIOD, 65535);
+    set_engine_register(engine, ENG_BUCKET, 1024);
+    set_engine_register(engine, ENG_QUANTUM, 512);
+    set_engine_register(engine, ENG_QUANTUM + 8'd4, 512);
+
+    // Unmerged marks. One epoch of the reset period can fall among them.
+    for (int k = 0; k < 9; k++) begin
+      mark_now(limited, 0);
+      wait_cycles(40);
+    end
+    envelope = new(rate_params[engine]);
+    starts.push_back(rate_initial(rate_params[engine]));
+    envelope.burst(starts, 9, 1);
+    rate = envelope.highest;
+
+    for (int k = 0; k < 4; k++) enqueue_now(limited, 0, 65280);
+    for (int k = 0; k < 40; k++) enqueue_now(full, 1, 65280);
+    wait_sources_empty();
+    wait_cycles(20);
+
+    window_begin();
+    for (int w = 0; w < windows; w++) begin
+      start_bytes = window_bytes_destination[limited];
+      wait_cycles(1000);
+      part = window_bytes_destination[limited] - start_bytes;
+      figure($sformatf("kept_front_marked_bytes_window_%0d", w + 1), part);
+      if (part > most) most = part;
+    end
+    bytes    = window_bytes_destination[limited];
+    expected = (longint'(rate) * window_cycles()) / 8;
+    // Bucket, a started visit and the offers in flight, plus the refill at the marked rate
+    bound      = rate_window_bound(rate_params[engine], rate, int'(window_cycles()));
+    part_bound = rate_window_bound(rate_params[engine], rate, 1000);
+    others     = per_kcycle(window_grants_destination[full]);
+    figure("kept_front_engine", engine);
+    figure("kept_front_marked_rate", rate);
+    figure("kept_front_marked_bytes", bytes);
+    figure("kept_front_marked_bound", bound);
+    figure("kept_front_marked_most_bytes_per_kcycle", most);
+    figure("kept_front_marked_kcycle_bound", part_bound);
+    figure("kept_front_unmarked_grants_per_kcycle", others);
+    if (queues.waiting(limited, 0) == 0 || queues.waiting(full, 1) == 0)
+      fail("a queue beside the marked slot ran out of backlog, so the window does not measure a backlogged engine");
+    if (bytes > bound)
+      miss($sformatf("slot 22 of engine %0d at rate %0d took %0d bytes in %0d cycles, expected at most %0d",
+                     engine, rate, bytes, window_cycles(), bound));
+    if (most > part_bound)
+      miss($sformatf("slot 22 of engine %0d at rate %0d took %0d bytes in 1000 cycles, expected at most %0d",
+                     engine, rate, most, part_bound));
+    if (bytes < expected / 2)
+      miss($sformatf("slot 22 of engine %0d at rate %0d took %0d bytes in %0d cycles, expected at least half of %0d",
+                     engine, rate, bytes, window_cycles(), expected));
+    if (others < FULL_RATE_PERMILLE - per_kcycle(window_grants_destination[limited]))
+      miss($sformatf("slot 23 of engine %0d took %0d grants per 1000 cycles beside the marked slot's %0d, expected at least %0d in all",
+                     engine, others, per_kcycle(window_grants_destination[limited]), FULL_RATE_PERMILLE));
+    report_misses();
   endtask
 
   endclass
