@@ -105,6 +105,27 @@ module txs_eng_sched #(
   logic [1:0][1:0]                      track3_class;
   logic [1:0][7:0]                      track3_slot;
   logic [1:0]                           track3_eligible;
+  logic [1:0]                           track1_hit;
+  logic [1:0]                           track2_hit;
+
+  logic [3:1]                           refresh_valid;
+  logic [3:1][7:0]                      refresh_slot;
+  logic [3:1][1:0]                      refresh_class;
+  logic [3:1][24:0]                     refresh_bytes;
+  logic                                 refresh_ready;
+  logic [7:0]                           refresh_ready_slot;
+  logic [1:0]                           refresh_ready_class;
+  logic [3:0]                           refresh_sublinks;
+  logic [24:0]                          refresh_backlog;
+  logic [24:0]                          refresh_total;
+  logic [24:0]                          refresh_added;
+  logic [24:0]                          refresh_front_plus;
+  logic [24:0]                          refresh_consume_plus;
+  logic [24:0]                          refresh_rear_plus;
+  logic [NUM_CLASSES-1:0][24:0]         refresh_base;
+  logic [NUM_CLASSES-1:0][24:0]         consume_rest;
+  logic [NUM_CLASSES-1:0][24:0]         rear_amount;
+  logic [NUM_CLASSES-1:0]               rear_free;
 
   logic [NUM_CLASSES-1:0]               context_write;
   logic [NUM_CLASSES-1:0][7:0]          context_slot;
@@ -115,7 +136,7 @@ module txs_eng_sched #(
   logic [NUM_CLASSES-1:0]               context_pop;
   logic [NUM_CLASSES-1:0]               context_consume;
   logic [NUM_CLASSES-1:0]               context_drop;
-  logic                                 consume_eligible;
+  logic [NUM_CLASSES-1:0]               context_requeue;
 
   logic [NUM_CLASSES-1:0]               front_valid;
   logic [NUM_CLASSES-1:0]               front_ready;
@@ -123,6 +144,7 @@ module txs_eng_sched #(
   logic [NUM_CLASSES-1:0]               second_valid;
   logic [NUM_CLASSES-1:0]               second_eligible;
   logic [NUM_CLASSES-1:0]               second_blocked;
+  logic [NUM_CLASSES-1:0]               second_visited;
   logic [NUM_CLASSES-1:0][7:0]          second_slot;
   logic [NUM_CLASSES-1:0][3:0]          second_sublinks;
   logic [NUM_CLASSES-1:0]               front_eligible;
@@ -159,10 +181,15 @@ module txs_eng_sched #(
   logic [NUM_CLASSES-1:0][8:0]          class_bytes;
   logic [NUM_CLASSES-1:0]               class_spent;
   logic [NUM_CLASSES-1:0][15:0]         class_spend;
+  logic [NUM_CLASSES-1:0]               class_stop;
+  logic [NUM_CLASSES-1:0]               class_fourth;
   logic [NUM_CLASSES-1:0]               class_end;
+  logic [NUM_CLASSES-1:0]               class_requeue;
+  logic [NUM_CLASSES-1:0]               class_rear;
   logic [NUM_CLASSES-1:0]               class_yield;
   logic                                 deficit_spent;
   logic                                 offer_end;
+  logic                                 offer_requeue;
   logic                                 offer_last;
   logic                                 offer_keep;
 
@@ -355,12 +382,57 @@ module txs_eng_sched #(
       track1_slot[l]     <= lane_slot[l];
       track2_class[l]    <= track1_class[l];
       track2_slot[l]     <= track1_slot[l];
-      track2_eligible[l] <= eligible[track1_slot[l]];
+      track2_eligible[l] <= track1_hit[l] ? op_eligible[track1_slot[l][0]] : eligible[track1_slot[l]];
       track3_class[l]    <= track2_class[l];
       track3_slot[l]     <= track2_slot[l];
-      track3_eligible[l] <= track2_eligible[l];
+      track3_eligible[l] <= track2_hit[l] ? op_eligible[track2_slot[l][0]] : track2_eligible[l];
     end
   end
+
+  // The eligible bits are written a cycle after the rate lanes' results,
+  // so a slot on its way to a context takes those results as they come.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      track1_hit[l] = op_valid[track1_slot[l][0]] && op_slot[8*track1_slot[l][0] +: 8] == track1_slot[l];
+      track2_hit[l] = op_valid[track2_slot[l][0]] && op_slot[8*track2_slot[l][0] +: 8] == track2_slot[l];
+    end
+  end
+
+  // A settle that leaves its queue in a context reads the backlog back at
+  // the bank's update stage, three cycles after it issues, as a fetch does.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refresh_valid <= '0;
+      refresh_ready <= 1'b0;
+    end else begin
+      refresh_valid <= {refresh_valid[2:1], settle_valid && settle_keep};
+      refresh_ready <= refresh_valid[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refresh_slot        <= {refresh_slot[2:1], settle_slot};
+    refresh_class       <= {refresh_class[2:1], settle_class};
+    refresh_bytes       <= {refresh_bytes[2:1], settle_bytes};
+    refresh_ready_slot  <= refresh_slot[3];
+    refresh_ready_class <= refresh_class[3];
+    refresh_sublinks    <= result_sublinks[refresh_slot[3][1:0]];
+    refresh_backlog     <= result_backlog[refresh_slot[3][1:0]];
+    refresh_total       <= result_backlog[refresh_slot[3][1:0]] + refresh_bytes[3];
+  end
+
+  // Only the settled queue's context returns its last backlog, and the sums
+  // are formed once for the settled class.
+  always_comb begin
+    refresh_added = refresh_total;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      refresh_added = refresh_added - refresh_base[c];
+    end
+  end
+
+  assign refresh_front_plus   = front_rest[refresh_ready_class] + refresh_added;
+  assign refresh_consume_plus = consume_rest[refresh_ready_class] + refresh_added;
+  assign refresh_rear_plus    = rear_amount[refresh_ready_class] + refresh_added;
 
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -415,17 +487,32 @@ module txs_eng_sched #(
       .write_amount   (context_amount[c]),
       .write_eligible (context_eligible[c]),
       .pop            (context_pop[c]),
+      .requeue        (context_requeue[c]),
       .drop_second    (context_drop[c]),
       .consume        (context_consume[c]),
-      .consume_eligible (consume_eligible),
       .available      (class_avail[c]),
       .preferred      (sublink_pref),
+      .op_valid       (op_valid),
+      .op_slot        (op_slot),
+      .op_eligible    (op_eligible),
+      .refresh_valid  (refresh_ready && refresh_ready_class == c[1:0]),
+      .refresh_slot   (refresh_ready_slot),
+      .refresh_sublinks (refresh_sublinks),
+      .refresh_backlog (refresh_backlog),
+      .front_plus     (refresh_front_plus),
+      .consume_plus   (refresh_consume_plus),
+      .rear_plus      (refresh_rear_plus),
+      .refresh_base   (refresh_base[c]),
+      .consume_rest   (consume_rest[c]),
+      .rear_amount    (rear_amount[c]),
       .front_valid    (front_valid[c]),
       .front_ready    (front_ready[c]),
       .second_ready   (second_ready[c]),
       .second_valid   (second_valid[c]),
       .second_eligible (second_eligible[c]),
       .second_blocked (second_blocked[c]),
+      .second_visited (second_visited[c]),
+      .rear_free      (rear_free[c]),
       .second_slot    (second_slot[c]),
       .second_sublinks (second_sublinks[c]),
       .front_eligible (front_eligible[c]),
@@ -488,7 +575,11 @@ module txs_eng_sched #(
   // class is ready, and past its turn while no other class is ready, so a
   // lone queue is offered every cycle. A visit that ends at its class's turn
   // end keeps its queue at the front, with its offers counted on, so the
-  // class stays ready for its next turn. Every other end pops the front.
+  // class stays ready for its next turn. A visit that ends at its fourth
+  // offer moves its context to the tail of the buffer, so the queue is
+  // offered again without a fetch, unless the buffer is full while heads
+  // wait on the ring, or the one rear context is taken. Every other end
+  // pops the front.
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       class_mask[c]  = front_sublinks[c] & class_avail[c];
@@ -501,17 +592,21 @@ module txs_eng_sched #(
       class_bytes[c] = front_bytes[c];
       class_spent[c] = deficit[c][15:9] == 7'd0 && deficit[c][8:0] <= class_bytes[c];
       class_spend[c] = class_spent[c] ? deficit[c] - {7'd0, class_bytes[c]} + quantum_used[c] : deficit[c] - {7'd0, class_bytes[c]};
-      class_end[c]   = front_rest[c] == 25'd0
-                    || (visit_active && !visit_eligible)
-                    || class_mask[c] == 4'd0
-                    || (front_count[c] == 2'd3 && second_ready[c]);
-      class_yield[c] = class_spent[c] && (front_ready & ~(NUM_CLASSES'(1) << c)) != '0;
+      class_stop[c]    = front_rest[c] == 25'd0
+                      || (visit_active && !visit_eligible)
+                      || class_mask[c] == 4'd0;
+      class_fourth[c]  = front_count[c] == 2'd3 && second_ready[c];
+      class_rear[c]    = rear_free[c] && (!head_valid[c] || context_room[c]);
+      class_end[c]     = class_stop[c] || (class_fourth[c] && !class_rear[c]);
+      class_requeue[c] = class_fourth[c] && !class_stop[c] && class_rear[c];
+      class_yield[c]   = class_spent[c] && (front_ready & ~(NUM_CLASSES'(1) << c)) != '0;
     end
   end
 
   assign deficit_spent = |(class_spent & chosen_onehot);
   assign offer_end     = |(class_end & chosen_onehot);
-  assign offer_last    = offer_end || |(class_yield & chosen_onehot);
+  assign offer_requeue = |(class_requeue & chosen_onehot);
+  assign offer_last    = offer_end || offer_requeue || |(class_yield & chosen_onehot);
   assign offer_keep    = offer_last && !offer_end;
 
   // Front pops and refreshes
@@ -521,12 +616,9 @@ module txs_eng_sched #(
                         || ((dispose_park || dispose_move) && dispose_class == c[1:0] && !dispose_behind[c]);
       context_drop[c]    = (dispose_park || dispose_move) && dispose_class == c[1:0] && dispose_behind[c];
       context_consume[c] = offering && chosen == c[1:0] && !offer_end;
+      context_requeue[c] = offering && chosen == c[1:0] && offer_requeue;
     end
   end
-
-  // An offer that keeps the front refreshes its eligibility from the rate
-  // lanes' results, which a context waiting in the buffer does not follow.
-  assign consume_eligible = watch_hit ? op_eligible[watch_slot[0]] : (!visit_active || visit_eligible);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -840,9 +932,10 @@ module txs_eng_sched #(
   // Fronts that cannot offer
   // ---------------------------------------------------------------------------
 
-  // A front kept by a visit leaves only once that visit's settles are
-  // issued, so a fetch of its queue finds them done. Kept fronts are counted
-  // from the offer to the settle, or to an outcome with nothing granted.
+  // A context kept by a visit leaves only once that visit's settles are
+  // issued, so a fetch of its queue finds them done. Kept contexts are
+  // counted from the offer to the settle, or to an outcome with nothing
+  // granted.
   always_ff @(posedge clk) begin
     if (reset) begin
       keep_count <= '0;
@@ -870,6 +963,7 @@ module txs_eng_sched #(
       disposable[c]     = dispose_behind[c]
                         ? second_valid[c] && front_rest[c] != 25'd0 && visit_eligible
                           && front_count[c] != 2'd3 && class_mask[c] != 4'd0
+                          && (!second_visited[c] || keep_count[c] == '0)
                         : front_valid[c] && keep_count[c] == '0 && !interim_valid;
       aside_eligible[c] = dispose_behind[c] ? second_eligible[c] : front_eligible[c];
       aside_blocked[c]  = dispose_behind[c] ? second_blocked[c] : front_eligible[c] && front_mask[c] == 4'd0;
