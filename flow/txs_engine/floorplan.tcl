@@ -84,6 +84,43 @@ swap_scan_flops $scan_enable_port
 insert_taps $tap_distance_um $halo_x_um $halo_y_um
 
 # ---------------------------------------------------------------------------
+# Rows above the columns
+# ---------------------------------------------------------------------------
+
+# The core straps stop short of the macros' grid, so over a column's halo
+# the rails of the first row above it reach no strap of their own and feed
+# their cells from the next strap beyond the halo. At 13 um from it the
+# drop there passed the engine's 1% share, so that row holds its taps and
+# end caps only.
+foreach column [list $backlog [concat $rate_state $active_list]] {
+  set top   [[lindex $column end] getBBox]
+  set row_y [to_dbu [expr {$margin_y + [snap_up [expr {[to_um [$top yMax]] + $halo_y_um - $margin_y}] $row_height]}]]
+  set row_t [expr {$row_y + [to_dbu $row_height]}]
+  set x0    [to_dbu [expr {max([to_um [$top xMin]] - $halo_x_um, $margin_x)}]]
+  set x1    [to_dbu [expr {min([to_um [$top xMax]] + $halo_x_um, $margin_x + $core_width)}]]
+  set fixed {}
+  foreach inst [[block] getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] < $row_t && [$box yMax] > $row_y && [$box xMax] > $x0 && [$box xMin] < $x1} {
+      lappend fixed [list [$box xMin] [$box xMax]]
+    }
+  }
+  set from $x0
+  foreach span [lsort -integer -index 0 $fixed] {
+    lassign $span left right
+    if {$left > $from} {
+      odb::dbBlockage_create [block] $from $row_y $left $row_t
+    }
+    set from [expr {max($from, $right)}]
+  }
+  if {$from < $x1} {
+    odb::dbBlockage_create [block] $from $row_y $x1 $row_t
+  }
+  puts [format "row above %s: %.3f to %.3f um at %.3f um kept for %d taps and end caps" \
+    [[lindex $column end] getName] [to_um $x0] [to_um $x1] [to_um $row_y] [llength $fixed]]
+}
+
+# ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 
@@ -115,3 +152,4 @@ pdngen -failed_via_report [file join $reports 2_floorplan_failed_vias.rpt]
 # Supply pins: least-width M6 pairs every eighth reserved track
 add_track_straps $supply_top_layer M5 VIA56 $reserved_every 2 8
 check_straps_off_reserved $supply_top_layer $reserved_every
+
