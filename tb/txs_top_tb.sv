@@ -3393,8 +3393,8 @@ module txs_top_tb;
     sched_idle_case("turn_256_every_40", 256, 40);
     sched_next_queue();
     sched_blocked_behind();
-    sched_fed_case("short_same_class", 0, 20, 0, 2);
-    sched_fed_case("fed_deep_queue", 1, 1, 255, 3);
+    sched_fed_case("short_same_class", num_classes - 1, num_classes - 1, 20, 0, 2);
+    sched_fed_case("fed_deep_queue", 0, 1, 1, 255, 3);
     drain(20000);
     check_registers();
     sched_short_queues();
@@ -3526,10 +3526,10 @@ module txs_top_tb;
     if (cycle - last > gap) gap = cycle - last;
   endfunction
 
-  // Deep class-0 queue at slot 10 beside 256 bytes every 20 cycles at slot
-  // 11. When it starts with one record and is fed, its fetched bytes run out
-  // about every 270 cycles while its queue holds more.
-  task sched_fed_case(string name, int short_class, int records, int feed_interval, int windows);
+  // Deep queue at slot 10 beside 256 bytes every 20 cycles at slot 11, each
+  // in its given class. When it starts with one record and is fed, its
+  // fetched bytes run out about every 270 cycles while its queue holds more.
+  task sched_fed_case(string name, int deep_class, int short_class, int records, int feed_interval, int windows);
     int     warm = 400;
     int     engine;
     int     deep;
@@ -3552,7 +3552,7 @@ module txs_top_tb;
     table_stage(short_queue, 1, engine, 11, 4'hF);
     table_flush();
 
-    for (int k = 0; k < records; k++) enqueue_now(deep, 0, 65280);
+    for (int k = 0; k < records; k++) enqueue_now(deep, deep_class, 65280);
     enq_destinations = '{short_queue};
     enq_classes      = '{short_class};
     enq_bytes_low    = 256;
@@ -3563,7 +3563,7 @@ module txs_top_tb;
     // Windows of 1000 cycles after the warm-up
     for (int k = 1; k <= warm + 1000 * windows; k++) begin
       wait_cycles(1);
-      if (feed_interval > 0 && k % feed_interval == 0) enqueue_now(deep, 0, 65280);
+      if (feed_interval > 0 && k % feed_interval == 0) enqueue_now(deep, deep_class, 65280);
       if (k == warm) begin
         window_begin();
         seen    = count_grants_engine[engine];
@@ -3586,8 +3586,8 @@ module txs_top_tb;
     figure($sformatf("%s_longest_idle_cycles", name), gap);
     figure($sformatf("%s_deep_grants", name), window_grants_destination[deep]);
     figure($sformatf("%s_short_grants", name), window_grants_destination[short_queue]);
-    figure($sformatf("%s_deep_bytes_left", name), queues.waiting(deep, 0));
-    if (queues.waiting(deep, 0) == 0)
+    figure($sformatf("%s_deep_bytes_left", name), queues.waiting(deep, deep_class));
+    if (queues.waiting(deep, deep_class) == 0)
       fail($sformatf("%s: the deep queue ran out of backlog, so the windows do not measure a backlogged engine", name));
     if (lowest < NO_IDLE_PERMILLE)
       miss($sformatf("%s: engine %0d took %0d grants in a window of 1000 cycles, deep queue beside 256 bytes of class %0d every 20 cycles, expected at least %0d",
