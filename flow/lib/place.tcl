@@ -48,6 +48,11 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
+
+# Registers that the legalizer took out of the groups' reach get their own
+if {[cover_spare_reach $spare_reach_um $spare_vt_tag [lindex $clock_port_names 0] $halo_x_um $halo_y_um] > 0} {
+  detailed_placement
+}
 check_placement -verbose
 check_supplies
 estimate_parasitics -placement

@@ -234,11 +234,8 @@ proc region_at {x y} {
 # Each group is laid out in rows of about 2.2 um from the lower left of its
 # site, for the legalizer to settle among the placed cells.
 proc insert_spare_groups {pitch cover vt_tag clock_port halo_x halo_y} {
-  global spare_group
-  set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
   set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
-  set row_span   [to_dbu 2.2]
-  set width      $row_span
+  set width      [to_dbu 2.2]
   set height     [expr {3 * $row_height}]
   set clock_net  [port_net $clock_port]
   set sites      [spare_sites $pitch $cover $width $height $halo_x $halo_y]
@@ -246,9 +243,22 @@ proc insert_spare_groups {pitch cover vt_tag clock_port halo_x halo_y} {
     error "no site for a spare group"
   }
 
-  set index 0
-  set joined 0
-  set untouched {}
+  set joined [place_spare_groups $sites 0 $width $height $vt_tag $clock_net]
+  set index [llength $sites]
+  puts [format "%d spare groups on a %.1f um grid, %d cells joined a region" $index $pitch $joined]
+  return $index
+}
+
+# Groups at the given sites, named from the first index on. Returns the
+# number of cells that joined a region.
+proc place_spare_groups {sites first width height vt_tag clock_net} {
+  global spare_group
+  set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+  set row_span   $width
+  set index      $first
+  set joined     0
+  set untouched  {}
   foreach site $sites {
     lassign $site cx cy
     set prefix [format "spare_g%03d" $index]
@@ -303,6 +313,91 @@ proc insert_spare_groups {pitch cover vt_tag clock_port halo_x halo_y} {
   foreach object $untouched {
     $object setDoNotTouch 1
   }
-  puts [format "%d spare groups on a %.1f um grid, %d cells joined a region" $index $pitch $joined]
-  return $index
+  return $joined
+}
+
+# ---------------------------------------------------------------------------
+# Reach after legalization
+# ---------------------------------------------------------------------------
+
+# Cell centres of each complete group, by group name
+proc spare_group_cells {} {
+  global spare_group
+  set roles [llength $spare_group]
+  set cells [dict create]
+  foreach inst [[block] getInsts] {
+    if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> prefix]} {
+      dict lappend cells $prefix [inst_center $inst]
+    }
+  }
+  set complete [dict create]
+  dict for {prefix centres} $cells {
+    if {[llength $centres] == $roles / 3} {
+      dict set complete $prefix $centres
+    }
+  }
+  return $complete
+}
+
+# A group reaches a point when all its cells lie within the distance.
+proc group_reach {x y centres} {
+  set reach 0
+  foreach centre $centres {
+    lassign $centre gx gy
+    set reach [expr {max($reach, abs($gx - $x) + abs($gy - $y))}]
+  }
+  return $reach
+}
+
+# The legalizer can move a register far from where global placement left
+# it, when that was over a block, and out of the groups' reach. Such a
+# register gets a group beside it, and the caller legalizes again.
+proc cover_spare_reach {reach vt_tag clock_port halo_x halo_y} {
+  set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+  set width      [to_dbu 2.2]
+  set height     [expr {3 * $row_height}]
+  set limit      [to_dbu $reach]
+  set keepouts   [spare_keepouts $halo_x $halo_y]
+  set groups     [dict values [spare_group_cells]]
+  set first      [dict size [spare_group_cells]]
+  set sites      {}
+  set skipped    0
+  foreach register [scan_registers] {
+    lassign [inst_center $register] x y
+    set group_reaches {}
+    foreach centres $groups {
+      lappend group_reaches [group_reach $x $y $centres]
+    }
+    # Up to two groups for one register, the second just above or below
+    while 1 {
+      set reaches $group_reaches
+      foreach site $sites {
+        lassign $site sx sy
+        lappend reaches [expr {abs($sx - $x) + abs($sy - $y) + ($width + $height) / 2}]
+      }
+      set reaches [lsort -integer $reaches]
+      if {[llength $reaches] >= 2 && [lindex $reaches 1] <= $limit} {
+        break
+      }
+      set site ""
+      foreach dy [list 0 [expr {2 * $height}] [expr {-2 * $height}]] {
+        set site [fitting_site $x [expr {$y + $dy}] $width $height $keepouts]
+        if {$site ne "" && [lsearch -exact $sites $site] < 0} {
+          break
+        }
+      }
+      if {$site eq "" || [lsearch -exact $sites $site] >= 0} {
+        incr skipped
+        break
+      }
+      lappend sites $site
+    }
+  }
+  set joined 0
+  if {$sites ne {}} {
+    set joined [place_spare_groups $sites $first $width $height $vt_tag [port_net $clock_port]]
+  }
+  puts [format "%d spare groups added for reach within %.1f um after legalization, %d registers where no group fits, %d cells joined a region" \
+    [llength $sites] $reach $skipped $joined]
+  return [llength $sites]
 }

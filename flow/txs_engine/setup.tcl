@@ -74,3 +74,7 @@ set route_time_limit_s  3600
 set spare_pitch_um      15.0
 set spare_cover_um      16.0
 set spare_vt_tag        R
+
+# After legalization a register whose second group lies beyond 19 um gets
+# a group beside it, which leaves 1 um for the later stages' moves.
+set spare_reach_um      19.0
