@@ -37,8 +37,8 @@ if {$level eq "txs_engine"} {
   set chain_count      4
   set chain_clocks     {core_clk core_clk core_clk core_clk}
   set outline          {75.600 160.380}
-  set start_utilization 0.724
-  set utilization_band {0.70 0.82}
+  set start_utilization 0.801
+  set utilization_band {0.78 0.90}
   set pin_sides {
     bottom {enq_* mark_*}
     top    {nom_* sublink_* reg_*}
