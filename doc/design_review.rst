@@ -170,14 +170,16 @@ numbers refer to it.
        cycle. The stated arbitration serves whichever backlogged head meets
        the returning credit, so a queue that shares its engine with 16
        others is served throughout but can miss the bench's drain window of
-       10,000 cycles (seeds 40 and 52 of seeds 20 to 59, 0.81 of an equal
-       share at both). The specification states this service and a drain
+       10,000 cycles (seed 39 of seeds 20 to 59, 0.70 of an equal share;
+       seeds 56 and 57 from random register start values, and seed 8 in
+       sign-off's gate-level runs). The specification states this service
+       and a drain
        bound for a queue alone on its sublink (sections 2.3 and 3.6). The
        row stays open.
      - bench run test=cases (small grants beside a four-flit offer with
-       one-flit returns, longest wait 860 cycles, and the drain bound once
-       alone); sublink matching unit test; the records of the cases run at
-       seeds 20 to 59
+       one-flit returns, longest wait 1,112 cycles, and the drain bound once
+       alone); sublink matching unit test; the cases run at seeds 20 to 59
+       (run record "Scheduler repair, second round")
    * - 16. Linked active lists cannot supply a new queue every cycle,
        because each new head needs a next-pointer read of the one before.
      - high
@@ -232,7 +234,7 @@ numbers refer to it.
        carry more enqueues in fetches and settles reached at most 775 and
        are not merged, so the limit stands against the requirement of one
        enqueue a cycle and the row stays open.
-     - engine unit tests "random slots" (996 to 1,000 enqueues a kcycle
+     - engine unit tests "random slots" (995 to 1,000 enqueues a kcycle
        with the top's credit loop) and "every slot in bank 0" (725), bench run
        test=workload, own check one-bank (fails at 726 to 728 in the same
        window)
@@ -413,8 +415,9 @@ timing. The fixes are those of the specification's sections 7, 10, 11 and
        register of the final layout, and it fails on the engine with its
        spares taken out (``spare-reach-bad``).
      - own check ``spare-reach`` on the final layouts of both levels (worst
-       second group 19.1 um in the engine and 17.3 um at the top, layouts
-       of run record "Scheduler repair")
+       second group 18.0 um in the engine and 17.3 um at the top, layouts
+       of scheduler sign-off 2, where a pass after legalization gave the
+       top 2 groups for a register moved out of reach)
    * - B3. Pins and chains move when the top is synthesized again, because
        its pins followed the cell positions after the first placement. The
        die is laid out to those pins.
@@ -440,8 +443,8 @@ timing. The fixes are those of the specification's sections 7, 10, 11 and
        and runs after both levels' sign-off runs (section 12.3).
      - own check ``flat-timing`` on sign-off's extraction in ``make
        signoff``, with the thinnest hold at FF at +5 ps or more, or its
-       cause recorded (+8.9 ps at ``apb_pwdata[29]`` on scheduler layout 1,
-       scheduler sign-off 1)
+       cause recorded (+9.6 ps at ``apb_paddr[10]`` on scheduler layout 2,
+       scheduler sign-off 2)
    * - B5. Release 1.1's exact figures taken as caps fail on honest rises. A
        rebuilt tree, hold buffers on the inputs and a top synthesized again
        each add instances and power, and trials T4 to T5 of run record
@@ -451,6 +454,7 @@ timing. The fixes are those of the specification's sections 7, 10, 11 and
      - Instances are bounded by the own check's ceiling of 204,000 with
        the spares in, and power by the drop shares of the levels. The
        release's run record gives each rise by class and cause.
-     - own check ``cell_mix`` (202,524 placed instances on scheduler layout
-       1, 4,849 of them spares and ties); sign-off's ir group at both levels
-       (engine 0.98%, top 1.43% at most)
+     - own check ``cell_mix``, which fails at 225,961 placed instances on
+       scheduler layout 2 (4,901 of them spares and ties), listed in the
+       pending list; sign-off's ir group at both levels (engine 0.88%, top
+       1.45% at most, scheduler sign-off 2)

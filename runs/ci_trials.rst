@@ -178,3 +178,12 @@ Its eleven other steps passed one after another, the engine's mutant run
 started 1,090 s in, after the top's mutant build, and the top's mutant run
 ended last. The top's mutants caught 29 of 30 (one set aside) and 16 of 20,
 as in the record run.
+
+A seventeenth trial, on a fresh clone of commit ``912aee6`` (the second
+scheduler repair, the rows above the engine's columns, the spare pass after
+legalization and the floorplan check's band) with the locked limits beside
+it and an empty HOME, ran CI's eleven steps other than the mutant runs
+(``.ci/run`` with ``CI_MUTANTS=``), and all passed in 739 s, beside the
+top's record sign-off at ``-j 3``. Both levels' final DEF equal by sha256
+those of the layouts that the record runs signed off. The mutant runs were
+left out to keep the machine's memory for the record run.
