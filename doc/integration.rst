@@ -501,8 +501,8 @@ in the engine and +35.2 ps and +9.4 ps at the top (area sign-off 1).
 10  Known limits
 --------------------
 
-The design is not signed off as a whole while two items stand in the
-pending list. The open items that bear on integration are the following.
+The design is not signed off as a whole while items stand in the pending
+list. The open items that bear on integration are the following.
 
 .. list-table::
    :header-rows: 1
@@ -512,28 +512,29 @@ pending list. The open items that bear on integration are the following.
      - Figure
      - Run
    * - Hold margin at FF
-     - +4.9 ps engine, +9.7 ps top, +9.0 ps flat on the router's SPEF and
-       +8.9 ps flat on sign-off's extraction (at the input
-       ``apb_pwdata[29]``). The top's own constraints give its ``core_clk``
+     - +10.3 ps engine, +9.6 ps top, +9.5 ps flat on the router's SPEF
+       and +9.6 ps flat on sign-off's extraction (at the input
+       ``apb_paddr[10]``). The top's own constraints give its ``core_clk``
        inputs a minimum delay of -10 ps (section 4.2).
-     - scheduler sign-off 1, own checks on the same layouts
+     - scheduler sign-off 2, own checks on the same layouts
    * - Skew across the hierarchy
-     - 68.0 ps at SS and 67.1 ps at FF on sign-off's extraction and 58.5 ps
-       at SS on the router's SPEF, against 100 ps (aim 50 ps). The grant
-       loop's offer and matching registers arrive latest.
-     - own checks on the layouts of scheduler sign-off 1
+     - 76.2 ps at SS and 72.1 ps at FF on sign-off's extraction and 64.7 ps
+       at SS on the router's SPEF, against 100 ps (aim 50 ps)
+     - own checks on the layouts of scheduler sign-off 2
    * - Drop at the top
-     - 1.43% on VDD against the top's 1.5%
-     - scheduler sign-off 1
+     - 1.45% on VDD against the top's 1.5%
+     - scheduler sign-off 2
    * - Enqueues with every slot in one backlog bank
-     - 726 to 728 a kcycle per engine against 1,000, with 16 destinations
+     - 725 to 729 a kcycle per engine against 1,000, with 16 destinations
        in one bank, random classes and records of 64 to 320 bytes at the
        full port rate, in the first 1,500 cycles of the stream into an idle
        engine. Three attempts reached at most 775 and are not merged.
      - own check one-bank, enqueue bank 1 to 3
    * - Four-flit offers beside one-flit grants
-     - drain window missed at seeds 40 and 52 of seeds 20 to 59
-     - cases seeds 1 to 3
+     - drain window missed at seed 39 of seeds 20 to 59, and in the
+       sign-off's gate-level runs of the bench's seed 8 from random
+       register start values
+     - scheduler repair, second round
    * - Shift-mode timing in OpenROAD
      - registers behind a clock gate untimed with ``scan_en`` at 1 (engine
        11,162 of 19,657 endpoints timed in the read-back)

@@ -43,12 +43,13 @@ Grant rate                         1 a cycle per sublink, 4 a cycle in all
 Mark to new rate in force          7 cycles (measured), 11 at most, with
                                    no contention
 Revisit of every destination       at most 896 cycles (under 1 us)
-Top level cells                    9,692 synthesized, 20,428 placed,
+Top level cells                    9,525 synthesized, 19,753 placed,
                                    2 macros
-Engine cells                       41,207 synthesized, 45,524 placed,
+Engine cells                       46,059 synthesized, 51,544 placed,
                                    8 macros
-Placed instances                   202,524 (top and four engines, spares
-                                   included)
+Placed instances                   225,961 (top and four engines, spares
+                                   included), above the own check's
+                                   ceiling of 204,000
 Macros                             34
 Engine outline                     75.600 x 160.380 um (section 7.1)
 Top outline                        388.800 x 194.400 um, six bump rows by
@@ -63,8 +64,8 @@ Port fields carry a 3-bit class so that a later memory plan can take up to
 
 ``NUM_CLASSES`` stays at 4. A trial synthesis of one RTL snapshot at the
 slow corner, with the project's synthesis script, gave the cell counts
-below. They are measured figures of that snapshot. The final engine is about
-40,600 cells.
+below. They are measured figures of that snapshot. The engine of scheduler
+sign-off 2 is 46,059 cells.
 
 ===========  ==========  ==========  ===============  ===================
 Classes      Engine      Top level   Unique (engine   Top and 4 engines
@@ -351,7 +352,7 @@ visit, not once per grant.
 A bank does one op a cycle, shared by enqueues, fetches and settles. A short
 record to an empty queue costs an ENQ, a FETCH and a SETTLE unless the
 enqueue rides along. With slots spread over the four banks (bank =
-slot[1:0]) an engine takes one enqueue a cycle (996 to 1,000 a kcycle
+slot[1:0]) an engine takes one enqueue a cycle (995 to 1,000 a kcycle
 measured with random slots and the top's credit loop). When every slot in
 use lies in one bank, that bank limits the engine. With 16 destinations of
 one engine in one bank, random classes and records of 64 to 320 bytes at
@@ -463,10 +464,13 @@ elapsed time modulo 1,024.
 
 The scheduler takes heads from the ring prefetch and sends a FETCH for each.
 The result becomes a visit context (slot, class, destination, sublinks,
-remaining backlog) in a small context buffer per class. Contexts are fetched
-far enough ahead that the engine can offer once a cycle while it is
+remaining backlog) in a buffer of seven contexts per class. Contexts are
+fetched far enough ahead that the engine can offer once a cycle while it is
 backlogged with credit. A visit offers from the context at the front of its
-class's buffer, which stays there until the visit ends.
+class's buffer, which stays there until the visit ends. From its FETCH on,
+every context takes the rate lanes' results for its slot as they come, so
+no context is offered or counted ready on an eligibility that a later op
+has changed.
 
 A class is ready while the context at the front of its buffer is eligible
 and has a usable sublink, as registered in the cycle before. Another queue
@@ -501,10 +505,23 @@ So a visit goes on past four offers while no other queue of its class is
 ready, and past its class's turn while no other class is ready, and a lone
 queue is offered every cycle. A visit that ends at its class's turn end
 keeps its context at the front with the remaining bytes, so its class stays
-ready and the visit goes on at the class's next turn. Its granted bytes are
-settled as an interim settle. Every other end removes the context, and the
-queue returns to its ring through its settle, or directly when nothing was
-granted.
+ready and the visit goes on at the class's next turn. A visit that ends at
+its fourth offer moves its context, with the remaining bytes, behind the
+contexts then in its class's buffer, so the queue is offered again without
+a FETCH. A class holds one such moved context at a time, and while it holds
+one, or while its buffer is full and heads of the class wait on its ring,
+the fourth offer removes the context instead. The granted bytes of a kept
+or moved context are settled as an interim settle. Every other end removes
+the context, and the queue returns to its ring through its settle, or
+directly when nothing was granted.
+
+A settle that leaves its queue in a context reads the queue's backlog back
+at the bank's update stage, as a FETCH does. What the backlog exceeds the
+last one read less the settled bytes by was enqueued since, and it is added
+to the bytes that the context may offer, behind the offer in hand. The
+context also takes the destination's sublinks as read there. A queue
+that is fed while it is offered therefore keeps its context, and a long
+visit finds the new bytes at its settles every 64 outcomes.
 
 A head that cannot offer is moved aside in the background and never holds
 the turn. While a visit runs, the context behind its front is judged in its
@@ -512,8 +529,8 @@ place. If its slot is not eligible it is parked (its bit is set and a
 parked-revisit request goes to the slot's lane). If none of its sublinks is
 available, both in the cycle before and in the present one, it goes to the
 tail of its ring while other sublinks of its class are available, and waits
-while none is. A front kept at a turn end is moved or parked only once that
-visit's settles are issued. No new offer is made while ``debit_hold`` is
+while none is. A kept or moved context is moved aside or parked only once
+its visits' settles are issued. No new offer is made while ``debit_hold`` is
 high.
 
 A queue whose allowed sublinks are short of credit while other sublinks of
@@ -555,7 +572,7 @@ deep backlog                                 1,000 offers a kcycle
 one 64-byte record per queue                 1,000 offers a kcycle
 one queue alone                              1,000 offers a kcycle
 one queue per class                          1,000 offers a kcycle
-random slots, top's credit loop              996 to 1,000 enqueues a kcycle
+random slots, top's credit loop              995 to 1,000 enqueues a kcycle
 every slot in one bank                       725 enqueues a kcycle in the first 1,500 cycles
                                              of the stream into an idle engine
 credit outage of class 1 for 10,000 cycles   longest gap of class-0 offers 9 cycles
@@ -969,11 +986,16 @@ width                              the top's 388.8 um less its margins
 area                               12,125 um2, against 13,600 um2 at most
                                    (the goal set by six bump rows with
                                    release 1.0's strips)
-utilization                        6,641 um2 of synthesized cells with their
+utilization                        7,344 um2 of synthesized cells with their
                                    scan flops over 9,168 um2 of rows beside
-                                   the columns: 72.4% at the floorplan
-                                   (52% in release 1.0); 76.0% in the final
-                                   layout, clock tree and repairs included
+                                   the columns: 80.1% at the floorplan; 84.7%
+                                   in the final layout, clock tree and
+                                   repairs included (scheduler sign-off 2).
+                                   The floorplan check holds the final
+                                   layout to 78% to 90%, the start less 2%
+                                   to the start plus 10% for scan and
+                                   repair. Release 1.1's netlist started at
+                                   72.4% (76.0% final), held to 70% to 82%.
 height over width                  2.12
 =================================  =============================================
 
@@ -1101,7 +1123,14 @@ the reserved tracks, one pair every 40 tracks. The macros draw 3 mW per
 1R1W macro and 4 mW per 256x64 macro, 24 mW of macros in each engine and
 8 mW at the top. An engine draws about 110 mA at 0.7 V, near 5 W/mm2 over
 its outline, and sign-off takes that current at the middle of each M6 pin.
-The top grid is built to carry it there, as the following table shows.
+Over a macro column's halo the engine's M5 straps stop short of the macros'
+grid, so the rails of the first row above each column reach no strap there.
+That row holds only its tap and end cap cells over the halo's width. With
+cells in it the engine's drop read 1.05% on VDD at the east column (run
+record "Scheduler repair, second round").
+
+The top grid is built to carry the engines' current to their pins, as the
+following table shows.
 
 =========  =====================================================================
 Layer      Top-level grid
@@ -1340,22 +1369,25 @@ covered register first, until two group centres lie within 16 um of every
 register. That leaves 4 um for a group's own extent (about 2.2 x 0.81 um,
 three rows) and for legalization. A register that stands over a macro
 after global placement is counted at the nearest free row, where the
-legalizer will put it.
+legalizer will put it. The legalizer can still take a register further, so
+after detailed placement each register whose second complete group lies
+beyond 19 um gets up to two groups beside it, and the cells are legalized
+again.
 
 The own check ``spare-reach`` measures the reach from every register of
 each level's final layout, and fails when a register has fewer than two
 complete groups within 20 um. On the trial layouts of run record "Spares
 trial 1" the worst second group lay 17.5 um from a register in the engine
 and 17.8 um at the top, and the check failed on the engine's layout with
-its spares taken out. The layouts of run record "Scheduler repair" hold 65
-groups (845 cells) in the engine and 113 (1,469 cells) at the top, with the
-worst second group at 19.1 and 17.3 um.
+its spares taken out. The layouts of scheduler sign-off 2 hold 66 groups
+(858 cells) in the engine and 113 (1,469 cells) at the top, 2 of them added
+after legalization, with the worst second group at 18.0 and 17.3 um.
 
 11.3  Count and area
 ~~~~~~~~~~~~~~~~~~~~
 
-The trial layouts of run record "Spares trial 1" hold the groups below.
-Placed instances are counted as the own check ``cell_mix`` counts them,
+The layouts of scheduler sign-off 2 hold the groups below. Placed
+instances are counted as the own check ``cell_mix`` counts them,
 as the components of the level's final DEF less its tap and filler cells,
 with the macros and without the top's four engine instances. Those
 layouts hold no other physical-only cell. Cell area is the standard-cell
@@ -1366,17 +1398,17 @@ and macros not.
 Level                   Groups  Cells  Cell area   Share of placed     Share of cell area
                                        (um2)       instances
 ======================  ======  =====  ==========  ==================  ====================
-engine                  63      819    96.4        1.8% of 45,002      1.4% of 7,135.7 um2
-four engines            252     3,276
-top                     100     1,300  153.1       6.8% of 19,217      6.1% of 2,500.9 um2
-top and four engines    352     4,576              2.3% of 199,225
+engine                  66      858    101.0       1.7% of 51,552      1.3% of 7,927.1 um2
+four engines            264     3,432
+top                     113     1,469  173.0       7.4% of 19,753      6.8% of 2,559.5 um2
+top and four engines    377     4,901              2.2% of 225,961
 ======================  ======  =====  ==========  ==================  ====================
 
 The top's share is the larger because its registers are spread over the
 strips around the engine row, and the groups follow the area that the
 registers cover rather than their number. The placed instances of the
-block, 199,225 with the spares (own check ``cell_mix`` on those layouts),
-stay under the own check's ceiling of 204,000.
+block, 225,961 with the spares (own check ``cell_mix`` on those layouts),
+are above the own check's ceiling of 204,000 (section 1).
 
 11.4  Scan and clock
 ~~~~~~~~~~~~~~~~~~~~

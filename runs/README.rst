@@ -839,6 +839,132 @@ last column gives the paths, the diagnosis and the fix.
      - 0
      - 12,125 and 75,583 um2
      - scheduler_repair_1.rst
+   * - scheduler trial 1
+     - engine
+     - contexts in a ring buffer, each refreshed, two writes a cycle: 51,530 cells; detailed placement failed, 1,195 sites short at 88.7%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,125 um2
+     - scheduler_repair_2.rst
+   * - scheduler trial 2
+     - engine
+     - one rear register with a whole context, adders in each class: 47,370 cells, routed, RULES PASS; router's report
+     - +22.6 / 0
+     - +7.2
+     - 0
+     - 0
+     - 12,125 um2
+     - scheduler_repair_2.rst
+   * - scheduler trial 3
+     - engine
+     - repaired RTL with a buffer of 5 contexts: 44,426 cells, routed; power and ir groups read VDD drop 1.05% (FAIL) at a spare flop in the row above the east column
+     - +28.4 / 0
+     - +8.5
+     - 0
+     - 0
+     - 12,125 um2
+     - scheduler_repair_2.rst
+   * - scheduler trial 4
+     - engine
+     - rows above the columns blocked over their tap and end cap cells: the placement check failed (DPL-0033)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,125 um2
+     - scheduler_repair_2.rst
+   * - scheduler layout 2, engine
+     - engine
+     - repaired RTL (77dafd1), buffer of 7, rows above the columns kept for their taps (e502524); power and ir groups read 0.85% VDD, 0.88% VSS; router's report
+     - +24.0 / 0
+     - +9.6
+     - 0
+     - 0
+     - 12,125 um2
+     - scheduler_repair_2.rst
+   * - top on scheduler layout 2, first
+     - top
+     - the top laid out against the new engine: routed, RULES PASS, but spare reach 37.2 / 44.1 um at u_credit.return_class[5] (FAIL); superseded by a9891fc
+     - +41.8 / 0
+     - +7.3
+     - 0
+     - 0
+     - 75,583 um2
+     - scheduler_repair_2.rst
+   * - engine sign-off on scheduler layout 2, first
+     - engine
+     - sign-off with --record on the bench of 27c6d20: SIGNOFF FAIL on gatesim (cases run, small-grant case from random start values), 27 checks passed; mutant 21 survived, so the bench's four-offer case moved to the last class and the run was superseded
+     - +33.8 / 0
+     - +10.3
+     - 0
+     - 0
+     - 12,125 um2
+     - scheduler_repair_2.rst
+   * - top sign-off on scheduler layout 2, first
+     - top
+     - sign-off with --record started on the bench of 27c6d20 and stopped by hand after about two minutes when the bench changed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_2.rst
+   * - scheduler layout 2, rebuild after a9891fc
+     - both
+     - both levels laid out from a9891fc in a second build folder and again in the first: the engine's final DEF, GDS and netlist equal those before a9891fc by sha256, and the two top builds equal each other; the top gained 2 spare groups, reach 16.0 / 17.3 um
+     - +24.0 / 0 engine, +37.2 / 0 top
+     - +9.6 engine, +9.5 top
+     - 0
+     - 0
+     - 12,125 and 75,583 um2
+     - scheduler_repair_2.rst
+   * - scheduler sign-off 2, engine
+     - engine
+     - sign-off with --record on scheduler layout 2 and the bench of a8cf133: SIGNOFF OPEN, 27 checks passed and gatesim open on its listed cases run; mutants 29 of 30 and 17 of 20
+     - +33.8 / 0
+     - +10.3
+     - 0
+     - 0
+     - 12,125 um2
+     - scheduler_repair_2.rst
+   * - top sign-off on scheduler layout 2, second
+     - top
+     - started by a chained command when the engine's run ended, on the top laid out before a9891fc, while the top was laid out again in place; stopped by hand at about 2,900 s and not used, since its layout files changed under it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_2.rst
+   * - CI trial 17
+     - both
+     - .ci/run without the mutant runs on a fresh clone of 912aee6: 11 of 11 steps passed in 739 s; both final DEF equal to scheduler layout 2 by sha256
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_trials.rst
+   * - scheduler sign-off 2, top
+     - top
+     - sign-off with --record on scheduler layout 2 and the bench of a8cf133 (output folder without the engine's run beside it, so power and ir took the engines' power from Liberty): SIGNOFF FAIL, on mutants (control 13 of 20, now listed in signoff/pending) and levels (no engine run beside its output folder; beside the engine's run levels reads OPEN), gatesim open on its listed cases run
+     - +0.7 / 0
+     - +9.6
+     - 0
+     - 0
+     - 75,583 um2
+     - scheduler_repair_2.rst
+   * - power and ir of the top beside the engine's run
+     - top
+     - signoff --only power,ir with the engine's record run beside the output folder: SIGNOFF PARTIAL, 2 of 2; 331.1 mW, drop 1.45% VDD and 1.31% VSS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_2.rst
 
 The routed pictures of the engine and the top with placed cells, the
 longest signal nets and a frame round each spare group are doc/txs_engine.png

@@ -1,15 +1,15 @@
 name,figure,value
 txs_engine,bench_apb_transfer_ns,50
-txs_engine,bench_apb_transfers_started_in_core_reset,6
-txs_engine,bench_blocked_behind_first_grants,141
-txs_engine,bench_blocked_behind_longest_wait_cycles,33
-txs_engine,bench_blocked_behind_third_grants,138
+txs_engine,bench_apb_transfers_started_in_core_reset,5
+txs_engine,bench_blocked_behind_first_grants,138
+txs_engine,bench_blocked_behind_longest_wait_cycles,29
+txs_engine,bench_blocked_behind_third_grants,141
 txs_engine,bench_blocked_head_other_grants_per_kcycle,1000
 txs_engine,bench_burst_fall_bound,90176
-txs_engine,bench_burst_fall_bytes,11008
+txs_engine,bench_burst_fall_bytes,13312
 txs_engine,bench_burst_recovery_bound,13312
-txs_engine,bench_burst_recovery_cycles,3904
-txs_engine,bench_busy_bank_enqueue_to_grant_cycles,52
+txs_engine,bench_burst_recovery_cycles,3648
+txs_engine,bench_busy_bank_enqueue_to_grant_cycles,45
 txs_engine,bench_class_share_0_bytes_per_kcycle,256000
 txs_engine,bench_class_share_0_class_0_bytes,31744
 txs_engine,bench_class_share_0_class_1_bytes,124160
@@ -26,7 +26,7 @@ txs_engine,bench_cut_by_apb_reset_abandoned,46
 txs_engine,bench_cut_by_core_reset_completed,35
 txs_engine,bench_cut_by_core_reset_completed_after_reset_fell,30
 txs_engine,bench_cut_by_core_reset_pslverr,29
-txs_engine,bench_cut_slots_after_reset_drain_cycles,272
+txs_engine,bench_cut_slots_after_reset_drain_cycles,288
 txs_engine,bench_cycles,33917
 txs_engine,bench_engine_0_every_word_marks_per_kcycle,1000
 txs_engine,bench_engine_0_idle_revisit_max_cycles,128
@@ -35,17 +35,17 @@ txs_engine,bench_engine_0_saturated_revisit_max_cycles,608
 txs_engine,bench_engine_0_wrapped_sublink_grants_per_kcycle,4000
 txs_engine,bench_engine_1_every_word_marks_per_kcycle,1000
 txs_engine,bench_engine_1_idle_revisit_max_cycles,128
-txs_engine,bench_engine_1_one_bank_enq_per_kcycle,728
+txs_engine,bench_engine_1_one_bank_enq_per_kcycle,729
 txs_engine,bench_engine_1_saturated_revisit_max_cycles,608
 txs_engine,bench_engine_1_wrapped_sublink_grants_per_kcycle,4000
 txs_engine,bench_engine_2_every_word_marks_per_kcycle,1000
 txs_engine,bench_engine_2_idle_revisit_max_cycles,128
-txs_engine,bench_engine_2_one_bank_enq_per_kcycle,726
+txs_engine,bench_engine_2_one_bank_enq_per_kcycle,725
 txs_engine,bench_engine_2_saturated_revisit_max_cycles,608
 txs_engine,bench_engine_2_wrapped_sublink_grants_per_kcycle,4000
 txs_engine,bench_engine_3_every_word_marks_per_kcycle,1000
 txs_engine,bench_engine_3_idle_revisit_max_cycles,128
-txs_engine,bench_engine_3_one_bank_enq_per_kcycle,728
+txs_engine,bench_engine_3_one_bank_enq_per_kcycle,727
 txs_engine,bench_engine_3_saturated_revisit_max_cycles,608
 txs_engine,bench_engine_3_wrapped_sublink_grants_per_kcycle,4000
 txs_engine,bench_enq_per_kcycle,1000
@@ -56,132 +56,164 @@ txs_engine,bench_enq_per_kcycle_table_writes,994
 txs_engine,bench_enq_per_kcycle_two_queues_beside_full_queue,1000
 txs_engine,bench_enq_stall_cycles,500
 txs_engine,bench_enq_stall_release_cycles,150
+txs_engine,bench_fed_deep_queue_deep_bytes_left,93184
+txs_engine,bench_fed_deep_queue_deep_grants,2849
+txs_engine,bench_fed_deep_queue_engine,2
+txs_engine,bench_fed_deep_queue_fewest_grants_per_kcycle,1000
+txs_engine,bench_fed_deep_queue_longest_idle_cycles,0
+txs_engine,bench_fed_deep_queue_short_grants,151
+txs_engine,bench_fed_deep_queue_window_1_grants,1000
+txs_engine,bench_fed_deep_queue_window_2_grants,1000
+txs_engine,bench_fed_deep_queue_window_3_grants,1000
 txs_engine,bench_four_flit_alone_drain_bound,32
 txs_engine,bench_four_flit_alone_drain_cycles,0
-txs_engine,bench_four_flit_drain_cycles,7130
+txs_engine,bench_four_flit_drain_cycles,8437
 txs_engine,bench_four_flit_engine1_granted,64
-txs_engine,bench_four_flit_engine1_offers,332
-txs_engine,bench_four_flit_longest_wait_cycles,669
-txs_engine,bench_four_flit_one_flit_grants,804
+txs_engine,bench_four_flit_engine1_offers,345
+txs_engine,bench_four_flit_longest_wait_cycles,1112
+txs_engine,bench_four_flit_one_flit_grants,977
 txs_engine,bench_four_flit_other_engine_grants,61
 txs_engine,bench_four_flit_same_engine_grants,59
 txs_engine,bench_four_flit_stopped_shared_cycles,0
 txs_engine,bench_four_grant_cycles_per_kcycle,1000
 txs_engine,bench_full_queue_release_cycles,621
 txs_engine,bench_grants_per_kcycle,4000
+txs_engine,bench_kept_front_engine,3
+txs_engine,bench_kept_front_marked_bound,35072
+txs_engine,bench_kept_front_marked_bytes,30208
+txs_engine,bench_kept_front_marked_bytes_window_1,8192
+txs_engine,bench_kept_front_marked_bytes_window_2,5632
+txs_engine,bench_kept_front_marked_bytes_window_3,8192
+txs_engine,bench_kept_front_marked_bytes_window_4,8192
+txs_engine,bench_kept_front_marked_kcycle_bound,11072
+txs_engine,bench_kept_front_marked_most_bytes_per_kcycle,8192
+txs_engine,bench_kept_front_marked_rate,64
+txs_engine,bench_kept_front_unmarked_grants_per_kcycle,970
 txs_engine,bench_lane_1_marked_every_cycle_bytes,0
 txs_engine,bench_lone_destination_bytes_per_kcycle,256000
-txs_engine,bench_mark_lane_revisit_max_cycles,366
-txs_engine,bench_mark_stall_cycles,1089
+txs_engine,bench_mark_lane_revisit_max_cycles,570
+txs_engine,bench_mark_stall_cycles,1079
 txs_engine,bench_marked_every_cycle_bound,41472
 txs_engine,bench_marked_every_cycle_bytes,0
-txs_engine,bench_marked_every_cycle_mark_ops,1644
+txs_engine,bench_marked_every_cycle_mark_ops,1651
 txs_engine,bench_marked_rate,115
 txs_engine,bench_marked_rate_expected_bytes,172500
-txs_engine,bench_marked_rate_slot_1_bytes,172288
-txs_engine,bench_marked_rate_slot_4_bytes,172032
+txs_engine,bench_marked_rate_slot_1_bytes,172032
+txs_engine,bench_marked_rate_slot_4_bytes,169984
 txs_engine,bench_marks_per_kcycle,1000
 txs_engine,bench_marks_per_kcycle_table_writes,998
 txs_engine,bench_next_queue_class_0_first_grants,188
-txs_engine,bench_next_queue_class_0_longest_wait_cycles,32
+txs_engine,bench_next_queue_class_0_longest_wait_cycles,28
 txs_engine,bench_next_queue_class_0_second_grants,188
 txs_engine,bench_next_queue_class_1_first_grants,188
-txs_engine,bench_next_queue_class_1_longest_wait_cycles,32
+txs_engine,bench_next_queue_class_1_longest_wait_cycles,28
 txs_engine,bench_next_queue_class_1_second_grants,188
 txs_engine,bench_next_queue_class_2_first_grants,188
-txs_engine,bench_next_queue_class_2_longest_wait_cycles,32
+txs_engine,bench_next_queue_class_2_longest_wait_cycles,28
 txs_engine,bench_next_queue_class_2_second_grants,188
 txs_engine,bench_next_queue_class_3_first_grants,184
-txs_engine,bench_next_queue_class_3_longest_wait_cycles,32
+txs_engine,bench_next_queue_class_3_longest_wait_cycles,28
 txs_engine,bench_next_queue_class_3_second_grants,188
-txs_engine,bench_next_queue_engine,2
+txs_engine,bench_next_queue_engine,0
 txs_engine,bench_nominations_per_kcycle,1000
 txs_engine,bench_one_class_enq_per_kcycle,1000
 txs_engine,bench_one_class_nominations_per_kcycle,1000
 txs_engine,bench_one_slot_marks_nominations_per_kcycle,1000
-txs_engine,bench_one_slot_marks_revisit_max_cycles,469
+txs_engine,bench_one_slot_marks_revisit_max_cycles,474
 txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_bytes_per_kcycle,256000
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_bytes,74752
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_bytes,73472
 txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_expected_permille,142
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_share_permille,146
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_bytes,74752
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_share_permille,143
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_bytes,73728
 txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_expected_permille,142
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_share_permille,146
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_bytes,74752
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_share_permille,144
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_bytes,73728
 txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_expected_permille,142
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_share_permille,146
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_bytes,287744
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_share_permille,144
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_bytes,291072
 txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_expected_permille,571
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_share_permille,562
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_share_permille,568
 txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_engine,0
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_bytes_per_kcycle,256000
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_bytes,72704
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_expected_permille,142
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_share_permille,142
-txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_bytes,72704
+txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_bytes,73728
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_expected_permille,142
-txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_share_permille,142
-txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_bytes,72704
+txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_share_permille,144
+txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_bytes,73728
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_expected_permille,142
-txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_share_permille,142
-txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_bytes,293888
+txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_share_permille,144
+txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_bytes,291840
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_expected_permille,571
-txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_share_permille,574
+txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_share_permille,570
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_engine,1
 txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_bytes_per_kcycle,256000
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_bytes,129024
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_bytes,127488
 txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_expected_permille,250
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_share_permille,252
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_bytes,127232
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_share_permille,249
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_bytes,129024
 txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_expected_permille,250
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_share_permille,248
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_bytes,126976
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_share_permille,252
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_bytes,128512
 txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_expected_permille,250
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_share_permille,248
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_bytes,128768
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_share_permille,251
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_bytes,126976
 txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_expected_permille,250
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_share_permille,251
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_share_permille,248
 txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_engine,2
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_bytes_per_kcycle,256000
-txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_bytes,128256
+txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_bytes,127232
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_expected_permille,250
-txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_share_permille,250
+txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_share_permille,248
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_bytes,126976
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_expected_permille,250
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_share_permille,248
-txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_bytes,127744
+txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_bytes,128768
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_expected_permille,250
-txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_share_permille,249
+txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_share_permille,251
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_bytes,129024
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_expected_permille,250
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_share_permille,252
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_engine,3
 txs_engine,bench_quanta_4096_8192_1_per_class_bytes_per_kcycle,256000
-txs_engine,bench_quanta_4096_8192_1_per_class_class_0_bytes,176128
+txs_engine,bench_quanta_4096_8192_1_per_class_class_0_bytes,169216
 txs_engine,bench_quanta_4096_8192_1_per_class_class_0_expected_permille,333
-txs_engine,bench_quanta_4096_8192_1_per_class_class_0_share_permille,344
-txs_engine,bench_quanta_4096_8192_1_per_class_class_1_bytes,335872
+txs_engine,bench_quanta_4096_8192_1_per_class_class_0_share_permille,330
+txs_engine,bench_quanta_4096_8192_1_per_class_class_1_bytes,342784
 txs_engine,bench_quanta_4096_8192_1_per_class_class_1_expected_permille,666
-txs_engine,bench_quanta_4096_8192_1_per_class_class_1_share_permille,656
+txs_engine,bench_quanta_4096_8192_1_per_class_class_1_share_permille,669
 txs_engine,bench_quanta_4096_8192_1_per_class_engine,0
 txs_engine,bench_quanta_4096_8192_8_per_class_bytes_per_kcycle,256000
-txs_engine,bench_quanta_4096_8192_8_per_class_class_0_bytes,172032
+txs_engine,bench_quanta_4096_8192_8_per_class_class_0_bytes,171520
 txs_engine,bench_quanta_4096_8192_8_per_class_class_0_expected_permille,333
-txs_engine,bench_quanta_4096_8192_8_per_class_class_0_share_permille,336
-txs_engine,bench_quanta_4096_8192_8_per_class_class_1_bytes,339968
+txs_engine,bench_quanta_4096_8192_8_per_class_class_0_share_permille,335
+txs_engine,bench_quanta_4096_8192_8_per_class_class_1_bytes,340480
 txs_engine,bench_quanta_4096_8192_8_per_class_class_1_expected_permille,666
-txs_engine,bench_quanta_4096_8192_8_per_class_class_1_share_permille,664
+txs_engine,bench_quanta_4096_8192_8_per_class_class_1_share_permille,665
 txs_engine,bench_quanta_4096_8192_8_per_class_engine,1
-txs_engine,bench_rate_limited_engine_grants_per_kcycle,923
-txs_engine,bench_rate_limited_full_destination_grants_per_kcycle,676
+txs_engine,bench_rate_limited_engine_grants_per_kcycle,951
+txs_engine,bench_rate_limited_full_destination_grants_per_kcycle,702
 txs_engine,bench_rate_limited_marked_bound,445536
-txs_engine,bench_rate_limited_marked_bytes,253184
-txs_engine,bench_rate_limited_reference_grants_per_kcycle,920
+txs_engine,bench_rate_limited_marked_bytes,254976
+txs_engine,bench_rate_limited_reference_grants_per_kcycle,1000
 txs_engine,bench_return_to_grant_fewest_cycles,7
 txs_engine,bench_return_to_grant_most_cycles,7
-txs_engine,bench_revisit_max_cycles,421
+txs_engine,bench_revisit_max_cycles,414
+txs_engine,bench_short_queues_engine,2
+txs_engine,bench_short_queues_grants_per_kcycle,1000
+txs_engine,bench_short_queues_longest_idle_cycles,0
+txs_engine,bench_short_queues_short_grants,36
+txs_engine,bench_short_same_class_deep_bytes_left,727808
+txs_engine,bench_short_same_class_deep_grants,1900
+txs_engine,bench_short_same_class_engine,2
+txs_engine,bench_short_same_class_fewest_grants_per_kcycle,1000
+txs_engine,bench_short_same_class_longest_idle_cycles,0
+txs_engine,bench_short_same_class_short_grants,100
+txs_engine,bench_short_same_class_window_1_grants,1000
+txs_engine,bench_short_same_class_window_2_grants,1000
 txs_engine,bench_single_mark_fall_bound,118528
-txs_engine,bench_single_mark_fall_bytes,76544
+txs_engine,bench_single_mark_fall_bytes,60928
 txs_engine,bench_single_mark_recovery_cycles,2880
 txs_engine,bench_single_record_nominations_per_kcycle,1000
 txs_engine,bench_started_in_core_reset,12
@@ -201,7 +233,7 @@ txs_engine,bench_trial_9_return_to_grant_cycles,7
 txs_engine,bench_turn_256_every_20_class_0_bytes_left,57344
 txs_engine,bench_turn_256_every_20_class_0_grants,949
 txs_engine,bench_turn_256_every_20_class_1_grants,51
-txs_engine,bench_turn_256_every_20_engine,0
+txs_engine,bench_turn_256_every_20_engine,3
 txs_engine,bench_turn_256_every_20_engine_grants_per_kcycle,1000
 txs_engine,bench_turn_256_every_40_class_0_bytes_left,48640
 txs_engine,bench_turn_256_every_40_class_0_grants,975
@@ -211,34 +243,34 @@ txs_engine,bench_turn_256_every_40_engine_grants_per_kcycle,1000
 txs_engine,bench_turn_512_every_20_class_0_bytes_left,75008
 txs_engine,bench_turn_512_every_20_class_0_grants,898
 txs_engine,bench_turn_512_every_20_class_1_grants,102
-txs_engine,bench_turn_512_every_20_engine,3
+txs_engine,bench_turn_512_every_20_engine,2
 txs_engine,bench_turn_512_every_20_engine_grants_per_kcycle,1000
 txs_engine,bench_window_end_ns,29927
 txs_engine,bench_window_start_ns,25483
 txs_engine,bench_writes_driven_in_apb_reset,4
-txs_engine,cell_area_um2,7108.29
+txs_engine,cell_area_um2,7873.42
 txs_engine,core_area_um2,11905.4
 txs_engine,die_area_um2,12124.7
 txs_engine,excepted_endpoints,0
 txs_engine,exceptions,1
-txs_engine,hold_slack_ns,0.004929
+txs_engine,hold_slack_ns,0.010294
 txs_engine,period_ns,1.111
-txs_engine,power_mw,77.0062
-txs_engine,setup_slack_ns,0.040503
-txs_engine,synth_cells,41207
-txs_engine,timed_endpoints,39250
-txs_engine,wire_length_um,256743
+txs_engine,power_mw,78.341
+txs_engine,setup_slack_ns,0.03384
+txs_engine,synth_cells,46059
+txs_engine,timed_endpoints,41718
+txs_engine,wire_length_um,295483
 txs_top,bench_apb_transfer_ns,50
-txs_top,bench_apb_transfers_started_in_core_reset,6
-txs_top,bench_blocked_behind_first_grants,141
-txs_top,bench_blocked_behind_longest_wait_cycles,33
-txs_top,bench_blocked_behind_third_grants,138
+txs_top,bench_apb_transfers_started_in_core_reset,5
+txs_top,bench_blocked_behind_first_grants,138
+txs_top,bench_blocked_behind_longest_wait_cycles,29
+txs_top,bench_blocked_behind_third_grants,141
 txs_top,bench_blocked_head_other_grants_per_kcycle,1000
 txs_top,bench_burst_fall_bound,90176
-txs_top,bench_burst_fall_bytes,11008
+txs_top,bench_burst_fall_bytes,13312
 txs_top,bench_burst_recovery_bound,13312
-txs_top,bench_burst_recovery_cycles,3904
-txs_top,bench_busy_bank_enqueue_to_grant_cycles,52
+txs_top,bench_burst_recovery_cycles,3648
+txs_top,bench_busy_bank_enqueue_to_grant_cycles,45
 txs_top,bench_class_share_0_bytes_per_kcycle,256000
 txs_top,bench_class_share_0_class_0_bytes,31744
 txs_top,bench_class_share_0_class_1_bytes,124160
@@ -255,7 +287,7 @@ txs_top,bench_cut_by_apb_reset_abandoned,46
 txs_top,bench_cut_by_core_reset_completed,35
 txs_top,bench_cut_by_core_reset_completed_after_reset_fell,30
 txs_top,bench_cut_by_core_reset_pslverr,29
-txs_top,bench_cut_slots_after_reset_drain_cycles,272
+txs_top,bench_cut_slots_after_reset_drain_cycles,288
 txs_top,bench_cycles,33917
 txs_top,bench_engine_0_every_word_marks_per_kcycle,1000
 txs_top,bench_engine_0_idle_revisit_max_cycles,128
@@ -264,17 +296,17 @@ txs_top,bench_engine_0_saturated_revisit_max_cycles,608
 txs_top,bench_engine_0_wrapped_sublink_grants_per_kcycle,4000
 txs_top,bench_engine_1_every_word_marks_per_kcycle,1000
 txs_top,bench_engine_1_idle_revisit_max_cycles,128
-txs_top,bench_engine_1_one_bank_enq_per_kcycle,728
+txs_top,bench_engine_1_one_bank_enq_per_kcycle,729
 txs_top,bench_engine_1_saturated_revisit_max_cycles,608
 txs_top,bench_engine_1_wrapped_sublink_grants_per_kcycle,4000
 txs_top,bench_engine_2_every_word_marks_per_kcycle,1000
 txs_top,bench_engine_2_idle_revisit_max_cycles,128
-txs_top,bench_engine_2_one_bank_enq_per_kcycle,726
+txs_top,bench_engine_2_one_bank_enq_per_kcycle,725
 txs_top,bench_engine_2_saturated_revisit_max_cycles,608
 txs_top,bench_engine_2_wrapped_sublink_grants_per_kcycle,4000
 txs_top,bench_engine_3_every_word_marks_per_kcycle,1000
 txs_top,bench_engine_3_idle_revisit_max_cycles,128
-txs_top,bench_engine_3_one_bank_enq_per_kcycle,728
+txs_top,bench_engine_3_one_bank_enq_per_kcycle,727
 txs_top,bench_engine_3_saturated_revisit_max_cycles,608
 txs_top,bench_engine_3_wrapped_sublink_grants_per_kcycle,4000
 txs_top,bench_enq_per_kcycle,1000
@@ -285,132 +317,164 @@ txs_top,bench_enq_per_kcycle_table_writes,994
 txs_top,bench_enq_per_kcycle_two_queues_beside_full_queue,1000
 txs_top,bench_enq_stall_cycles,500
 txs_top,bench_enq_stall_release_cycles,150
+txs_top,bench_fed_deep_queue_deep_bytes_left,93184
+txs_top,bench_fed_deep_queue_deep_grants,2849
+txs_top,bench_fed_deep_queue_engine,2
+txs_top,bench_fed_deep_queue_fewest_grants_per_kcycle,1000
+txs_top,bench_fed_deep_queue_longest_idle_cycles,0
+txs_top,bench_fed_deep_queue_short_grants,151
+txs_top,bench_fed_deep_queue_window_1_grants,1000
+txs_top,bench_fed_deep_queue_window_2_grants,1000
+txs_top,bench_fed_deep_queue_window_3_grants,1000
 txs_top,bench_four_flit_alone_drain_bound,32
 txs_top,bench_four_flit_alone_drain_cycles,0
-txs_top,bench_four_flit_drain_cycles,7130
+txs_top,bench_four_flit_drain_cycles,8437
 txs_top,bench_four_flit_engine1_granted,64
-txs_top,bench_four_flit_engine1_offers,332
-txs_top,bench_four_flit_longest_wait_cycles,669
-txs_top,bench_four_flit_one_flit_grants,804
+txs_top,bench_four_flit_engine1_offers,345
+txs_top,bench_four_flit_longest_wait_cycles,1112
+txs_top,bench_four_flit_one_flit_grants,977
 txs_top,bench_four_flit_other_engine_grants,61
 txs_top,bench_four_flit_same_engine_grants,59
 txs_top,bench_four_flit_stopped_shared_cycles,0
 txs_top,bench_four_grant_cycles_per_kcycle,1000
 txs_top,bench_full_queue_release_cycles,621
 txs_top,bench_grants_per_kcycle,4000
+txs_top,bench_kept_front_engine,3
+txs_top,bench_kept_front_marked_bound,35072
+txs_top,bench_kept_front_marked_bytes,30208
+txs_top,bench_kept_front_marked_bytes_window_1,8192
+txs_top,bench_kept_front_marked_bytes_window_2,5632
+txs_top,bench_kept_front_marked_bytes_window_3,8192
+txs_top,bench_kept_front_marked_bytes_window_4,8192
+txs_top,bench_kept_front_marked_kcycle_bound,11072
+txs_top,bench_kept_front_marked_most_bytes_per_kcycle,8192
+txs_top,bench_kept_front_marked_rate,64
+txs_top,bench_kept_front_unmarked_grants_per_kcycle,970
 txs_top,bench_lane_1_marked_every_cycle_bytes,0
 txs_top,bench_lone_destination_bytes_per_kcycle,256000
-txs_top,bench_mark_lane_revisit_max_cycles,366
-txs_top,bench_mark_stall_cycles,1089
+txs_top,bench_mark_lane_revisit_max_cycles,570
+txs_top,bench_mark_stall_cycles,1079
 txs_top,bench_marked_every_cycle_bound,41472
 txs_top,bench_marked_every_cycle_bytes,0
-txs_top,bench_marked_every_cycle_mark_ops,1644
+txs_top,bench_marked_every_cycle_mark_ops,1651
 txs_top,bench_marked_rate,115
 txs_top,bench_marked_rate_expected_bytes,172500
-txs_top,bench_marked_rate_slot_1_bytes,172288
-txs_top,bench_marked_rate_slot_4_bytes,172032
+txs_top,bench_marked_rate_slot_1_bytes,172032
+txs_top,bench_marked_rate_slot_4_bytes,169984
 txs_top,bench_marks_per_kcycle,1000
 txs_top,bench_marks_per_kcycle_table_writes,998
 txs_top,bench_next_queue_class_0_first_grants,188
-txs_top,bench_next_queue_class_0_longest_wait_cycles,32
+txs_top,bench_next_queue_class_0_longest_wait_cycles,28
 txs_top,bench_next_queue_class_0_second_grants,188
 txs_top,bench_next_queue_class_1_first_grants,188
-txs_top,bench_next_queue_class_1_longest_wait_cycles,32
+txs_top,bench_next_queue_class_1_longest_wait_cycles,28
 txs_top,bench_next_queue_class_1_second_grants,188
 txs_top,bench_next_queue_class_2_first_grants,188
-txs_top,bench_next_queue_class_2_longest_wait_cycles,32
+txs_top,bench_next_queue_class_2_longest_wait_cycles,28
 txs_top,bench_next_queue_class_2_second_grants,188
 txs_top,bench_next_queue_class_3_first_grants,184
-txs_top,bench_next_queue_class_3_longest_wait_cycles,32
+txs_top,bench_next_queue_class_3_longest_wait_cycles,28
 txs_top,bench_next_queue_class_3_second_grants,188
-txs_top,bench_next_queue_engine,2
+txs_top,bench_next_queue_engine,0
 txs_top,bench_nominations_per_kcycle,1000
 txs_top,bench_one_class_enq_per_kcycle,1000
 txs_top,bench_one_class_nominations_per_kcycle,1000
 txs_top,bench_one_slot_marks_nominations_per_kcycle,1000
-txs_top,bench_one_slot_marks_revisit_max_cycles,469
+txs_top,bench_one_slot_marks_revisit_max_cycles,474
 txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_bytes_per_kcycle,256000
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_bytes,74752
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_bytes,73472
 txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_expected_permille,142
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_share_permille,146
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_bytes,74752
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_share_permille,143
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_bytes,73728
 txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_expected_permille,142
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_share_permille,146
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_bytes,74752
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_share_permille,144
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_bytes,73728
 txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_expected_permille,142
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_share_permille,146
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_bytes,287744
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_share_permille,144
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_bytes,291072
 txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_expected_permille,571
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_share_permille,562
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_share_permille,568
 txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_engine,0
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_bytes_per_kcycle,256000
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_bytes,72704
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_expected_permille,142
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_share_permille,142
-txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_bytes,72704
+txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_bytes,73728
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_expected_permille,142
-txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_share_permille,142
-txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_bytes,72704
+txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_share_permille,144
+txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_bytes,73728
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_expected_permille,142
-txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_share_permille,142
-txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_bytes,293888
+txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_share_permille,144
+txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_bytes,291840
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_expected_permille,571
-txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_share_permille,574
+txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_share_permille,570
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_engine,1
 txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_bytes_per_kcycle,256000
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_bytes,129024
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_bytes,127488
 txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_expected_permille,250
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_share_permille,252
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_bytes,127232
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_share_permille,249
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_bytes,129024
 txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_expected_permille,250
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_share_permille,248
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_bytes,126976
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_share_permille,252
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_bytes,128512
 txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_expected_permille,250
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_share_permille,248
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_bytes,128768
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_share_permille,251
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_bytes,126976
 txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_expected_permille,250
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_share_permille,251
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_share_permille,248
 txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_engine,2
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_bytes_per_kcycle,256000
-txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_bytes,128256
+txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_bytes,127232
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_expected_permille,250
-txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_share_permille,250
+txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_share_permille,248
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_bytes,126976
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_expected_permille,250
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_share_permille,248
-txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_bytes,127744
+txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_bytes,128768
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_expected_permille,250
-txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_share_permille,249
+txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_share_permille,251
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_bytes,129024
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_expected_permille,250
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_share_permille,252
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_engine,3
 txs_top,bench_quanta_4096_8192_1_per_class_bytes_per_kcycle,256000
-txs_top,bench_quanta_4096_8192_1_per_class_class_0_bytes,176128
+txs_top,bench_quanta_4096_8192_1_per_class_class_0_bytes,169216
 txs_top,bench_quanta_4096_8192_1_per_class_class_0_expected_permille,333
-txs_top,bench_quanta_4096_8192_1_per_class_class_0_share_permille,344
-txs_top,bench_quanta_4096_8192_1_per_class_class_1_bytes,335872
+txs_top,bench_quanta_4096_8192_1_per_class_class_0_share_permille,330
+txs_top,bench_quanta_4096_8192_1_per_class_class_1_bytes,342784
 txs_top,bench_quanta_4096_8192_1_per_class_class_1_expected_permille,666
-txs_top,bench_quanta_4096_8192_1_per_class_class_1_share_permille,656
+txs_top,bench_quanta_4096_8192_1_per_class_class_1_share_permille,669
 txs_top,bench_quanta_4096_8192_1_per_class_engine,0
 txs_top,bench_quanta_4096_8192_8_per_class_bytes_per_kcycle,256000
-txs_top,bench_quanta_4096_8192_8_per_class_class_0_bytes,172032
+txs_top,bench_quanta_4096_8192_8_per_class_class_0_bytes,171520
 txs_top,bench_quanta_4096_8192_8_per_class_class_0_expected_permille,333
-txs_top,bench_quanta_4096_8192_8_per_class_class_0_share_permille,336
-txs_top,bench_quanta_4096_8192_8_per_class_class_1_bytes,339968
+txs_top,bench_quanta_4096_8192_8_per_class_class_0_share_permille,335
+txs_top,bench_quanta_4096_8192_8_per_class_class_1_bytes,340480
 txs_top,bench_quanta_4096_8192_8_per_class_class_1_expected_permille,666
-txs_top,bench_quanta_4096_8192_8_per_class_class_1_share_permille,664
+txs_top,bench_quanta_4096_8192_8_per_class_class_1_share_permille,665
 txs_top,bench_quanta_4096_8192_8_per_class_engine,1
-txs_top,bench_rate_limited_engine_grants_per_kcycle,923
-txs_top,bench_rate_limited_full_destination_grants_per_kcycle,676
+txs_top,bench_rate_limited_engine_grants_per_kcycle,951
+txs_top,bench_rate_limited_full_destination_grants_per_kcycle,702
 txs_top,bench_rate_limited_marked_bound,445536
-txs_top,bench_rate_limited_marked_bytes,253184
-txs_top,bench_rate_limited_reference_grants_per_kcycle,920
+txs_top,bench_rate_limited_marked_bytes,254976
+txs_top,bench_rate_limited_reference_grants_per_kcycle,1000
 txs_top,bench_return_to_grant_fewest_cycles,7
 txs_top,bench_return_to_grant_most_cycles,7
-txs_top,bench_revisit_max_cycles,421
+txs_top,bench_revisit_max_cycles,414
+txs_top,bench_short_queues_engine,2
+txs_top,bench_short_queues_grants_per_kcycle,1000
+txs_top,bench_short_queues_longest_idle_cycles,0
+txs_top,bench_short_queues_short_grants,36
+txs_top,bench_short_same_class_deep_bytes_left,727808
+txs_top,bench_short_same_class_deep_grants,1900
+txs_top,bench_short_same_class_engine,2
+txs_top,bench_short_same_class_fewest_grants_per_kcycle,1000
+txs_top,bench_short_same_class_longest_idle_cycles,0
+txs_top,bench_short_same_class_short_grants,100
+txs_top,bench_short_same_class_window_1_grants,1000
+txs_top,bench_short_same_class_window_2_grants,1000
 txs_top,bench_single_mark_fall_bound,118528
-txs_top,bench_single_mark_fall_bytes,76544
+txs_top,bench_single_mark_fall_bytes,60928
 txs_top,bench_single_mark_recovery_cycles,2880
 txs_top,bench_single_record_nominations_per_kcycle,1000
 txs_top,bench_started_in_core_reset,12
@@ -430,7 +494,7 @@ txs_top,bench_trial_9_return_to_grant_cycles,7
 txs_top,bench_turn_256_every_20_class_0_bytes_left,57344
 txs_top,bench_turn_256_every_20_class_0_grants,949
 txs_top,bench_turn_256_every_20_class_1_grants,51
-txs_top,bench_turn_256_every_20_engine,0
+txs_top,bench_turn_256_every_20_engine,3
 txs_top,bench_turn_256_every_20_engine_grants_per_kcycle,1000
 txs_top,bench_turn_256_every_40_class_0_bytes_left,48640
 txs_top,bench_turn_256_every_40_class_0_grants,975
@@ -440,22 +504,22 @@ txs_top,bench_turn_256_every_40_engine_grants_per_kcycle,1000
 txs_top,bench_turn_512_every_20_class_0_bytes_left,75008
 txs_top,bench_turn_512_every_20_class_0_grants,898
 txs_top,bench_turn_512_every_20_class_1_grants,102
-txs_top,bench_turn_512_every_20_engine,3
+txs_top,bench_turn_512_every_20_engine,2
 txs_top,bench_turn_512_every_20_engine_grants_per_kcycle,1000
 txs_top,bench_window_end_ns,29927
 txs_top,bench_window_start_ns,25483
 txs_top,bench_writes_driven_in_apb_reset,4
-txs_top,cell_area_um2,2360.97
+txs_top,cell_area_um2,2331.79
 txs_top,core_area_um2,74995.8
 txs_top,die_area_um2,75582.7
 txs_top,die_width_over_height,2
 txs_top,excepted_endpoints,324
 txs_top,exceptions,9
-txs_top,hold_slack_ns,0.009705
+txs_top,hold_slack_ns,0.009606
 txs_top,max_delays_ns,1.111
 txs_top,period_ns,1.111
-txs_top,power_mw,325.825
-txs_top,setup_slack_ns,0.031097
-txs_top,synth_cells,9692
+txs_top,power_mw,17.7164
+txs_top,setup_slack_ns,0.000735
+txs_top,synth_cells,9525
 txs_top,timed_endpoints,8652
-txs_top,wire_length_um,231053
+txs_top,wire_length_um,219545
