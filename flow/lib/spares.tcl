@@ -140,6 +140,18 @@ proc nearest_two {x y sites} {
   return [list $first $second]
 }
 
+# A site at the point, or just above or below it, where a group fits and
+# none stands yet, or ""
+proc new_site_beside {x y width height keepouts sites} {
+  foreach dy [list 0 [expr {2 * $height}] [expr {-2 * $height}]] {
+    set site [fitting_site $x [expr {$y + $dy}] $width $height $keepouts]
+    if {$site ne "" && [lsearch -exact $sites $site] < 0} {
+      return $site
+    }
+  }
+  return ""
+}
+
 # Sites on a square grid over the core, kept where a group fits on free
 # rows and some register lies within the cover distance, so that empty
 # channels get none. Near macro corners and the core's edges the grid
@@ -187,14 +199,8 @@ proc spare_sites {pitch cover width height halo_x halo_y} {
     # A register that already has a group of its own takes the second one
     # just above or below it
     lassign $worst_sample x y
-    set site ""
-    foreach dy [list 0 [expr {2 * $height}] [expr {-2 * $height}]] {
-      set site [fitting_site $x [expr {$y + $dy}] $width $height $keepouts]
-      if {$site ne "" && [lsearch -exact $sites $site] < 0} {
-        break
-      }
-    }
-    if {$site eq "" || [lsearch -exact $sites $site] >= 0} {
+    set site [new_site_beside $x $y $width $height $keepouts $sites]
+    if {$site eq ""} {
       set index [lsearch -exact $samples $worst_sample]
       set samples [lreplace $samples $index $index]
       incr skipped
@@ -379,14 +385,8 @@ proc cover_spare_reach {reach vt_tag clock_port halo_x halo_y} {
       if {[llength $reaches] >= 2 && [lindex $reaches 1] <= $limit} {
         break
       }
-      set site ""
-      foreach dy [list 0 [expr {2 * $height}] [expr {-2 * $height}]] {
-        set site [fitting_site $x [expr {$y + $dy}] $width $height $keepouts]
-        if {$site ne "" && [lsearch -exact $sites $site] < 0} {
-          break
-        }
-      }
-      if {$site eq "" || [lsearch -exact $sites $site] >= 0} {
+      set site [new_site_beside $x $y $width $height $keepouts $sites]
+      if {$site eq ""} {
         incr skipped
         break
       }
