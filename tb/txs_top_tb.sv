@@ -2235,6 +2235,7 @@ module txs_top_tb;
 
     sched_credit();
     sched_kept_front();
+    if ($test$plusargs("requeue_check")) sched_requeued_rate(num_classes - 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3829,6 +3830,89 @@ module txs_top_tb;
   // Slot 22 at RATE_MIN in class 0 beside unmarked slot 23 in class 1.
   // Quanta of two offers put the lane's results for slot 22 in class 1's
   // cycles.
+  // Own check requeue-wait, outside the sign-off's runs: each engine's slot
+  // 22 cut to RATE_MIN beside deep slots 23 to 25 of the same class, all four
+  // engines at once. The marked slot keeps its rate, the engine offers once
+  // a cycle, and each deep queue is granted again within 100 cycles.
+  task sched_requeued_rate(int traffic_class);
+    int     limited [ENGINES];
+    int     full [ENGINES][3];
+    int     rate [ENGINES];
+    int     deep [$];
+    longint gap [$];
+    longint bytes;
+    longint bound;
+    rate_state_t starts [$];
+    txs_rate_envelope envelope;
+
+    cycle_limit += 6000;
+    link_ample();
+    sched_start();
+
+    for (int e = 0; e < ENGINES; e++) begin
+      limited[e] = destination_of(e, 22);
+      table_stage(limited[e], 1, e, 22, 4'hF);
+      for (int k = 0; k < 3; k++) begin
+        full[e][k] = destination_of(e, 23 + k);
+        table_stage(full[e][k], 1, e, 23 + k, 4'hF);
+        deep.push_back(full[e][k]);
+      end
+    end
+    table_flush();
+    for (int e = 0; e < ENGINES; e++) begin
+      set_engine_register(e, ENG_MARK_GAIN, 0);
+      set_engine_register(e, ENG_RATE_MIN, 64);
+      set_engine_register(e, ENG_RECOVERY_PERIOD, 65535);
+      set_engine_register(e, ENG_BUCKET, 512);
+    end
+
+    for (int k = 0; k < 9; k++) begin
+      for (int e = 0; e < ENGINES; e++) mark_now(limited[e], traffic_class);
+      wait_cycles(40);
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      envelope = new(rate_params[e]);
+      starts.delete();
+      starts.push_back(rate_initial(rate_params[e]));
+      envelope.burst(starts, 9, 1);
+      rate[e] = envelope.highest;
+    end
+
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int k = 0; k < 4; k++) enqueue_now(limited[e], traffic_class, 65280);
+      for (int k = 0; k < 6; k++)
+        for (int d = 0; d < 3; d++) enqueue_now(full[e][d], traffic_class, 65280);
+    end
+    wait_sources_empty();
+    wait_cycles(20);
+
+    window_begin();
+    grant_waits(deep, 3000, gap);
+    for (int e = 0; e < ENGINES; e++) begin
+      bytes = window_bytes_destination[limited[e]];
+      // Bucket, a started visit and the offers in flight, plus the refill at the marked rate
+      bound = rate_window_bound(rate_params[e], rate[e], int'(window_cycles()));
+      figure($sformatf("requeued_engine_%0d_marked_bytes", e), bytes);
+      figure($sformatf("requeued_engine_%0d_marked_bound", e), bound);
+      figure($sformatf("requeued_engine_%0d_grants_per_kcycle", e), per_kcycle(window_grants_engine[e]));
+      if (queues.waiting(limited[e], traffic_class) == 0 || queues.waiting(full[e][2], traffic_class) == 0)
+        fail("a queue of the requeue-wait case ran out of backlog, so the window does not measure a backlogged engine");
+      if (bytes > bound)
+        miss($sformatf("slot 22 of engine %0d at rate %0d took %0d bytes in %0d cycles, expected at most %0d",
+                       e, rate[e], bytes, window_cycles(), bound));
+      if (per_kcycle(window_grants_engine[e]) < NO_IDLE_PERMILLE)
+        miss($sformatf("engine %0d took %0d grants per 1000 cycles, expected at least %0d",
+                       e, per_kcycle(window_grants_engine[e]), NO_IDLE_PERMILLE));
+    end
+    foreach (gap[i]) begin
+      figure($sformatf("requeued_engine_%0d_slot_%0d_longest_wait_cycles", i / 3, 23 + i % 3), gap[i]);
+      if (gap[i] > 100)
+        miss($sformatf("slot %0d of engine %0d waited %0d cycles between grants beside deep slots of its class, expected at most 100",
+                       23 + i % 3, i / 3, gap[i]));
+    end
+    report_misses();
+  endtask
+
   task sched_kept_front();
     int     windows = 4;
     int     engine;
