@@ -261,7 +261,6 @@ proc place_spare_groups {sites first width height vt_tag clock_net} {
   global spare_group
   set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
   set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
-  set row_span   $width
   set index      $first
   set joined     0
   set untouched  {}
@@ -289,7 +288,7 @@ proc place_spare_groups {sites first width height vt_tag clock_net} {
       } else {
         lappend untouched $inst
       }
-      if {$x + [$master getWidth] > $left + $row_span} {
+      if {$x + [$master getWidth] > $left + $width} {
         set x $left
         incr row_y $row_height
       }
@@ -364,8 +363,9 @@ proc cover_spare_reach {reach vt_tag clock_port halo_x halo_y} {
   set height     [expr {3 * $row_height}]
   set limit      [to_dbu $reach]
   set keepouts   [spare_keepouts $halo_x $halo_y]
-  set groups     [dict values [spare_group_cells]]
-  set first      [dict size [spare_group_cells]]
+  set existing   [spare_group_cells]
+  set groups     [dict values $existing]
+  set first      [dict size $existing]
   set sites      {}
   set skipped    0
   foreach register [scan_registers] {
