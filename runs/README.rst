@@ -965,10 +965,82 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - scheduler_repair_2.rst
+   * - engine bench on scheduler trial 3
+     - engine
+     - signoff --only lock,design,bench on the RTL with a buffer of 5 contexts: SIGNOFF PARTIAL, 3 of 3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_2.rst
+   * - own checks on scheduler layout 2
+     - both
+     - scan shift, four-state, cell mix (FAIL, 225,961), spare reach, mark to rate, revisit, rules reports, power sources, one-bank (FAIL, as listed), flat timing on the router's SPEF, floorplan checks 20 of 20 and 25 of 25 (the engine's 19 of 20 before 912aee6, utilization 85.9% against 82%)
+     - +11.3 / 0 flat (router)
+     - +9.5 flat (router)
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_2.rst
+   * - flat timing on mixed extractions
+     - both
+     - make flat-timing on the engine's record run and the top's run stopped by hand, whose SPEF was of the top before a9891fc: -46.5 ps setup and 103.6 ps skew (FAIL); not of record, and it showed that run's layout had changed under it
+     - -46.5 / -199.2
+     - +17.5
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_2.rst
+   * - flat timing of record on scheduler sign-off 2
+     - both
+     - make flat-timing on the engine's record run and the top's (build/flat16): PASS in all four views; setup +17.9 at input credit_flits[10], hold +9.6 at input apb_paddr[10], skew 76.2 / 72.1 ps
+     - +17.9 / 0 flat
+     - +9.6 flat
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_2.rst
+   * - levels of the top beside the engine's run
+     - top
+     - signoff --only levels with the engine's record run beside the output folder: SIGNOFF PARTIAL, levels OPEN (the engine's run is OPEN on its listed item)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_2.rst
+   * - levels probe of the pending row format
+     - top
+     - signoff --only levels with no engine run beside it and a temporary pending row txs_top:levels:txs_engine, not committed: levels OPEN, which showed that a row of the form NAME:CHECK:ITEM lists a failing item
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_2.rst
+   * - requeue-wait own check
+     - both
+     - make requeue-wait on the RTL of 77dafd1 and the bench of cb69ac1: FAIL, middle deep queue waits 812 to 878 cycles against 100
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_2.rst
+   * - scheduler layout 2, rebuilds after 17a7104 and cc59a82
+     - both
+     - both levels laid out from 17a7104 and again from cc59a82 in a third build folder: final DEFs equal to scheduler layout 2 by sha256 both times
+     - +24.0 / 0 engine, +37.2 / 0 top
+     - +9.6 engine, +9.5 top
+     - 0
+     - 0
+     - 12,125 and 75,583 um2
+     - scheduler_repair_2.rst
 
 The routed pictures of the engine and the top with placed cells, the
 longest signal nets and a frame round each spare group are doc/txs_engine.png
-and doc/txs_top.png (the view-pictures scripts on scheduler layout 1);
+and doc/txs_top.png (the view-pictures scripts on scheduler layout 2);
 txs_engine.png here shows the engine's clock nets at engine
 sign-off 3. Short sign-off excerpts (the --release runs of release 1.0) are
 txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt, those of
@@ -976,4 +1048,7 @@ release 1.1 are release_1_1_engine_excerpt.txt and
 release_1_1_top_excerpt.txt, those of spares sign-off 1 are
 spares_signoff_1_engine_excerpt.txt and spares_signoff_1_top_excerpt.txt,
 and those of scheduler sign-off 1 are scheduler_signoff_1_engine_excerpt.txt
-and scheduler_signoff_1_top_excerpt.txt.
+and scheduler_signoff_1_top_excerpt.txt, and those of scheduler sign-off 2
+are scheduler_signoff_2_engine_excerpt.txt and
+scheduler_signoff_2_top_excerpt.txt (the latter with the top's power and
+ir run and its levels run beside the engine's run).

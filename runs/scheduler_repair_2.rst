@@ -210,6 +210,15 @@ written after it, which no port shows in the bench's runs. Mutant 21 of
 the first run (class 3's rear context held ineligible) is caught by the
 four-offer case in the last class.
 
+Two top runs before it were not used. The first, on the bench of
+``27c6d20``, was stopped by hand when the bench changed. The second was
+started by a chained command when the engine's record run ended, on the top
+laid out before ``a9891fc``, and the top was laid out again in place while
+it ran. Flat timing on its extraction read -46.5 ps of setup and 103.6 ps
+of skew, from a SPEF of the older layout against the newer one, which
+showed the mix-up; that run was stopped by hand and the record run started
+in a new folder.
+
 The top's record run wrote to a folder with no engine run beside it, so
 its power and ir groups took the engines' power from Liberty (17.7 mW in
 all, drop 0.66% / 0.88%). Those two groups were run again beside the
@@ -221,7 +230,8 @@ setup path in its own sign-off is the input ``credit_flits[10]`` to
 not traced further.
 
 Own checks on scheduler layout 2, with flat timing on the sign-off
-extractions of both levels: 11 of 13 pass. One-bank fails at 726, 729, 725 and 727 enqueues a kcycle
+extractions of both levels: 11 of 13 pass (the own check requeue-wait,
+added afterwards, makes 14 and fails, below). One-bank fails at 726, 729, 725 and 727 enqueues a kcycle
 as listed, and cell-mix at 225,961 placed instances against 204,000. Flat
 timing on sign-off's extraction reads +17.9 ps setup at SS (input
 ``credit_flits[10]`` to ``u_credit.return_flits[10]``), +9.6 ps hold at FF
@@ -242,8 +252,11 @@ inside the bound, which the repaired design undershoots. A check of the
 longest wait between grants of each deep queue failed on the repaired RTL
 itself: the middle queue (slot 24) waited 812 to 878 cycles on every
 engine while slots 23 and 25 waited at most 28. That wait was not traced.
-The probe was not added to the bench, since its check failed on the design
-and its other checks caught nothing new.
+The case now stands in the bench behind the plusarg ``+requeue_check``,
+outside the sign-off's twelve runs, whose stimulus it leaves as it was,
+and the own check ``requeue-wait`` (``scripts/requeue_wait.sh``, commit
+``cb69ac1``) runs it. It fails on the design as it stands, with the
+figures above, and stands in ``signoff/pending`` as ``requeue_wait``.
 
 Seen and left
 =============
@@ -262,7 +275,12 @@ Seen and left
 - Mutant 108 survives in the engine's draw, and the top's draw leaves 7
   control survivors, 5 of them in the new logic (13 of 20 caught, listed).
 - The middle of three deep queues beside a rate-limited queue of its class
-  waited up to 878 cycles between grants in the probe above, not traced.
+  waits up to 878 cycles between grants (own check requeue-wait, listed),
+  not traced.
+- Commit ``17a7104`` moves the spare passes' search for a free site into
+  one procedure, and ``cc59a82`` reads the existing groups once. Both levels
+  laid out from each in a third build folder give final DEFs equal by
+  sha256 to those of scheduler layout 2.
 - The metal-only ECO trial was not run on the new layouts.
 - ``.ci/run`` was run without its mutant runs (CI trial 17); the mutants
   ran in both sign-off runs.

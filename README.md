@@ -46,8 +46,9 @@ stands, and the sign-off runs with `--record` ("scheduler sign-off 2") gave SIGN
 open item is the gate-level cases run, and SIGNOFF FAIL for the top. The top missed the bar of its control mutants
 (13 of 20 caught against 14), and its levels check found no engine run beside its output folder; beside the engine's
 run that check reads OPEN. The mutant item and the gate-level cases run stand in `signoff/pending`. `runs/signoff.csv`
-holds the runs' figures. Of the project's own checks 11 of 13 pass, one-bank and cell-mix failing as listed. This is not a release:
-no clean clone was signed off with `--release` after the repair.
+holds the runs' figures. Of the project's own checks 11 of 14 pass, one-bank, cell-mix and requeue-wait failing as listed.
+Commits `17a7104` and `cc59a82` tidy the spare passes; both levels laid out from `cc59a82` equal scheduler layout 2 by
+sha256. This is not a release: no clean clone was signed off with `--release` after the repair.
 
 Releases 1.0 to 1.2 are rebuilt from their commits (`6faf3e3`, `3ebea28`, `ece5e7d`) in the same way: clone the
 repository at the commit beside the locked limits, and run `make signoff` and `make views` there. The lock holds
@@ -245,7 +246,8 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   `signoff/pending`), with 24,946 repair buffers, 4,901 spares and ties, 3,534 hold buffers and 3,245 cells of the
   clock tree (`scripts/instance_classes.py`). The repaired scheduler adds about 4,850 synthesized cells to each engine,
   and each engine places 51,544 instances at 84.7% of its rows; the floorplan check's utilization band was derived
-  again from that netlist (specification, section 7.1). The repair buffers have not been traced path by path nor
+  again from that netlist (specification, section 7.1), and the engine stands above release 1.1's band
+  (`engine_utilization` in `signoff/pending`). The repair buffers have not been traced path by path nor
   pruned to those that a limit needs.
 - A metal-only change with a non-empty `rtl.diff` has not been tried. Sign-off's `rtl` check reads `rtl/` itself,
   so such a change must also point its configuration's design at the patched copy.
@@ -258,10 +260,12 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
 - The top's control mutants caught 13 of 20 against the bar of 14 in scheduler sign-off 2 (`txs_top:mutants:control`
   in `signoff/pending`). Five of the seven survivors lie in the engine's scheduler: an interim settle's registers, a
   context's follow in the cycle of its write, the rear context's place and eligibility, and a front's disposal. Better
-  tests are owed. A probe case written for them (each engine's slot at `RATE_MIN` beside three deep queues of its
-  class, all four engines at once) did not catch the rear context held eligible, and showed the middle deep queue
-  waiting 812 to 878 cycles between grants on every engine while the other two waited at most 28. That wait was not
-  traced, and the probe is not in the bench (`runs/scheduler_repair_2.rst`).
+  tests are owed. A case written for them (each engine's slot at `RATE_MIN` beside three deep queues of its class,
+  all four engines at once) did not catch the rear context held eligible (`runs/scheduler_repair_2.rst`).
+- Deep queues beside a rate-limited queue of their class: the own check `requeue-wait` (that case, in the bench's
+  limits run with `+requeue_check`, outside the sign-off's runs) fails, since the middle deep queue waits 812 to 878
+  cycles between grants on every engine against 100, while the other two wait at most 28. The cause was not traced
+  (`requeue_wait` in `signoff/pending`).
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`. In scheduler
   sign-off 2 the engine's draw leaves one in the scheduler's new logic alive (control draw): with the condition of
   the rear context's place inverted, a context moved at its fourth offer waits behind contexts written after it, which
