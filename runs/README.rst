@@ -1037,6 +1037,15 @@ last column gives the paths, the diagnosis and the fix.
      - 0
      - 12,125 and 75,583 um2
      - scheduler_repair_2.rst
+   * - CI trial 18
+     - both
+     - .ci/run whole on a fresh clone of cb69ac1 with an empty HOME: 13 of 13 steps passed in 3,203 s; the top's mutant step OPEN on its listed control mutants; both final DEF equal to scheduler layout 2 by sha256
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_trials.rst
 
 The routed pictures of the engine and the top with placed cells, the
 longest signal nets and a frame round each spare group are doc/txs_engine.png

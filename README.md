@@ -256,7 +256,8 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
 - CI runs the mutants of both levels beside its other steps and took 31, 38, 27, 29, 31 and 30 minutes on clean clones
   against an aim of 20, and 40 minutes on the first scheduler repair (`runs/ci_trials.rst`, trials 7, 9, 10, 11, 12,
   14 and 16); the top's mutant run alone takes that long at the 3 cores that its memory allows. On the second repair
-  CI was run without its mutant runs (trial 17, 739 s); the mutants ran in the sign-off runs.
+  `.ci/run` took 53 minutes on a clean clone of `cb69ac1` (trial 18, 13 of 13 steps), its top mutant step ending OPEN
+  on the listed control mutants.
 - The top's control mutants caught 13 of 20 against the bar of 14 in scheduler sign-off 2 (`txs_top:mutants:control`
   in `signoff/pending`). Five of the seven survivors lie in the engine's scheduler: an interim settle's registers, a
   context's follow in the cycle of its write, the rear context's place and eligibility, and a front's disposal. Better
