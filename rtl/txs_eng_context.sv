@@ -40,6 +40,7 @@ module txs_eng_context #(
   output logic        front_valid,
   output logic        front_ready,
   output logic        second_ready,
+  output logic        behind_deep,
   output logic        second_valid,
   output logic        second_eligible,
   output logic        second_blocked,
@@ -67,6 +68,7 @@ module txs_eng_context #(
   logic [BEHIND-1:0][24:0] entry_amount;
   logic [BEHIND-1:0]       entry_eligible;
   logic [BEHIND-1:0]       entry_follow;
+  logic [BEHIND-1:0]       entry_deep;
   logic [COUNT_W-1:0]      count;
   logic [COUNT_W-1:0]      count_next;
   logic [COUNT_W-1:0]      kept;
@@ -192,12 +194,14 @@ module txs_eng_context #(
         entry_sublinks[e] <= write_sublinks;
         entry_amount[e]   <= write_amount;
         entry_eligible[e] <= write_follow;
+        entry_deep[e]     <= write_amount[24:13] != '0;
       end else if (remove && e < BEHIND - 1) begin
         entry_slot[e]     <= entry_slot[e + 1];
         entry_dest[e]     <= entry_dest[e + 1];
         entry_sublinks[e] <= entry_sublinks[e + 1];
         entry_amount[e]   <= entry_amount[e + 1];
         entry_eligible[e] <= entry_follow[e + 1];
+        entry_deep[e]     <= entry_deep[e + 1];
       end else begin
         entry_eligible[e] <= entry_follow[e];
       end
@@ -245,6 +249,18 @@ module txs_eng_context #(
   end
 
   assign rear_free = !rear_valid;
+
+  // An entry fetched with 8,192 bytes or more (32 offers) whose slot is
+  // eligible can offer for as long as a removed queue takes to come back
+  // through its ring.
+  always_comb begin
+    behind_deep = 1'b0;
+    for (int e = 0; e < BEHIND; e++) begin
+      if (COUNT_W'(e) < count && entry_deep[e] && entry_eligible[e]) begin
+        behind_deep = 1'b1;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Front

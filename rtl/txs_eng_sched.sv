@@ -187,6 +187,7 @@ module txs_eng_sched #(
   logic [NUM_CLASSES-1:0]               class_requeue;
   logic [NUM_CLASSES-1:0]               class_rear;
   logic [NUM_CLASSES-1:0]               class_yield;
+  logic [NUM_CLASSES-1:0]               behind_deep;
   logic                                 deficit_spent;
   logic                                 offer_end;
   logic                                 offer_requeue;
@@ -508,6 +509,7 @@ module txs_eng_sched #(
       .front_valid    (front_valid[c]),
       .front_ready    (front_ready[c]),
       .second_ready   (second_ready[c]),
+      .behind_deep    (behind_deep[c]),
       .second_valid   (second_valid[c]),
       .second_eligible (second_eligible[c]),
       .second_blocked (second_blocked[c]),
@@ -576,10 +578,12 @@ module txs_eng_sched #(
   // lone queue is offered every cycle. A visit that ends at its class's turn
   // end keeps its queue at the front, with its offers counted on, so the
   // class stays ready for its next turn. A visit that ends at its fourth
-  // offer moves its context to the tail of the buffer, so the queue is
-  // offered again without a fetch, unless the buffer is full while heads
-  // wait on the ring, or the one rear context is taken. Every other end
-  // pops the front.
+  // offer pops the front while a deep eligible context waits behind it,
+  // which offers while the queue returns through its ring, so the queues of
+  // a class take turns in ring order. Otherwise it moves its context to the
+  // tail of the buffer, so that the queue is offered again without a fetch
+  // and the engine does not idle while it returns, unless the one rear
+  // context is taken. Every other end pops the front.
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       class_mask[c]  = front_sublinks[c] & class_avail[c];
@@ -596,7 +600,7 @@ module txs_eng_sched #(
                       || (visit_active && !visit_eligible)
                       || class_mask[c] == 4'd0;
       class_fourth[c]  = front_count[c] == 2'd3 && second_ready[c];
-      class_rear[c]    = rear_free[c] && (!head_valid[c] || context_room[c]);
+      class_rear[c]    = rear_free[c] && !behind_deep[c];
       class_end[c]     = class_stop[c] || (class_fourth[c] && !class_rear[c]);
       class_requeue[c] = class_fourth[c] && !class_stop[c] && class_rear[c];
       class_yield[c]   = class_spent[c] && (front_ready & ~(NUM_CLASSES'(1) << c)) != '0;
