@@ -15,7 +15,7 @@ endif
 # Each prints FIGURE lines and ends in PASS or FAIL.
 OWN_CHECKS = scan-shift-engine scan-shift-top four-state flat-timing flat-timing-router cell-mix spare-reach \
              mark-to-rate revisit rules-report-engine rules-report-top power-sources \
-             one-bank requeue-wait
+             one-bank
 
 # Each must fail on its deliberate bad input from tests/cases
 OWN_CHECKS_BAD = scan-shift-bad four-state-bad flat-timing-bad cell-mix-bad spare-reach-bad power-sources-bad \
@@ -222,9 +222,3 @@ one-bank:
 # that only the halved enqueue rate can fail it.
 one-bank-bad:
 	CHECKS=$(CHECKS_OUT) scripts/one_bank.sh --bound 700 --bad
-
-# Deep queues beside a rate-limited queue of their class, in the limits run
-# with the case that the sign-off's runs leave out. It fails on the design as
-# it stands (listed in signoff/pending).
-requeue-wait:
-	CHECKS=$(CHECKS_OUT) scripts/requeue_wait.sh

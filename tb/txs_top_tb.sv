@@ -2235,7 +2235,6 @@ module txs_top_tb;
 
     sched_credit();
     sched_kept_front();
-    if ($test$plusargs("requeue_check")) sched_requeued_rate(num_classes - 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3399,6 +3398,7 @@ module txs_top_tb;
     drain(20000);
     check_registers();
     sched_short_queues();
+    sched_deep_turns(num_classes - 1);
     report_misses();
   endtask
 
@@ -3827,14 +3827,12 @@ module txs_top_tb;
     link_defaults();
   endtask
 
-  // Slot 22 at RATE_MIN in class 0 beside unmarked slot 23 in class 1.
-  // Quanta of two offers put the lane's results for slot 22 in class 1's
-  // cycles.
-  // Own check requeue-wait, outside the sign-off's runs: each engine's slot
-  // 22 cut to RATE_MIN beside deep slots 23 to 25 of the same class, all four
-  // engines at once. The marked slot keeps its rate, the engine offers once
-  // a cycle, and each deep queue is granted again within 100 cycles.
-  task sched_requeued_rate(int traffic_class);
+  // Each engine's slot 22 cut to RATE_MIN beside deep slots 23 to 25 of the
+  // same class, all four engines at once. The marked slot keeps its rate,
+  // the engine offers once a cycle, and the deep queues take turns: each is
+  // granted again within 100 cycles and takes at least 0.8 of an equal
+  // third of the deep queues' grants.
+  task sched_deep_turns(int traffic_class);
     int     limited [ENGINES];
     int     full [ENGINES][3];
     int     rate [ENGINES];
@@ -3842,6 +3840,7 @@ module txs_top_tb;
     longint gap [$];
     longint bytes;
     longint bound;
+    longint deep_grants;
     rate_state_t starts [$];
     txs_rate_envelope envelope;
 
@@ -3878,9 +3877,10 @@ module txs_top_tb;
       rate[e] = envelope.highest;
     end
 
+    // 12 records a deep queue outlast the window at a third of 256 bytes a cycle
     for (int e = 0; e < ENGINES; e++) begin
       for (int k = 0; k < 4; k++) enqueue_now(limited[e], traffic_class, 65280);
-      for (int k = 0; k < 6; k++)
+      for (int k = 0; k < 12; k++)
         for (int d = 0; d < 3; d++) enqueue_now(full[e][d], traffic_class, 65280);
     end
     wait_sources_empty();
@@ -3892,27 +3892,41 @@ module txs_top_tb;
       bytes = window_bytes_destination[limited[e]];
       // Bucket, a started visit and the offers in flight, plus the refill at the marked rate
       bound = rate_window_bound(rate_params[e], rate[e], int'(window_cycles()));
-      figure($sformatf("requeued_engine_%0d_marked_bytes", e), bytes);
-      figure($sformatf("requeued_engine_%0d_marked_bound", e), bound);
-      figure($sformatf("requeued_engine_%0d_grants_per_kcycle", e), per_kcycle(window_grants_engine[e]));
-      if (queues.waiting(limited[e], traffic_class) == 0 || queues.waiting(full[e][2], traffic_class) == 0)
-        fail("a queue of the requeue-wait case ran out of backlog, so the window does not measure a backlogged engine");
+      figure($sformatf("deep_turns_engine_%0d_marked_bytes", e), bytes);
+      figure($sformatf("deep_turns_engine_%0d_marked_bound", e), bound);
+      figure($sformatf("deep_turns_engine_%0d_grants_per_kcycle", e), per_kcycle(window_grants_engine[e]));
+      if (queues.waiting(limited[e], traffic_class) == 0)
+        fail("the marked queue of the deep-turns case ran out of backlog, so the window does not measure its rate");
+      for (int d = 0; d < 3; d++)
+        if (queues.waiting(full[e][d], traffic_class) == 0)
+          fail("a deep queue of the deep-turns case ran out of backlog, so the window does not measure its share");
       if (bytes > bound)
         miss($sformatf("slot 22 of engine %0d at rate %0d took %0d bytes in %0d cycles, expected at most %0d",
                        e, rate[e], bytes, window_cycles(), bound));
       if (per_kcycle(window_grants_engine[e]) < NO_IDLE_PERMILLE)
         miss($sformatf("engine %0d took %0d grants per 1000 cycles, expected at least %0d",
                        e, per_kcycle(window_grants_engine[e]), NO_IDLE_PERMILLE));
+      deep_grants = 0;
+      for (int d = 0; d < 3; d++) deep_grants += window_grants_destination[full[e][d]];
+      for (int d = 0; d < 3; d++) begin
+        figure($sformatf("deep_turns_engine_%0d_slot_%0d_grants", e, 23 + d), window_grants_destination[full[e][d]]);
+        // At least 0.8 of an equal third: 15 x grants >= 4 x total
+        if (15 * window_grants_destination[full[e][d]] < 4 * deep_grants)
+          miss($sformatf("slot %0d of engine %0d took %0d of its class's %0d deep-queue grants, expected at least 0.8 of a third",
+                         23 + d, e, window_grants_destination[full[e][d]], deep_grants));
+      end
     end
     foreach (gap[i]) begin
-      figure($sformatf("requeued_engine_%0d_slot_%0d_longest_wait_cycles", i / 3, 23 + i % 3), gap[i]);
+      figure($sformatf("deep_turns_engine_%0d_slot_%0d_longest_wait_cycles", i / 3, 23 + i % 3), gap[i]);
       if (gap[i] > 100)
         miss($sformatf("slot %0d of engine %0d waited %0d cycles between grants beside deep slots of its class, expected at most 100",
                        23 + i % 3, i / 3, gap[i]));
     end
-    report_misses();
   endtask
 
+  // Slot 22 at RATE_MIN in class 0 beside unmarked slot 23 in class 1.
+  // Quanta of two offers put the lane's results for slot 22 in class 1's
+  // cycles.
   task sched_kept_front();
     int     windows = 4;
     int     engine;
