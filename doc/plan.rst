@@ -506,14 +506,18 @@ ready, and past its class's turn while no other class is ready, and a lone
 queue is offered every cycle. A visit that ends at its class's turn end
 keeps its context at the front with the remaining bytes, so its class stays
 ready and the visit goes on at the class's next turn. A visit that ends at
-its fourth offer moves its context, with the remaining bytes, behind the
-contexts then in its class's buffer, so the queue is offered again without
-a FETCH. A class holds one such moved context at a time, and while it holds
-one, or while its buffer is full and heads of the class wait on its ring,
-the fourth offer removes the context instead. The granted bytes of a kept
-or moved context are settled as an interim settle. Every other end removes
-the context, and the queue returns to its ring through its settle, or
-directly when nothing was granted.
+its fourth offer removes its context while a deep context waits behind it
+in its class's buffer (fetched with 8,192 bytes or more, 32 offers, and its
+slot eligible): that context offers while the queue returns through its
+ring, and the queues of the class take turns in ring order. Otherwise the
+visit moves its context, with the remaining bytes, behind the contexts then
+in the buffer, so the queue is offered again without a FETCH and the engine
+goes on offering while the short queues ahead of it end. A class holds one
+such moved context at a time, and while it holds one the fourth offer
+removes the context instead. The granted bytes of a kept or moved context
+are settled as an interim settle. Every other end removes the context, and
+the queue returns to its ring through its settle, or directly when nothing
+was granted.
 
 A settle that leaves its queue in a context reads the queue's backlog back
 at the bank's update stage, as a FETCH does. What the backlog exceeds the
