@@ -3393,11 +3393,13 @@ module txs_top_tb;
     sched_idle_case("turn_256_every_40", 256, 40);
     sched_next_queue();
     sched_blocked_behind();
+    sched_blocked_behind(0);
     sched_fed_case("short_same_class", num_classes - 1, num_classes - 1, 20, 0, 2);
     sched_fed_case("fed_deep_queue", 0, 1, 1, 255, 3);
     drain(20000);
     check_registers();
     sched_short_queues();
+    for (int c = 0; c < num_classes; c++) sched_short_queues_every(c);
     sched_deep_turns(num_classes - 1);
     report_misses();
   endtask
@@ -3430,7 +3432,11 @@ module txs_top_tb;
   // queue without credit is moved aside while the first queue's visit runs,
   // so the third queue is behind it after four offers and waits a few class
   // rounds at most.
-  task sched_blocked_behind();
+  // With blocked = 0 the queue without credit is fetched first and heads
+  // its class's buffer while another class offers, so it is moved aside
+  // from the front, and both deep queues of each class are watched.
+  task sched_blocked_behind(int blocked = 1);
+    string  name = (blocked == 1) ? "blocked_behind" : "blocked_front";
     int     first [$];
     int     third [$];
     int     first_slot;
@@ -3445,11 +3451,11 @@ module txs_top_tb;
     for (int e = 0; e < ENGINES; e++)
       for (int c = 0; c < num_classes; c++) begin
         int slot = first_slot + 3 * c;
-        table_stage(destination_of(e, slot), 1, e, slot, 4'b1110);
-        table_stage(destination_of(e, slot + 1), 1, e, slot + 1, 4'b0001);
-        table_stage(destination_of(e, slot + 2), 1, e, slot + 2, 4'b1110);
+        for (int k = 0; k < 3; k++)
+          table_stage(destination_of(e, slot + k), 1, e, slot + k, (k == blocked) ? 4'b0001 : 4'b1110);
         first.push_back(destination_of(e, slot));
         third.push_back(destination_of(e, slot + 2));
+        if (blocked == 0) third.push_back(destination_of(e, slot + 1));
       end
     table_flush();
     for (int k = 0; k < 3; k++)
@@ -3461,13 +3467,15 @@ module txs_top_tb;
     window_begin();
     grant_waits(third, 1500, gap);
     foreach (third[i]) begin
+      int per = (blocked == 0) ? 2 : 1;
       if (gap[i] > worst) worst = gap[i];
-      check_at_most($sformatf("cycles between grants of engine %0d class %0d's third queue, behind one without credit",
-                              i / num_classes, i % num_classes), gap[i], NEXT_QUEUE_WAIT);
+      check_at_most($sformatf("cycles between grants of engine %0d class %0d's queue %0d, beside one without credit at place %0d",
+                              i / per / num_classes, (i / per) % num_classes, (blocked == 0) ? 3 - i % 2 : 3, blocked + 1),
+                    gap[i], NEXT_QUEUE_WAIT);
     end
-    figure("blocked_behind_longest_wait_cycles", worst);
-    figure("blocked_behind_first_grants", window_grants_destination[first[0]]);
-    figure("blocked_behind_third_grants", window_grants_destination[third[0]]);
+    figure({name, "_longest_wait_cycles"}, worst);
+    figure({name, "_first_grants"}, window_grants_destination[first[0]]);
+    figure({name, "_third_grants"}, window_grants_destination[third[0]]);
     for (int c = 0; c < PORT_CLASSES; c++) link_withhold[0][c] = 0;
     drain(30000);
     check_registers();
@@ -3654,6 +3662,69 @@ module txs_top_tb;
     if (gap > NO_IDLE_GAP)
       miss($sformatf("engine %0d went %0d cycles without a grant, deep queue beside three 768-byte queues of its class, expected at most %0d",
                      engine, gap, NO_IDLE_GAP));
+    drain(20000);
+    check_registers();
+  endtask
+
+  // The short-queue case on all four engines at once, in one class: a deep
+  // queue at slot 10 and three 768-byte queues at slots 11 to 13 of each
+  // engine, enqueued together in every round. Each engine goes on offering
+  // while the short queues end, and each short queue drains in its round.
+  task sched_short_queues_every(int traffic_class);
+    int     rounds = 3;
+    int     round_cycles = 120;
+    int     deep [ENGINES];
+    int     shorts [ENGINES][3];
+    longint seen [ENGINES];
+    longint last [ENGINES];
+    longint gap [ENGINES];
+    longint worst = 0;
+
+    cycle_limit += 4000;
+    link_ample();
+    sched_start();
+    for (int e = 0; e < ENGINES; e++) begin
+      deep[e] = destination_of(e, 10);
+      table_stage(deep[e], 1, e, 10, 4'hF);
+      for (int k = 0; k < 3; k++) begin
+        shorts[e][k] = destination_of(e, 11 + k);
+        table_stage(shorts[e][k], 1, e, 11 + k, 4'hF);
+      end
+      gap[e] = 0;
+    end
+    table_flush();
+    for (int e = 0; e < ENGINES; e++)
+      for (int k = 0; k < 4; k++) enqueue_now(deep[e], traffic_class, 65280);
+    wait_sources_empty();
+    wait_cycles(300);
+
+    for (int r = 0; r < rounds; r++) begin
+      for (int e = 0; e < ENGINES; e++)
+        for (int k = 0; k < 3; k++) enqueue_now(shorts[e][k], traffic_class, 768);
+      for (int e = 0; e < ENGINES; e++) begin
+        seen[e] = count_grants_engine[e];
+        last[e] = cycle;
+      end
+      repeat (round_cycles) begin
+        wait_cycles(1);
+        for (int e = 0; e < ENGINES; e++) follow_engine_gap(e, seen[e], last[e], gap[e]);
+      end
+      for (int e = 0; e < ENGINES; e++)
+        for (int k = 0; k < 3; k++)
+          if (queues.waiting(shorts[e][k], traffic_class) > 0)
+            miss($sformatf("class %0d short queue at slot %0d of engine %0d still holds %0d bytes after %0d cycles beside a deep queue",
+                           traffic_class, 11 + k, e, queues.waiting(shorts[e][k], traffic_class), round_cycles));
+    end
+
+    for (int e = 0; e < ENGINES; e++) begin
+      if (gap[e] > worst) worst = gap[e];
+      if (queues.waiting(deep[e], traffic_class) == 0)
+        fail("a deep queue beside short queues ran out of backlog, so the rounds do not measure a backlogged engine");
+      if (gap[e] > NO_IDLE_GAP)
+        miss($sformatf("engine %0d went %0d cycles without a grant, class %0d deep queue beside three 768-byte queues, expected at most %0d",
+                       e, gap[e], traffic_class, NO_IDLE_GAP));
+    end
+    figure($sformatf("short_queues_class_%0d_longest_idle_cycles", traffic_class), worst);
     drain(20000);
     check_registers();
   endtask
