@@ -415,9 +415,9 @@ timing. The fixes are those of the specification's sections 7, 10, 11 and
        register of the final layout, and it fails on the engine with its
        spares taken out (``spare-reach-bad``).
      - own check ``spare-reach`` on the final layouts of both levels (worst
-       second group 18.0 um in the engine and 17.3 um at the top, layouts
-       of scheduler sign-off 2, where a pass after legalization gave the
-       top 2 groups for a register moved out of reach)
+       second group 17.6 um in the engine and 17.8 um at the top, layouts
+       of scheduler sign-off 3; a pass after legalization adds groups for a
+       register moved out of reach, and added none there)
    * - B3. Pins and chains move when the top is synthesized again, because
        its pins followed the cell positions after the first placement. The
        die is laid out to those pins.
@@ -443,8 +443,8 @@ timing. The fixes are those of the specification's sections 7, 10, 11 and
        and runs after both levels' sign-off runs (section 12.3).
      - own check ``flat-timing`` on sign-off's extraction in ``make
        signoff``, with the thinnest hold at FF at +5 ps or more, or its
-       cause recorded (+9.6 ps at ``apb_paddr[10]`` on scheduler layout 2,
-       scheduler sign-off 2)
+       cause recorded (+7.8 ps on scheduler layout 3, scheduler sign-off
+       3)
    * - B5. Release 1.1's exact figures taken as caps fail on honest rises. A
        rebuilt tree, hold buffers on the inputs and a top synthesized again
        each add instances and power, and trials T4 to T5 of run record
@@ -454,7 +454,7 @@ timing. The fixes are those of the specification's sections 7, 10, 11 and
      - Instances are bounded by the own check's ceiling of 204,000 with
        the spares in, and power by the drop shares of the levels. The
        release's run record gives each rise by class and cause.
-     - own check ``cell_mix``, which fails at 225,961 placed instances on
-       scheduler layout 2 (4,901 of them spares and ties), listed in the
-       pending list; sign-off's ir group at both levels (engine 0.88%, top
-       1.45% at most, scheduler sign-off 2)
+     - own check ``cell_mix``, which fails at 221,863 placed instances on
+       scheduler layout 3 (4,966 of them spares and ties), listed in the
+       pending list; sign-off's ir group at both levels (engine 0.77%, top
+       1.45% at most, scheduler sign-off 3)

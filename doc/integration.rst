@@ -512,33 +512,34 @@ list. The open items that bear on integration are the following.
      - Figure
      - Run
    * - Hold margin at FF
-     - +10.3 ps engine, +9.6 ps top, +9.5 ps flat on the router's SPEF
-       and +9.6 ps flat on sign-off's extraction (at the input
-       ``apb_paddr[10]``). The top's own constraints give its ``core_clk``
-       inputs a minimum delay of -10 ps (section 4.2).
-     - scheduler sign-off 2, own checks on the same layouts
+     - +6.1 ps engine, +10.1 ps top, +7.9 ps flat on the router's SPEF
+       and +7.8 ps flat on sign-off's extraction. The top's own
+       constraints give its ``core_clk`` inputs a minimum delay of -10 ps
+       (section 4.2).
+     - scheduler sign-off 3, own checks on the same layouts
    * - Skew across the hierarchy
-     - 76.2 ps at SS and 72.1 ps at FF on sign-off's extraction and 64.7 ps
+     - 72.3 ps at SS and 72.1 ps at FF on sign-off's extraction and 61.1 ps
        at SS on the router's SPEF, against 100 ps (aim 50 ps)
-     - own checks on the layouts of scheduler sign-off 2
+     - own checks on the layouts of scheduler sign-off 3
    * - Drop at the top
      - 1.45% on VDD against the top's 1.5%
-     - scheduler sign-off 2
+     - scheduler sign-off 3
    * - Enqueues with every slot in one backlog bank
-     - 725 to 729 a kcycle per engine against 1,000, with 16 destinations
+     - 726 to 728 a kcycle per engine against 1,000, with 16 destinations
        in one bank, random classes and records of 64 to 320 bytes at the
        full port rate, in the first 1,500 cycles of the stream into an idle
        engine. Three attempts reached at most 775 and are not merged.
      - own check one-bank, enqueue bank 1 to 3
    * - Four-flit offers beside one-flit grants
-     - drain window missed at seed 39 of seeds 20 to 59, and in the
-       sign-off's gate-level runs of the bench's seed 8 from random
-       register start values
-     - scheduler repair, second round
+     - drain window missed at seed 37 of seeds 20 to 59 from zero register
+       start values, and at seeds 32, 37 and 47 from random ones; the
+       bench's seed 8 passes, at gate level too
+     - scheduler repair, third round
    * - Shift-mode timing in OpenROAD
      - registers behind a clock gate untimed with ``scan_en`` at 1 (engine
        11,162 of 19,657 endpoints timed in the read-back)
-     - make views on these layouts, shift endpoints 1
+     - make views on release 1.1's layouts, shift endpoints 1; not run
+       again on scheduler layout 3
 
 --------------------------
 11  Views and commands

@@ -65,7 +65,7 @@ Port fields carry a 3-bit class so that a later memory plan can take up to
 ``NUM_CLASSES`` stays at 4. A trial synthesis of one RTL snapshot at the
 slow corner, with the project's synthesis script, gave the cell counts
 below. They are measured figures of that snapshot. The engine of scheduler
-sign-off 2 is 46,059 cells.
+sign-off 3 is 45,963 cells.
 
 ===========  ==========  ==========  ===============  ===================
 Classes      Engine      Top level   Unique (engine   Top and 4 engines
@@ -990,11 +990,11 @@ width                              the top's 388.8 um less its margins
 area                               12,125 um2, against 13,600 um2 at most
                                    (the goal set by six bump rows with
                                    release 1.0's strips)
-utilization                        7,344 um2 of synthesized cells with their
+utilization                        7,339 um2 of synthesized cells with their
                                    scan flops over 9,168 um2 of rows beside
-                                   the columns: 80.1% at the floorplan; 84.7%
+                                   the columns: 80.0% at the floorplan; 84.1%
                                    in the final layout, clock tree and
-                                   repairs included (scheduler sign-off 2).
+                                   repairs included (scheduler sign-off 3).
                                    The floorplan check holds the final
                                    layout to 78% to 90%, the start less 2%
                                    to the start plus 10% for scan and
@@ -1383,14 +1383,14 @@ each level's final layout, and fails when a register has fewer than two
 complete groups within 20 um. On the trial layouts of run record "Spares
 trial 1" the worst second group lay 17.5 um from a register in the engine
 and 17.8 um at the top, and the check failed on the engine's layout with
-its spares taken out. The layouts of scheduler sign-off 2 hold 66 groups
-(858 cells) in the engine and 113 (1,469 cells) at the top, 2 of them added
-after legalization, with the worst second group at 18.0 and 17.3 um.
+its spares taken out. The layouts of scheduler sign-off 3 hold 68 groups
+(884 cells) in the engine and 110 (1,430 cells) at the top, with the worst
+second group at 17.6 and 17.8 um.
 
 11.3  Count and area
 ~~~~~~~~~~~~~~~~~~~~
 
-The layouts of scheduler sign-off 2 hold the groups below. Placed
+The layouts of scheduler sign-off 3 hold the groups below. Placed
 instances are counted as the own check ``cell_mix`` counts them,
 as the components of the level's final DEF less its tap and filler cells,
 with the macros and without the top's four engine instances. Those
@@ -1402,10 +1402,10 @@ and macros not.
 Level                   Groups  Cells  Cell area   Share of placed     Share of cell area
                                        (um2)       instances
 ======================  ======  =====  ==========  ==================  ====================
-engine                  66      858    101.0       1.7% of 51,552      1.3% of 7,927.1 um2
-four engines            264     3,432
-top                     113     1,469  173.0       7.4% of 19,753      6.8% of 2,559.5 um2
-top and four engines    377     4,901              2.2% of 225,961
+engine                  68      884    104.1       1.7% of 50,537      1.3% of 7,863.3 um2
+four engines            272     3,536
+top                     110     1,430  168.4       7.3% of 19,715      6.6% of 2,534.8 um2
+top and four engines    382     4,966              2.2% of 221,863
 ======================  ======  =====  ==========  ==================  ====================
 
 The top's share is the larger because its registers are spread over the

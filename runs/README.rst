@@ -1046,10 +1046,100 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - ci_trials.rst
+   * - scheduler rule trials
+     - engine
+     - scratch builds of the bench on seven rules for the fourth-offer end, each on the probe case with 12 records a deep queue and on the twelve runs: the rule of a93919c alone gave equal shares (952 to 988 grants) with the twelve runs passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_3.rst
+   * - scheduler layout 3, first
+     - both
+     - both levels laid out from a93919c with the top's final repair margin of 0 ps; router's report
+     - +28.0 / 0 engine, +6.6 / 0 top
+     - +7.9 engine, +10.4 top
+     - 0
+     - 0
+     - 12,125 and 75,583 um2
+     - scheduler_repair_3.rst
+   * - sign-off timing of scheduler layout 3
+     - both
+     - signoff --only parasitics,slack,corners: engine PARTIAL (+37.3 / +6.1 ps); top FAIL at -7.9 ps (input credit_flits[5] to u_credit.return_flits[5]) with the repair margin of 0, FAIL at -1.8 ps (credit_class[3]) with 15 ps, PARTIAL at +14.7 / +10.1 ps with 30 ps (4ac5df1)
+     - +37.3 engine, +14.7 top
+     - +6.1 engine, +10.1 top
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_3.rst
+   * - scheduler layout 3
+     - both
+     - the top laid out again from 4ac5df1 (final repair margin 30 ps: 37 cells changed threshold); the engine as in the first build; router's report
+     - +28.0 / 0 engine, +30.3 / 0 top
+     - +7.9 engine, +10.4 top
+     - 0
+     - 0
+     - 12,125 and 75,583 um2
+     - scheduler_repair_3.rst
+   * - top mutants on the bench of 547c8d1
+     - top
+     - signoff --only mutants: all passed, control 12 of 20 (60% against 70%; survivors 94, 98, 101, 102, 103, 105, 106, 110), OPEN on the pending row of that time
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_3.rst
+   * - engine sign-off on scheduler layout 3, first and second
+     - engine
+     - two starts with --record, stopped by hand: the first after 15 minutes when the bench changed (d48876d), the second after its gatesim check failed on the pending row txs_engine:gatesim:*test=cases*, under which nothing failed any more
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_3.rst
+   * - scheduler sign-off 3, engine
+     - engine
+     - sign-off with --record on scheduler layout 3 and the bench of d48876d: SIGNOFF PASS, 28 checks passed; mutants 29 of 30 and 17 of 20; drop 0.77% VDD, 0.73% VSS; 78.30 mW
+     - +37.3 / 0
+     - +6.1
+     - 0
+     - 0
+     - 12,125 um2
+     - scheduler_repair_3.rst
+   * - scheduler sign-off 3, top
+     - top
+     - sign-off with --record on scheduler layout 3 and the bench of d48876d, beside the engine's run: SIGNOFF PASS, 29 checks passed; levels read the engine's PASS; mutants 29 of 30 and 14 of 20; drop 1.45% VDD, 1.31% VSS; 331.01 mW
+     - +14.7 / 0
+     - +10.1
+     - 0
+     - 0
+     - 75,583 um2
+     - scheduler_repair_3.rst
+   * - own checks on scheduler layout 3
+     - both
+     - make own-checks FLAT_SIGNOFF=build/so17r: 11 of 13 pass, cell mix (FAIL, 221,863) and one-bank (FAIL, 726 to 728) as listed; flat timing on sign-off's extraction +34.1 / +7.8 ps, skew 72.3 / 72.1 ps; on the router's SPEF +24.9 / +7.9 ps; floorplan checks 20 of 20 and 25 of 25; make equiv-engine equiv-top passed
+     - +34.1 / 0 flat
+     - +7.8 flat
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_3.rst
+   * - CI trial 19
+     - both
+     - .ci/run with CI_MUTANTS= on a fresh clone of 0f93816 with an empty HOME: 11 of 11 steps passed in 910 s; both final DEF equal to scheduler layout 3 by sha256
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_trials.rst
 
 The routed pictures of the engine and the top with placed cells, the
 longest signal nets and a frame round each spare group are doc/txs_engine.png
-and doc/txs_top.png (the view-pictures scripts on scheduler layout 2);
+and doc/txs_top.png (the view-pictures scripts on scheduler layout 3);
 txs_engine.png here shows the engine's clock nets at engine
 sign-off 3. Short sign-off excerpts (the --release runs of release 1.0) are
 txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt, those of
@@ -1060,4 +1150,6 @@ and those of scheduler sign-off 1 are scheduler_signoff_1_engine_excerpt.txt
 and scheduler_signoff_1_top_excerpt.txt, and those of scheduler sign-off 2
 are scheduler_signoff_2_engine_excerpt.txt and
 scheduler_signoff_2_top_excerpt.txt (the latter with the top's power and
-ir run and its levels run beside the engine's run).
+ir run and its levels run beside the engine's run), and those of scheduler
+sign-off 3 are scheduler_signoff_3_engine_excerpt.txt and
+scheduler_signoff_3_top_excerpt.txt.

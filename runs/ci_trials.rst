@@ -198,3 +198,13 @@ OPEN on its control mutants (13 of 20), which ``signoff/pending`` lists.
 Both levels' final DEF equal by sha256 those of scheduler layout 2. The
 later commits ``cc59a82`` and ``60751cc`` change the spare pass without
 changing either layout (rebuilt equal by sha256) and records only.
+
+A nineteenth trial, on a fresh clone of commit ``0f93816`` (the third
+scheduler repair, the top's repair margin, the bench cases of ``547c8d1``
+and ``d48876d`` and the pending list without the gate-level and mutant
+rows) with the locked limits beside it and an empty HOME, ran CI's eleven
+steps other than the mutant runs (``.ci/run`` with ``CI_MUTANTS=``), and all
+passed in 910 s, beside the top's record sign-off at ``-j 3``. Both levels'
+final DEF equal by sha256 those of scheduler layout 3. The mutant runs were
+left out to keep the machine's memory for the record run, whose mutants
+check ran the same bench.

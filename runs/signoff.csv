@@ -1,9 +1,12 @@
 name,figure,value
 txs_engine,bench_apb_transfer_ns,50
 txs_engine,bench_apb_transfers_started_in_core_reset,5
-txs_engine,bench_blocked_behind_first_grants,138
-txs_engine,bench_blocked_behind_longest_wait_cycles,29
-txs_engine,bench_blocked_behind_third_grants,141
+txs_engine,bench_blocked_behind_first_grants,141
+txs_engine,bench_blocked_behind_longest_wait_cycles,33
+txs_engine,bench_blocked_behind_third_grants,138
+txs_engine,bench_blocked_front_first_grants,0
+txs_engine,bench_blocked_front_longest_wait_cycles,33
+txs_engine,bench_blocked_front_third_grants,141
 txs_engine,bench_blocked_head_other_grants_per_kcycle,1000
 txs_engine,bench_burst_fall_bound,90176
 txs_engine,bench_burst_fall_bytes,13312
@@ -28,6 +31,42 @@ txs_engine,bench_cut_by_core_reset_completed_after_reset_fell,30
 txs_engine,bench_cut_by_core_reset_pslverr,29
 txs_engine,bench_cut_slots_after_reset_drain_cycles,288
 txs_engine,bench_cycles,33917
+txs_engine,bench_deep_turns_engine_0_grants_per_kcycle,1000
+txs_engine,bench_deep_turns_engine_0_marked_bound,26560
+txs_engine,bench_deep_turns_engine_0_marked_bytes,22016
+txs_engine,bench_deep_turns_engine_0_slot_23_grants,962
+txs_engine,bench_deep_turns_engine_0_slot_23_longest_wait_cycles,24
+txs_engine,bench_deep_turns_engine_0_slot_24_grants,976
+txs_engine,bench_deep_turns_engine_0_slot_24_longest_wait_cycles,24
+txs_engine,bench_deep_turns_engine_0_slot_25_grants,976
+txs_engine,bench_deep_turns_engine_0_slot_25_longest_wait_cycles,24
+txs_engine,bench_deep_turns_engine_1_grants_per_kcycle,1000
+txs_engine,bench_deep_turns_engine_1_marked_bound,26560
+txs_engine,bench_deep_turns_engine_1_marked_bytes,20992
+txs_engine,bench_deep_turns_engine_1_slot_23_grants,974
+txs_engine,bench_deep_turns_engine_1_slot_23_longest_wait_cycles,24
+txs_engine,bench_deep_turns_engine_1_slot_24_grants,980
+txs_engine,bench_deep_turns_engine_1_slot_24_longest_wait_cycles,24
+txs_engine,bench_deep_turns_engine_1_slot_25_grants,964
+txs_engine,bench_deep_turns_engine_1_slot_25_longest_wait_cycles,28
+txs_engine,bench_deep_turns_engine_2_grants_per_kcycle,1000
+txs_engine,bench_deep_turns_engine_2_marked_bound,26560
+txs_engine,bench_deep_turns_engine_2_marked_bytes,20992
+txs_engine,bench_deep_turns_engine_2_slot_23_grants,968
+txs_engine,bench_deep_turns_engine_2_slot_23_longest_wait_cycles,28
+txs_engine,bench_deep_turns_engine_2_slot_24_grants,972
+txs_engine,bench_deep_turns_engine_2_slot_24_longest_wait_cycles,24
+txs_engine,bench_deep_turns_engine_2_slot_25_grants,978
+txs_engine,bench_deep_turns_engine_2_slot_25_longest_wait_cycles,24
+txs_engine,bench_deep_turns_engine_3_grants_per_kcycle,1000
+txs_engine,bench_deep_turns_engine_3_marked_bound,26560
+txs_engine,bench_deep_turns_engine_3_marked_bytes,23040
+txs_engine,bench_deep_turns_engine_3_slot_23_grants,972
+txs_engine,bench_deep_turns_engine_3_slot_23_longest_wait_cycles,24
+txs_engine,bench_deep_turns_engine_3_slot_24_grants,972
+txs_engine,bench_deep_turns_engine_3_slot_24_longest_wait_cycles,24
+txs_engine,bench_deep_turns_engine_3_slot_25_grants,966
+txs_engine,bench_deep_turns_engine_3_slot_25_longest_wait_cycles,24
 txs_engine,bench_engine_0_every_word_marks_per_kcycle,1000
 txs_engine,bench_engine_0_idle_revisit_max_cycles,128
 txs_engine,bench_engine_0_one_bank_enq_per_kcycle,726
@@ -35,17 +74,17 @@ txs_engine,bench_engine_0_saturated_revisit_max_cycles,608
 txs_engine,bench_engine_0_wrapped_sublink_grants_per_kcycle,4000
 txs_engine,bench_engine_1_every_word_marks_per_kcycle,1000
 txs_engine,bench_engine_1_idle_revisit_max_cycles,128
-txs_engine,bench_engine_1_one_bank_enq_per_kcycle,729
+txs_engine,bench_engine_1_one_bank_enq_per_kcycle,728
 txs_engine,bench_engine_1_saturated_revisit_max_cycles,608
 txs_engine,bench_engine_1_wrapped_sublink_grants_per_kcycle,4000
 txs_engine,bench_engine_2_every_word_marks_per_kcycle,1000
 txs_engine,bench_engine_2_idle_revisit_max_cycles,128
-txs_engine,bench_engine_2_one_bank_enq_per_kcycle,725
+txs_engine,bench_engine_2_one_bank_enq_per_kcycle,727
 txs_engine,bench_engine_2_saturated_revisit_max_cycles,608
 txs_engine,bench_engine_2_wrapped_sublink_grants_per_kcycle,4000
 txs_engine,bench_engine_3_every_word_marks_per_kcycle,1000
 txs_engine,bench_engine_3_idle_revisit_max_cycles,128
-txs_engine,bench_engine_3_one_bank_enq_per_kcycle,727
+txs_engine,bench_engine_3_one_bank_enq_per_kcycle,728
 txs_engine,bench_engine_3_saturated_revisit_max_cycles,608
 txs_engine,bench_engine_3_wrapped_sublink_grants_per_kcycle,4000
 txs_engine,bench_enq_per_kcycle,1000
@@ -58,7 +97,7 @@ txs_engine,bench_enq_stall_cycles,500
 txs_engine,bench_enq_stall_release_cycles,150
 txs_engine,bench_fed_deep_queue_deep_bytes_left,93184
 txs_engine,bench_fed_deep_queue_deep_grants,2849
-txs_engine,bench_fed_deep_queue_engine,2
+txs_engine,bench_fed_deep_queue_engine,1
 txs_engine,bench_fed_deep_queue_fewest_grants_per_kcycle,1000
 txs_engine,bench_fed_deep_queue_longest_idle_cycles,0
 txs_engine,bench_fed_deep_queue_short_grants,151
@@ -67,18 +106,18 @@ txs_engine,bench_fed_deep_queue_window_2_grants,1000
 txs_engine,bench_fed_deep_queue_window_3_grants,1000
 txs_engine,bench_four_flit_alone_drain_bound,32
 txs_engine,bench_four_flit_alone_drain_cycles,0
-txs_engine,bench_four_flit_drain_cycles,8437
+txs_engine,bench_four_flit_drain_cycles,9894
 txs_engine,bench_four_flit_engine1_granted,64
-txs_engine,bench_four_flit_engine1_offers,345
-txs_engine,bench_four_flit_longest_wait_cycles,1112
-txs_engine,bench_four_flit_one_flit_grants,977
-txs_engine,bench_four_flit_other_engine_grants,61
-txs_engine,bench_four_flit_same_engine_grants,59
+txs_engine,bench_four_flit_engine1_offers,354
+txs_engine,bench_four_flit_longest_wait_cycles,1013
+txs_engine,bench_four_flit_one_flit_grants,1167
+txs_engine,bench_four_flit_other_engine_grants,60
+txs_engine,bench_four_flit_same_engine_grants,60
 txs_engine,bench_four_flit_stopped_shared_cycles,0
 txs_engine,bench_four_grant_cycles_per_kcycle,1000
 txs_engine,bench_full_queue_release_cycles,621
 txs_engine,bench_grants_per_kcycle,4000
-txs_engine,bench_kept_front_engine,3
+txs_engine,bench_kept_front_engine,0
 txs_engine,bench_kept_front_marked_bound,35072
 txs_engine,bench_kept_front_marked_bytes,30208
 txs_engine,bench_kept_front_marked_bytes_window_1,8192
@@ -91,30 +130,30 @@ txs_engine,bench_kept_front_marked_rate,64
 txs_engine,bench_kept_front_unmarked_grants_per_kcycle,970
 txs_engine,bench_lane_1_marked_every_cycle_bytes,0
 txs_engine,bench_lone_destination_bytes_per_kcycle,256000
-txs_engine,bench_mark_lane_revisit_max_cycles,570
-txs_engine,bench_mark_stall_cycles,1079
+txs_engine,bench_mark_lane_revisit_max_cycles,470
+txs_engine,bench_mark_stall_cycles,1075
 txs_engine,bench_marked_every_cycle_bound,41472
 txs_engine,bench_marked_every_cycle_bytes,0
 txs_engine,bench_marked_every_cycle_mark_ops,1651
 txs_engine,bench_marked_rate,115
 txs_engine,bench_marked_rate_expected_bytes,172500
 txs_engine,bench_marked_rate_slot_1_bytes,172032
-txs_engine,bench_marked_rate_slot_4_bytes,169984
+txs_engine,bench_marked_rate_slot_4_bytes,172544
 txs_engine,bench_marks_per_kcycle,1000
 txs_engine,bench_marks_per_kcycle_table_writes,998
 txs_engine,bench_next_queue_class_0_first_grants,188
-txs_engine,bench_next_queue_class_0_longest_wait_cycles,28
+txs_engine,bench_next_queue_class_0_longest_wait_cycles,32
 txs_engine,bench_next_queue_class_0_second_grants,188
 txs_engine,bench_next_queue_class_1_first_grants,188
-txs_engine,bench_next_queue_class_1_longest_wait_cycles,28
+txs_engine,bench_next_queue_class_1_longest_wait_cycles,32
 txs_engine,bench_next_queue_class_1_second_grants,188
 txs_engine,bench_next_queue_class_2_first_grants,188
-txs_engine,bench_next_queue_class_2_longest_wait_cycles,28
+txs_engine,bench_next_queue_class_2_longest_wait_cycles,32
 txs_engine,bench_next_queue_class_2_second_grants,188
 txs_engine,bench_next_queue_class_3_first_grants,184
-txs_engine,bench_next_queue_class_3_longest_wait_cycles,28
+txs_engine,bench_next_queue_class_3_longest_wait_cycles,32
 txs_engine,bench_next_queue_class_3_second_grants,188
-txs_engine,bench_next_queue_engine,0
+txs_engine,bench_next_queue_engine,2
 txs_engine,bench_nominations_per_kcycle,1000
 txs_engine,bench_one_class_enq_per_kcycle,1000
 txs_engine,bench_one_class_nominations_per_kcycle,1000
@@ -124,89 +163,93 @@ txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_bytes_per_kcycle,256000
 txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_bytes,73472
 txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_expected_permille,142
 txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_share_permille,143
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_bytes,73728
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_bytes,72704
 txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_expected_permille,142
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_share_permille,144
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_bytes,73728
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_share_permille,142
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_bytes,72704
 txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_expected_permille,142
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_share_permille,144
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_bytes,291072
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_share_permille,142
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_bytes,293120
 txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_expected_permille,571
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_share_permille,568
-txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_engine,0
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_share_permille,572
+txs_engine,bench_quanta_1024_1024_1024_4096_1_per_class_engine,1
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_bytes_per_kcycle,256000
-txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_bytes,72704
+txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_bytes,73728
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_expected_permille,142
-txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_share_permille,142
+txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_share_permille,144
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_bytes,73728
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_expected_permille,142
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_share_permille,144
-txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_bytes,73728
+txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_bytes,72960
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_expected_permille,142
-txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_share_permille,144
-txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_bytes,291840
+txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_share_permille,142
+txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_bytes,291584
 txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_expected_permille,571
-txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_share_permille,570
-txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_engine,1
+txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_share_permille,569
+txs_engine,bench_quanta_1024_1024_1024_4096_8_per_class_engine,2
 txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_bytes_per_kcycle,256000
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_bytes,127488
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_bytes,126976
 txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_expected_permille,250
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_share_permille,249
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_bytes,129024
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_share_permille,248
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_bytes,128768
 txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_expected_permille,250
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_share_permille,252
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_bytes,128512
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_share_permille,251
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_bytes,129024
 txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_expected_permille,250
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_share_permille,251
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_bytes,126976
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_share_permille,252
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_bytes,127232
 txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_expected_permille,250
 txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_share_permille,248
-txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_engine,2
+txs_engine,bench_quanta_2048_2048_2048_2048_1_per_class_engine,3
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_bytes_per_kcycle,256000
-txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_bytes,127232
+txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_bytes,129024
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_expected_permille,250
-txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_share_permille,248
-txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_bytes,126976
+txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_share_permille,252
+txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_bytes,127488
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_expected_permille,250
-txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_share_permille,248
-txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_bytes,128768
+txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_share_permille,249
+txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_bytes,126976
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_expected_permille,250
-txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_share_permille,251
-txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_bytes,129024
+txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_share_permille,248
+txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_bytes,128512
 txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_expected_permille,250
-txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_share_permille,252
-txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_engine,3
+txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_share_permille,251
+txs_engine,bench_quanta_2048_2048_2048_2048_8_per_class_engine,0
 txs_engine,bench_quanta_4096_8192_1_per_class_bytes_per_kcycle,256000
-txs_engine,bench_quanta_4096_8192_1_per_class_class_0_bytes,169216
+txs_engine,bench_quanta_4096_8192_1_per_class_class_0_bytes,171264
 txs_engine,bench_quanta_4096_8192_1_per_class_class_0_expected_permille,333
-txs_engine,bench_quanta_4096_8192_1_per_class_class_0_share_permille,330
-txs_engine,bench_quanta_4096_8192_1_per_class_class_1_bytes,342784
+txs_engine,bench_quanta_4096_8192_1_per_class_class_0_share_permille,334
+txs_engine,bench_quanta_4096_8192_1_per_class_class_1_bytes,340736
 txs_engine,bench_quanta_4096_8192_1_per_class_class_1_expected_permille,666
-txs_engine,bench_quanta_4096_8192_1_per_class_class_1_share_permille,669
-txs_engine,bench_quanta_4096_8192_1_per_class_engine,0
+txs_engine,bench_quanta_4096_8192_1_per_class_class_1_share_permille,665
+txs_engine,bench_quanta_4096_8192_1_per_class_engine,1
 txs_engine,bench_quanta_4096_8192_8_per_class_bytes_per_kcycle,256000
-txs_engine,bench_quanta_4096_8192_8_per_class_class_0_bytes,171520
+txs_engine,bench_quanta_4096_8192_8_per_class_class_0_bytes,172032
 txs_engine,bench_quanta_4096_8192_8_per_class_class_0_expected_permille,333
-txs_engine,bench_quanta_4096_8192_8_per_class_class_0_share_permille,335
-txs_engine,bench_quanta_4096_8192_8_per_class_class_1_bytes,340480
+txs_engine,bench_quanta_4096_8192_8_per_class_class_0_share_permille,336
+txs_engine,bench_quanta_4096_8192_8_per_class_class_1_bytes,339968
 txs_engine,bench_quanta_4096_8192_8_per_class_class_1_expected_permille,666
-txs_engine,bench_quanta_4096_8192_8_per_class_class_1_share_permille,665
-txs_engine,bench_quanta_4096_8192_8_per_class_engine,1
-txs_engine,bench_rate_limited_engine_grants_per_kcycle,951
-txs_engine,bench_rate_limited_full_destination_grants_per_kcycle,702
+txs_engine,bench_quanta_4096_8192_8_per_class_class_1_share_permille,664
+txs_engine,bench_quanta_4096_8192_8_per_class_engine,2
+txs_engine,bench_rate_limited_engine_grants_per_kcycle,962
+txs_engine,bench_rate_limited_full_destination_grants_per_kcycle,701
 txs_engine,bench_rate_limited_marked_bound,445536
-txs_engine,bench_rate_limited_marked_bytes,254976
+txs_engine,bench_rate_limited_marked_bytes,266496
 txs_engine,bench_rate_limited_reference_grants_per_kcycle,1000
 txs_engine,bench_return_to_grant_fewest_cycles,7
 txs_engine,bench_return_to_grant_most_cycles,7
-txs_engine,bench_revisit_max_cycles,414
-txs_engine,bench_short_queues_engine,2
+txs_engine,bench_revisit_max_cycles,443
+txs_engine,bench_short_queues_class_0_longest_idle_cycles,0
+txs_engine,bench_short_queues_class_1_longest_idle_cycles,0
+txs_engine,bench_short_queues_class_2_longest_idle_cycles,0
+txs_engine,bench_short_queues_class_3_longest_idle_cycles,0
+txs_engine,bench_short_queues_engine,1
 txs_engine,bench_short_queues_grants_per_kcycle,1000
 txs_engine,bench_short_queues_longest_idle_cycles,0
 txs_engine,bench_short_queues_short_grants,36
 txs_engine,bench_short_same_class_deep_bytes_left,727808
 txs_engine,bench_short_same_class_deep_grants,1900
-txs_engine,bench_short_same_class_engine,2
+txs_engine,bench_short_same_class_engine,3
 txs_engine,bench_short_same_class_fewest_grants_per_kcycle,1000
 txs_engine,bench_short_same_class_longest_idle_cycles,0
 txs_engine,bench_short_same_class_short_grants,100
@@ -233,12 +276,12 @@ txs_engine,bench_trial_9_return_to_grant_cycles,7
 txs_engine,bench_turn_256_every_20_class_0_bytes_left,57344
 txs_engine,bench_turn_256_every_20_class_0_grants,949
 txs_engine,bench_turn_256_every_20_class_1_grants,51
-txs_engine,bench_turn_256_every_20_engine,3
+txs_engine,bench_turn_256_every_20_engine,2
 txs_engine,bench_turn_256_every_20_engine_grants_per_kcycle,1000
 txs_engine,bench_turn_256_every_40_class_0_bytes_left,48640
 txs_engine,bench_turn_256_every_40_class_0_grants,975
 txs_engine,bench_turn_256_every_40_class_1_grants,25
-txs_engine,bench_turn_256_every_40_engine,1
+txs_engine,bench_turn_256_every_40_engine,0
 txs_engine,bench_turn_256_every_40_engine_grants_per_kcycle,1000
 txs_engine,bench_turn_512_every_20_class_0_bytes_left,75008
 txs_engine,bench_turn_512_every_20_class_0_grants,898
@@ -248,23 +291,26 @@ txs_engine,bench_turn_512_every_20_engine_grants_per_kcycle,1000
 txs_engine,bench_window_end_ns,29927
 txs_engine,bench_window_start_ns,25483
 txs_engine,bench_writes_driven_in_apb_reset,4
-txs_engine,cell_area_um2,7873.42
+txs_engine,cell_area_um2,7809.67
 txs_engine,core_area_um2,11905.4
 txs_engine,die_area_um2,12124.7
 txs_engine,excepted_endpoints,0
 txs_engine,exceptions,1
-txs_engine,hold_slack_ns,0.010294
+txs_engine,hold_slack_ns,0.006073
 txs_engine,period_ns,1.111
-txs_engine,power_mw,78.341
-txs_engine,setup_slack_ns,0.03384
-txs_engine,synth_cells,46059
-txs_engine,timed_endpoints,41718
-txs_engine,wire_length_um,295483
+txs_engine,power_mw,78.3001
+txs_engine,setup_slack_ns,0.037334
+txs_engine,synth_cells,45963
+txs_engine,timed_endpoints,41804
+txs_engine,wire_length_um,287655
 txs_top,bench_apb_transfer_ns,50
 txs_top,bench_apb_transfers_started_in_core_reset,5
-txs_top,bench_blocked_behind_first_grants,138
-txs_top,bench_blocked_behind_longest_wait_cycles,29
-txs_top,bench_blocked_behind_third_grants,141
+txs_top,bench_blocked_behind_first_grants,141
+txs_top,bench_blocked_behind_longest_wait_cycles,33
+txs_top,bench_blocked_behind_third_grants,138
+txs_top,bench_blocked_front_first_grants,0
+txs_top,bench_blocked_front_longest_wait_cycles,33
+txs_top,bench_blocked_front_third_grants,141
 txs_top,bench_blocked_head_other_grants_per_kcycle,1000
 txs_top,bench_burst_fall_bound,90176
 txs_top,bench_burst_fall_bytes,13312
@@ -289,6 +335,42 @@ txs_top,bench_cut_by_core_reset_completed_after_reset_fell,30
 txs_top,bench_cut_by_core_reset_pslverr,29
 txs_top,bench_cut_slots_after_reset_drain_cycles,288
 txs_top,bench_cycles,33917
+txs_top,bench_deep_turns_engine_0_grants_per_kcycle,1000
+txs_top,bench_deep_turns_engine_0_marked_bound,26560
+txs_top,bench_deep_turns_engine_0_marked_bytes,22016
+txs_top,bench_deep_turns_engine_0_slot_23_grants,962
+txs_top,bench_deep_turns_engine_0_slot_23_longest_wait_cycles,24
+txs_top,bench_deep_turns_engine_0_slot_24_grants,976
+txs_top,bench_deep_turns_engine_0_slot_24_longest_wait_cycles,24
+txs_top,bench_deep_turns_engine_0_slot_25_grants,976
+txs_top,bench_deep_turns_engine_0_slot_25_longest_wait_cycles,24
+txs_top,bench_deep_turns_engine_1_grants_per_kcycle,1000
+txs_top,bench_deep_turns_engine_1_marked_bound,26560
+txs_top,bench_deep_turns_engine_1_marked_bytes,20992
+txs_top,bench_deep_turns_engine_1_slot_23_grants,974
+txs_top,bench_deep_turns_engine_1_slot_23_longest_wait_cycles,24
+txs_top,bench_deep_turns_engine_1_slot_24_grants,980
+txs_top,bench_deep_turns_engine_1_slot_24_longest_wait_cycles,24
+txs_top,bench_deep_turns_engine_1_slot_25_grants,964
+txs_top,bench_deep_turns_engine_1_slot_25_longest_wait_cycles,28
+txs_top,bench_deep_turns_engine_2_grants_per_kcycle,1000
+txs_top,bench_deep_turns_engine_2_marked_bound,26560
+txs_top,bench_deep_turns_engine_2_marked_bytes,20992
+txs_top,bench_deep_turns_engine_2_slot_23_grants,968
+txs_top,bench_deep_turns_engine_2_slot_23_longest_wait_cycles,28
+txs_top,bench_deep_turns_engine_2_slot_24_grants,972
+txs_top,bench_deep_turns_engine_2_slot_24_longest_wait_cycles,24
+txs_top,bench_deep_turns_engine_2_slot_25_grants,978
+txs_top,bench_deep_turns_engine_2_slot_25_longest_wait_cycles,24
+txs_top,bench_deep_turns_engine_3_grants_per_kcycle,1000
+txs_top,bench_deep_turns_engine_3_marked_bound,26560
+txs_top,bench_deep_turns_engine_3_marked_bytes,23040
+txs_top,bench_deep_turns_engine_3_slot_23_grants,972
+txs_top,bench_deep_turns_engine_3_slot_23_longest_wait_cycles,24
+txs_top,bench_deep_turns_engine_3_slot_24_grants,972
+txs_top,bench_deep_turns_engine_3_slot_24_longest_wait_cycles,24
+txs_top,bench_deep_turns_engine_3_slot_25_grants,966
+txs_top,bench_deep_turns_engine_3_slot_25_longest_wait_cycles,24
 txs_top,bench_engine_0_every_word_marks_per_kcycle,1000
 txs_top,bench_engine_0_idle_revisit_max_cycles,128
 txs_top,bench_engine_0_one_bank_enq_per_kcycle,726
@@ -296,17 +378,17 @@ txs_top,bench_engine_0_saturated_revisit_max_cycles,608
 txs_top,bench_engine_0_wrapped_sublink_grants_per_kcycle,4000
 txs_top,bench_engine_1_every_word_marks_per_kcycle,1000
 txs_top,bench_engine_1_idle_revisit_max_cycles,128
-txs_top,bench_engine_1_one_bank_enq_per_kcycle,729
+txs_top,bench_engine_1_one_bank_enq_per_kcycle,728
 txs_top,bench_engine_1_saturated_revisit_max_cycles,608
 txs_top,bench_engine_1_wrapped_sublink_grants_per_kcycle,4000
 txs_top,bench_engine_2_every_word_marks_per_kcycle,1000
 txs_top,bench_engine_2_idle_revisit_max_cycles,128
-txs_top,bench_engine_2_one_bank_enq_per_kcycle,725
+txs_top,bench_engine_2_one_bank_enq_per_kcycle,727
 txs_top,bench_engine_2_saturated_revisit_max_cycles,608
 txs_top,bench_engine_2_wrapped_sublink_grants_per_kcycle,4000
 txs_top,bench_engine_3_every_word_marks_per_kcycle,1000
 txs_top,bench_engine_3_idle_revisit_max_cycles,128
-txs_top,bench_engine_3_one_bank_enq_per_kcycle,727
+txs_top,bench_engine_3_one_bank_enq_per_kcycle,728
 txs_top,bench_engine_3_saturated_revisit_max_cycles,608
 txs_top,bench_engine_3_wrapped_sublink_grants_per_kcycle,4000
 txs_top,bench_enq_per_kcycle,1000
@@ -319,7 +401,7 @@ txs_top,bench_enq_stall_cycles,500
 txs_top,bench_enq_stall_release_cycles,150
 txs_top,bench_fed_deep_queue_deep_bytes_left,93184
 txs_top,bench_fed_deep_queue_deep_grants,2849
-txs_top,bench_fed_deep_queue_engine,2
+txs_top,bench_fed_deep_queue_engine,1
 txs_top,bench_fed_deep_queue_fewest_grants_per_kcycle,1000
 txs_top,bench_fed_deep_queue_longest_idle_cycles,0
 txs_top,bench_fed_deep_queue_short_grants,151
@@ -328,18 +410,18 @@ txs_top,bench_fed_deep_queue_window_2_grants,1000
 txs_top,bench_fed_deep_queue_window_3_grants,1000
 txs_top,bench_four_flit_alone_drain_bound,32
 txs_top,bench_four_flit_alone_drain_cycles,0
-txs_top,bench_four_flit_drain_cycles,8437
+txs_top,bench_four_flit_drain_cycles,9894
 txs_top,bench_four_flit_engine1_granted,64
-txs_top,bench_four_flit_engine1_offers,345
-txs_top,bench_four_flit_longest_wait_cycles,1112
-txs_top,bench_four_flit_one_flit_grants,977
-txs_top,bench_four_flit_other_engine_grants,61
-txs_top,bench_four_flit_same_engine_grants,59
+txs_top,bench_four_flit_engine1_offers,354
+txs_top,bench_four_flit_longest_wait_cycles,1013
+txs_top,bench_four_flit_one_flit_grants,1167
+txs_top,bench_four_flit_other_engine_grants,60
+txs_top,bench_four_flit_same_engine_grants,60
 txs_top,bench_four_flit_stopped_shared_cycles,0
 txs_top,bench_four_grant_cycles_per_kcycle,1000
 txs_top,bench_full_queue_release_cycles,621
 txs_top,bench_grants_per_kcycle,4000
-txs_top,bench_kept_front_engine,3
+txs_top,bench_kept_front_engine,0
 txs_top,bench_kept_front_marked_bound,35072
 txs_top,bench_kept_front_marked_bytes,30208
 txs_top,bench_kept_front_marked_bytes_window_1,8192
@@ -352,30 +434,30 @@ txs_top,bench_kept_front_marked_rate,64
 txs_top,bench_kept_front_unmarked_grants_per_kcycle,970
 txs_top,bench_lane_1_marked_every_cycle_bytes,0
 txs_top,bench_lone_destination_bytes_per_kcycle,256000
-txs_top,bench_mark_lane_revisit_max_cycles,570
-txs_top,bench_mark_stall_cycles,1079
+txs_top,bench_mark_lane_revisit_max_cycles,470
+txs_top,bench_mark_stall_cycles,1075
 txs_top,bench_marked_every_cycle_bound,41472
 txs_top,bench_marked_every_cycle_bytes,0
 txs_top,bench_marked_every_cycle_mark_ops,1651
 txs_top,bench_marked_rate,115
 txs_top,bench_marked_rate_expected_bytes,172500
 txs_top,bench_marked_rate_slot_1_bytes,172032
-txs_top,bench_marked_rate_slot_4_bytes,169984
+txs_top,bench_marked_rate_slot_4_bytes,172544
 txs_top,bench_marks_per_kcycle,1000
 txs_top,bench_marks_per_kcycle_table_writes,998
 txs_top,bench_next_queue_class_0_first_grants,188
-txs_top,bench_next_queue_class_0_longest_wait_cycles,28
+txs_top,bench_next_queue_class_0_longest_wait_cycles,32
 txs_top,bench_next_queue_class_0_second_grants,188
 txs_top,bench_next_queue_class_1_first_grants,188
-txs_top,bench_next_queue_class_1_longest_wait_cycles,28
+txs_top,bench_next_queue_class_1_longest_wait_cycles,32
 txs_top,bench_next_queue_class_1_second_grants,188
 txs_top,bench_next_queue_class_2_first_grants,188
-txs_top,bench_next_queue_class_2_longest_wait_cycles,28
+txs_top,bench_next_queue_class_2_longest_wait_cycles,32
 txs_top,bench_next_queue_class_2_second_grants,188
 txs_top,bench_next_queue_class_3_first_grants,184
-txs_top,bench_next_queue_class_3_longest_wait_cycles,28
+txs_top,bench_next_queue_class_3_longest_wait_cycles,32
 txs_top,bench_next_queue_class_3_second_grants,188
-txs_top,bench_next_queue_engine,0
+txs_top,bench_next_queue_engine,2
 txs_top,bench_nominations_per_kcycle,1000
 txs_top,bench_one_class_enq_per_kcycle,1000
 txs_top,bench_one_class_nominations_per_kcycle,1000
@@ -385,89 +467,93 @@ txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_bytes_per_kcycle,256000
 txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_bytes,73472
 txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_expected_permille,142
 txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_0_share_permille,143
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_bytes,73728
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_bytes,72704
 txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_expected_permille,142
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_share_permille,144
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_bytes,73728
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_1_share_permille,142
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_bytes,72704
 txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_expected_permille,142
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_share_permille,144
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_bytes,291072
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_2_share_permille,142
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_bytes,293120
 txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_expected_permille,571
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_share_permille,568
-txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_engine,0
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_class_3_share_permille,572
+txs_top,bench_quanta_1024_1024_1024_4096_1_per_class_engine,1
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_bytes_per_kcycle,256000
-txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_bytes,72704
+txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_bytes,73728
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_expected_permille,142
-txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_share_permille,142
+txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_0_share_permille,144
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_bytes,73728
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_expected_permille,142
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_1_share_permille,144
-txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_bytes,73728
+txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_bytes,72960
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_expected_permille,142
-txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_share_permille,144
-txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_bytes,291840
+txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_2_share_permille,142
+txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_bytes,291584
 txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_expected_permille,571
-txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_share_permille,570
-txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_engine,1
+txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_class_3_share_permille,569
+txs_top,bench_quanta_1024_1024_1024_4096_8_per_class_engine,2
 txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_bytes_per_kcycle,256000
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_bytes,127488
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_bytes,126976
 txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_expected_permille,250
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_share_permille,249
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_bytes,129024
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_0_share_permille,248
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_bytes,128768
 txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_expected_permille,250
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_share_permille,252
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_bytes,128512
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_1_share_permille,251
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_bytes,129024
 txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_expected_permille,250
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_share_permille,251
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_bytes,126976
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_2_share_permille,252
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_bytes,127232
 txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_expected_permille,250
 txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_class_3_share_permille,248
-txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_engine,2
+txs_top,bench_quanta_2048_2048_2048_2048_1_per_class_engine,3
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_bytes_per_kcycle,256000
-txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_bytes,127232
+txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_bytes,129024
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_expected_permille,250
-txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_share_permille,248
-txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_bytes,126976
+txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_0_share_permille,252
+txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_bytes,127488
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_expected_permille,250
-txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_share_permille,248
-txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_bytes,128768
+txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_1_share_permille,249
+txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_bytes,126976
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_expected_permille,250
-txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_share_permille,251
-txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_bytes,129024
+txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_2_share_permille,248
+txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_bytes,128512
 txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_expected_permille,250
-txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_share_permille,252
-txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_engine,3
+txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_class_3_share_permille,251
+txs_top,bench_quanta_2048_2048_2048_2048_8_per_class_engine,0
 txs_top,bench_quanta_4096_8192_1_per_class_bytes_per_kcycle,256000
-txs_top,bench_quanta_4096_8192_1_per_class_class_0_bytes,169216
+txs_top,bench_quanta_4096_8192_1_per_class_class_0_bytes,171264
 txs_top,bench_quanta_4096_8192_1_per_class_class_0_expected_permille,333
-txs_top,bench_quanta_4096_8192_1_per_class_class_0_share_permille,330
-txs_top,bench_quanta_4096_8192_1_per_class_class_1_bytes,342784
+txs_top,bench_quanta_4096_8192_1_per_class_class_0_share_permille,334
+txs_top,bench_quanta_4096_8192_1_per_class_class_1_bytes,340736
 txs_top,bench_quanta_4096_8192_1_per_class_class_1_expected_permille,666
-txs_top,bench_quanta_4096_8192_1_per_class_class_1_share_permille,669
-txs_top,bench_quanta_4096_8192_1_per_class_engine,0
+txs_top,bench_quanta_4096_8192_1_per_class_class_1_share_permille,665
+txs_top,bench_quanta_4096_8192_1_per_class_engine,1
 txs_top,bench_quanta_4096_8192_8_per_class_bytes_per_kcycle,256000
-txs_top,bench_quanta_4096_8192_8_per_class_class_0_bytes,171520
+txs_top,bench_quanta_4096_8192_8_per_class_class_0_bytes,172032
 txs_top,bench_quanta_4096_8192_8_per_class_class_0_expected_permille,333
-txs_top,bench_quanta_4096_8192_8_per_class_class_0_share_permille,335
-txs_top,bench_quanta_4096_8192_8_per_class_class_1_bytes,340480
+txs_top,bench_quanta_4096_8192_8_per_class_class_0_share_permille,336
+txs_top,bench_quanta_4096_8192_8_per_class_class_1_bytes,339968
 txs_top,bench_quanta_4096_8192_8_per_class_class_1_expected_permille,666
-txs_top,bench_quanta_4096_8192_8_per_class_class_1_share_permille,665
-txs_top,bench_quanta_4096_8192_8_per_class_engine,1
-txs_top,bench_rate_limited_engine_grants_per_kcycle,951
-txs_top,bench_rate_limited_full_destination_grants_per_kcycle,702
+txs_top,bench_quanta_4096_8192_8_per_class_class_1_share_permille,664
+txs_top,bench_quanta_4096_8192_8_per_class_engine,2
+txs_top,bench_rate_limited_engine_grants_per_kcycle,962
+txs_top,bench_rate_limited_full_destination_grants_per_kcycle,701
 txs_top,bench_rate_limited_marked_bound,445536
-txs_top,bench_rate_limited_marked_bytes,254976
+txs_top,bench_rate_limited_marked_bytes,266496
 txs_top,bench_rate_limited_reference_grants_per_kcycle,1000
 txs_top,bench_return_to_grant_fewest_cycles,7
 txs_top,bench_return_to_grant_most_cycles,7
-txs_top,bench_revisit_max_cycles,414
-txs_top,bench_short_queues_engine,2
+txs_top,bench_revisit_max_cycles,443
+txs_top,bench_short_queues_class_0_longest_idle_cycles,0
+txs_top,bench_short_queues_class_1_longest_idle_cycles,0
+txs_top,bench_short_queues_class_2_longest_idle_cycles,0
+txs_top,bench_short_queues_class_3_longest_idle_cycles,0
+txs_top,bench_short_queues_engine,1
 txs_top,bench_short_queues_grants_per_kcycle,1000
 txs_top,bench_short_queues_longest_idle_cycles,0
 txs_top,bench_short_queues_short_grants,36
 txs_top,bench_short_same_class_deep_bytes_left,727808
 txs_top,bench_short_same_class_deep_grants,1900
-txs_top,bench_short_same_class_engine,2
+txs_top,bench_short_same_class_engine,3
 txs_top,bench_short_same_class_fewest_grants_per_kcycle,1000
 txs_top,bench_short_same_class_longest_idle_cycles,0
 txs_top,bench_short_same_class_short_grants,100
@@ -494,12 +580,12 @@ txs_top,bench_trial_9_return_to_grant_cycles,7
 txs_top,bench_turn_256_every_20_class_0_bytes_left,57344
 txs_top,bench_turn_256_every_20_class_0_grants,949
 txs_top,bench_turn_256_every_20_class_1_grants,51
-txs_top,bench_turn_256_every_20_engine,3
+txs_top,bench_turn_256_every_20_engine,2
 txs_top,bench_turn_256_every_20_engine_grants_per_kcycle,1000
 txs_top,bench_turn_256_every_40_class_0_bytes_left,48640
 txs_top,bench_turn_256_every_40_class_0_grants,975
 txs_top,bench_turn_256_every_40_class_1_grants,25
-txs_top,bench_turn_256_every_40_engine,1
+txs_top,bench_turn_256_every_40_engine,0
 txs_top,bench_turn_256_every_40_engine_grants_per_kcycle,1000
 txs_top,bench_turn_512_every_20_class_0_bytes_left,75008
 txs_top,bench_turn_512_every_20_class_0_grants,898
@@ -509,17 +595,17 @@ txs_top,bench_turn_512_every_20_engine_grants_per_kcycle,1000
 txs_top,bench_window_end_ns,29927
 txs_top,bench_window_start_ns,25483
 txs_top,bench_writes_driven_in_apb_reset,4
-txs_top,cell_area_um2,2331.79
+txs_top,cell_area_um2,2307.11
 txs_top,core_area_um2,74995.8
 txs_top,die_area_um2,75582.7
 txs_top,die_width_over_height,2
 txs_top,excepted_endpoints,324
 txs_top,exceptions,9
-txs_top,hold_slack_ns,0.009606
+txs_top,hold_slack_ns,0.010133
 txs_top,max_delays_ns,1.111
 txs_top,period_ns,1.111
-txs_top,power_mw,17.7164
-txs_top,setup_slack_ns,0.000735
-txs_top,synth_cells,9525
+txs_top,power_mw,331.011
+txs_top,setup_slack_ns,0.014724
+txs_top,synth_cells,9568
 txs_top,timed_endpoints,8652
-txs_top,wire_length_um,219545
+txs_top,wire_length_um,209819
