@@ -208,3 +208,12 @@ passed in 910 s, beside the top's record sign-off at ``-j 3``. Both levels'
 final DEF equal by sha256 those of scheduler layout 3. The mutant runs were
 left out to keep the machine's memory for the record run, whose mutants
 check ran the same bench.
+
+A twentieth trial, on a fresh clone of commit ``1d444d6`` (the records of
+scheduler sign-off 3) with the locked limits beside it and an empty HOME,
+ran ``.ci/run`` whole. Its eleven other steps passed one after another, and
+the engine's mutant run passed in 1,563 s. The top's mutant run had not
+ended 54 minutes in, when the session was closed and the trial stopped, so
+this trial does not show CI's whole time or the top's mutant step on this
+commit; the top's record run caught 14 of 20 control mutants on the same
+bench.
