@@ -1136,6 +1136,33 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - ci_trials.rst
+   * - cases run seeds on a93919c
+     - both
+     - the bench's cases run at seeds 20 to 59 (bench of 547c8d1, cases run equal to d48876d's) from zero and from random start values, and seed 8 from the four sets of gatesim: small-grant case fails at 37 (zero) and 32, 37, 47 (random); seed 8 passes from all sets; the twelve runs pass from seeds 1, 2 and all ones
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_3.rst
+   * - forced mutant copies on d48876d
+     - top
+     - scratch builds forcing the signals of top control mutants 94, 98, 103, 106 and 110 in the lanes run from all-ones start values: 106 and 110 caught by the new cases, 94, 98 and 103 not; a case of interim settles in long turns beside a busy bank never reached mutant 94's state and was not kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_3.rst
+   * - CI trial 20
+     - both
+     - .ci/run whole on a fresh clone of 1d444d6 with an empty HOME: 12 steps passed, the engine's mutant run in 1,563 s; stopped at the session's close in the top's mutant run, 54 minutes in, with no verdict for that step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_trials.rst
 
 The routed pictures of the engine and the top with placed cells, the
 longest signal nets and a frame round each spare group are doc/txs_engine.png

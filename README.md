@@ -253,8 +253,10 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   against an aim of 20, and 40 minutes on the first scheduler repair (`runs/ci_trials.rst`, trials 7, 9, 10, 11, 12,
   14 and 16); the top's mutant run alone takes that long at the 3 cores that its memory allows. On the second repair
   `.ci/run` took 53 minutes on a clean clone of `cb69ac1` (trial 18, 13 of 13 steps). On the third, CI's eleven other
-  steps passed in 910 s on a clean clone of `0f93816` (trial 19); `.ci/run` was not run whole there, and its mutant
-  runs stand on the record runs of the same bench. The bench's twelve runs now take 46 to 48 s against 34 s, which
+  steps passed in 910 s on a clean clone of `0f93816` (trial 19). `.ci/run` whole on a clean clone of `1d444d6` (trial
+  20) passed its first twelve steps, the engine's mutant run among them (1,563 s), and was stopped in the top's mutant
+  run after 54 minutes, so no whole `.ci/run` has passed on this repair. The top's mutant step has no pending row and
+  passes only at 14 of 20 control mutants, as the record run on the same bench gave. The bench's twelve runs now take 46 to 48 s against 34 s, which
   sign-off notes as slowing gatesim and the mutant runs.
 - The top's control mutants caught 14 of 20 in scheduler sign-off 3, at the bar of 14 and without margin. The
   survivors are 94, 98, 101, 103, 105 and 110; four lie in the engine's scheduler (an interim settle's class register,
