@@ -14,6 +14,7 @@ module txs_eng_context #(
   input  logic [3:0]  write_sublinks,
   input  logic [24:0] write_amount,
   input  logic        write_eligible,
+  input  logic        write_steady,
 
   input  logic        pop,
   input  logic        requeue,
@@ -49,6 +50,7 @@ module txs_eng_context #(
   output logic [7:0]  second_slot,
   output logic [3:0]  second_sublinks,
   output logic        front_eligible,
+  output logic        front_visited,
   output logic [7:0]  front_slot,
   output logic [9:0]  front_dest,
   output logic [3:0]  front_sublinks,
@@ -95,7 +97,6 @@ module txs_eng_context #(
   logic [3:0]              rear_sublinks_next;
 
   logic [24:0]             front_base;
-  logic                    front_visited;
   logic                    front_hit;
   logic                    front_follow;
   logic                    write_follow;
@@ -194,16 +195,17 @@ module txs_eng_context #(
         entry_sublinks[e] <= write_sublinks;
         entry_amount[e]   <= write_amount;
         entry_eligible[e] <= write_follow;
-        entry_deep[e]     <= write_amount[24:13] != '0;
+        entry_deep[e]     <= write_amount[24:13] != '0 && write_steady && write_follow;
       end else if (remove && e < BEHIND - 1) begin
         entry_slot[e]     <= entry_slot[e + 1];
         entry_dest[e]     <= entry_dest[e + 1];
         entry_sublinks[e] <= entry_sublinks[e + 1];
         entry_amount[e]   <= entry_amount[e + 1];
         entry_eligible[e] <= entry_follow[e + 1];
-        entry_deep[e]     <= entry_deep[e + 1];
+        entry_deep[e]     <= entry_deep[e + 1] && entry_follow[e + 1];
       end else begin
         entry_eligible[e] <= entry_follow[e];
+        entry_deep[e]     <= entry_deep[e] && entry_follow[e];
       end
     end
   end
@@ -250,13 +252,16 @@ module txs_eng_context #(
 
   assign rear_free = !rear_valid;
 
-  // An entry fetched with 8,192 bytes or more (32 offers) whose slot is
-  // eligible can offer for as long as a removed queue takes to come back
-  // through its ring.
+  // An entry can offer for as long as a removed queue takes to come back
+  // through its ring only if it was fetched with 8,192 bytes or more (32
+  // offers), its slot is eligible and was not held by its rate lately, and
+  // one of its sublinks is available. The deep flag drops for good once the
+  // slot is seen ineligible.
   always_comb begin
     behind_deep = 1'b0;
     for (int e = 0; e < BEHIND; e++) begin
-      if (COUNT_W'(e) < count && entry_deep[e] && entry_eligible[e]) begin
+      if (COUNT_W'(e) < count && entry_deep[e] && entry_eligible[e]
+          && (entry_sublinks[e] & available) != 4'd0) begin
         behind_deep = 1'b1;
       end
     end

@@ -74,6 +74,7 @@ module txs_eng_sched #(
   localparam int VISIT_W   = $clog2(VISIT_DEPTH + 1);
   localparam int OUTCOME_W = $clog2(SETTLE_INTERVAL);
   localparam int KEEP_W    = $clog2(VISIT_DEPTH + 8);
+  localparam int HELD_DEPTH = 8;
 
   // ---------------------------------------------------------------------------
   // Declarations
@@ -107,6 +108,25 @@ module txs_eng_sched #(
   logic [1:0]                           track3_eligible;
   logic [1:0]                           track1_hit;
   logic [1:0]                           track2_hit;
+  logic [1:0]                           track2_steady;
+  logic [1:0]                           track3_steady;
+
+  logic [9:0]                           held_time;
+  logic                                 held_tick;
+  logic [1:0]                           held_mark;
+  logic [1:0][HELD_DEPTH-1:0]           held_valid;
+  logic [1:0][HELD_DEPTH-1:0]           held_old;
+  logic [1:0][HELD_DEPTH-1:0]           held_sure;
+  logic [1:0][HELD_DEPTH-1:0]           held_open;
+  logic [1:0][HELD_DEPTH-1:0][1:0]      held_young;
+  logic                                 held_step;
+  logic [1:0][HELD_DEPTH-1:0][7:0]      held_slot;
+  logic [1:0][HELD_DEPTH-1:0]           held_hit;
+  logic [1:0][HELD_DEPTH-1:0]           held_free;
+  logic [1:0][HELD_DEPTH-1:0]           held_write;
+  logic [1:0][2:0]                      held_victim;
+  logic [1:0]                           held_full;
+  logic [1:0]                           track1_held;
 
   logic [3:1]                           refresh_valid;
   logic [3:1][7:0]                      refresh_slot;
@@ -133,6 +153,7 @@ module txs_eng_sched #(
   logic [NUM_CLASSES-1:0][3:0]          context_sublinks;
   logic [NUM_CLASSES-1:0][24:0]         context_amount;
   logic [NUM_CLASSES-1:0]               context_eligible;
+  logic [NUM_CLASSES-1:0]               context_steady;
   logic [NUM_CLASSES-1:0]               context_pop;
   logic [NUM_CLASSES-1:0]               context_consume;
   logic [NUM_CLASSES-1:0]               context_drop;
@@ -148,6 +169,7 @@ module txs_eng_sched #(
   logic [NUM_CLASSES-1:0][7:0]          second_slot;
   logic [NUM_CLASSES-1:0][3:0]          second_sublinks;
   logic [NUM_CLASSES-1:0]               front_eligible;
+  logic [NUM_CLASSES-1:0]               front_visited;
   logic [NUM_CLASSES-1:0][7:0]          front_slot;
   logic [NUM_CLASSES-1:0][9:0]          front_dest;
   logic [NUM_CLASSES-1:0][3:0]          front_sublinks;
@@ -384,9 +406,11 @@ module txs_eng_sched #(
       track2_class[l]    <= track1_class[l];
       track2_slot[l]     <= track1_slot[l];
       track2_eligible[l] <= track1_hit[l] ? op_eligible[track1_slot[l][0]] : eligible[track1_slot[l]];
+      track2_steady[l]   <= !track1_held[l] && !(track1_hit[l] && !op_eligible[track1_slot[l][0]]);
       track3_class[l]    <= track2_class[l];
       track3_slot[l]     <= track2_slot[l];
       track3_eligible[l] <= track2_hit[l] ? op_eligible[track2_slot[l][0]] : track2_eligible[l];
+      track3_steady[l]   <= track2_steady[l] && !(track2_hit[l] && !op_eligible[track2_slot[l][0]]);
     end
   end
 
@@ -396,6 +420,123 @@ module txs_eng_sched #(
     for (int l = 0; l < 2; l++) begin
       track1_hit[l] = op_valid[track1_slot[l][0]] && op_slot[8*track1_slot[l][0] +: 8] == track1_slot[l];
       track2_hit[l] = op_valid[track2_slot[l][0]] && op_slot[8*track2_slot[l][0] +: 8] == track2_slot[l];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rate-held slots
+  // ---------------------------------------------------------------------------
+
+  // Slots that the rate lanes showed ineligible again at least 16 cycles
+  // into one ineligible spell, within the last 1,024 to 2,048 cycles, eight
+  // a lane. Such a slot refills slower than it can offer and may stop again
+  // after a short burst, so its context is not counted on to offer while
+  // another queue returns through its ring. A slot at the full rate is back
+  // within a few cycles and is not held. A full table replaces its entries
+  // in turn.
+  assign held_tick = held_time == '0;
+  assign held_step = held_time[3:0] == '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_time <= '0;
+    end else begin
+      held_time <= held_time + 10'd1;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      held_mark[l] = op_valid[l] && !op_eligible[l];
+      held_full[l] = 1'b1;
+      for (int i = 0; i < HELD_DEPTH; i++) begin
+        held_hit[l][i] = held_valid[l][i] && held_slot[l][i] == op_slot[8*l +: 8];
+      end
+      held_free[l] = '0;
+      for (int i = HELD_DEPTH - 1; i >= 0; i--) begin
+        if (!held_valid[l][i] || held_old[l][i]) begin
+          held_free[l]    = '0;
+          held_free[l][i] = 1'b1;
+          held_full[l]    = 1'b0;
+        end
+      end
+      for (int i = HELD_DEPTH - 1; i >= 0; i--) begin
+        if (!held_valid[l][i]) begin
+          held_free[l]    = '0;
+          held_free[l][i] = 1'b1;
+        end
+      end
+      if (held_full[l]) begin
+        held_free[l] = HELD_DEPTH'(1) << held_victim[l];
+      end
+      held_write[l] = '0;
+      if (held_mark[l]) begin
+        held_write[l] = (held_hit[l] != '0) ? held_hit[l] : held_free[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid  <= '0;
+      held_victim <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        for (int i = 0; i < HELD_DEPTH; i++) begin
+          if (held_write[l][i]) begin
+            held_valid[l][i] <= 1'b1;
+          end else if (held_tick && held_old[l][i]) begin
+            held_valid[l][i] <= 1'b0;
+          end
+        end
+        if (held_mark[l] && held_hit[l] == '0 && held_full[l]) begin
+          held_victim[l] <= held_victim[l] + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      for (int i = 0; i < HELD_DEPTH; i++) begin
+        if (held_write[l][i] && held_hit[l][i] && held_open[l][i]) begin
+          held_old[l][i]   <= 1'b0;
+          held_sure[l][i]  <= held_sure[l][i] || held_young[l][i] == 2'd0;
+          held_young[l][i] <= held_step ? held_young[l][i] >> 1 : held_young[l][i];
+        end else if (held_write[l][i] && held_hit[l][i]) begin
+          held_old[l][i]   <= 1'b0;
+          held_open[l][i]  <= 1'b1;
+          held_young[l][i] <= 2'b11;
+        end else if (held_write[l][i]) begin
+          held_slot[l][i]  <= op_slot[8*l +: 8];
+          held_old[l][i]   <= 1'b0;
+          held_sure[l][i]  <= 1'b0;
+          held_open[l][i]  <= 1'b1;
+          held_young[l][i] <= 2'b11;
+        end else begin
+          if (op_valid[l] && held_hit[l][i]) begin
+            held_open[l][i] <= 1'b0;
+          end
+          if (held_tick) begin
+            held_old[l][i] <= 1'b1;
+          end
+          if (held_step) begin
+            held_young[l][i] <= held_young[l][i] >> 1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      track1_held[t] = 1'b0;
+      for (int i = 0; i < HELD_DEPTH; i++) begin
+        if (held_valid[track1_slot[t][0]][i] && held_sure[track1_slot[t][0]][i]
+            && held_slot[track1_slot[t][0]][i] == track1_slot[t]) begin
+          track1_held[t] = 1'b1;
+        end
+      end
     end
   end
 
@@ -443,6 +584,7 @@ module txs_eng_sched #(
       context_sublinks[c] = result_sublinks[track3_slot[0][1:0]];
       context_amount[c]   = result_backlog[track3_slot[0][1:0]];
       context_eligible[c] = track3_eligible[0];
+      context_steady[c]   = track3_steady[0];
       for (int l = 0; l < 2; l++) begin
         if (track3_valid[l] && track3_class[l] == c[1:0]) begin
           context_write[c]    = 1'b1;
@@ -451,6 +593,7 @@ module txs_eng_sched #(
           context_sublinks[c] = result_sublinks[track3_slot[l][1:0]];
           context_amount[c]   = result_backlog[track3_slot[l][1:0]];
           context_eligible[c] = track3_eligible[l];
+          context_steady[c]   = track3_steady[l];
         end
       end
     end
@@ -487,6 +630,7 @@ module txs_eng_sched #(
       .write_sublinks (context_sublinks[c]),
       .write_amount   (context_amount[c]),
       .write_eligible (context_eligible[c]),
+      .write_steady   (context_steady[c]),
       .pop            (context_pop[c]),
       .requeue        (context_requeue[c]),
       .drop_second    (context_drop[c]),
@@ -518,6 +662,7 @@ module txs_eng_sched #(
       .second_slot    (second_slot[c]),
       .second_sublinks (second_sublinks[c]),
       .front_eligible (front_eligible[c]),
+      .front_visited  (front_visited[c]),
       .front_slot     (front_slot[c]),
       .front_dest     (front_dest[c]),
       .front_sublinks (front_sublinks[c]),
@@ -968,7 +1113,7 @@ module txs_eng_sched #(
                         ? second_valid[c] && front_rest[c] != 25'd0 && visit_eligible
                           && front_count[c] != 2'd3 && class_mask[c] != 4'd0
                           && (!second_visited[c] || keep_count[c] == '0)
-                        : front_valid[c] && keep_count[c] == '0 && !interim_valid;
+                        : front_valid[c] && (!front_visited[c] || keep_count[c] == '0) && !interim_valid;
       aside_eligible[c] = dispose_behind[c] ? second_eligible[c] : front_eligible[c];
       aside_blocked[c]  = dispose_behind[c] ? second_blocked[c] : front_eligible[c] && front_mask[c] == 4'd0;
       aside_sublinks[c] = dispose_behind[c] ? second_sublinks[c] : front_sublinks[c];
