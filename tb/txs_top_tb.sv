@@ -23,6 +23,7 @@ module txs_top_tb;
   localparam int  AMPLE_BUFFER       = 256;
   localparam int  NO_IDLE_PERMILLE   = 990;
   localparam int  NO_IDLE_GAP        = 1;
+  localparam int  DEEP_BEHIND_GAP    = 2;
   localparam int  RETURN_TO_GRANT    = 7;
   localparam int  SHARE_WINDOW       = 2000;
   localparam int  NEXT_QUEUE_WAIT    = 100;
@@ -3401,6 +3402,7 @@ module txs_top_tb;
     sched_short_queues();
     for (int c = 0; c < num_classes; c++) sched_short_queues_every(c);
     sched_deep_turns(num_classes - 1);
+    sched_deep_behind();
     report_misses();
   endtask
 
@@ -3993,6 +3995,183 @@ module txs_top_tb;
         miss($sformatf("slot %0d of engine %0d waited %0d cycles between grants beside deep slots of its class, expected at most 100",
                        23 + i % 3, i / 3, gap[i]));
     end
+  endtask
+
+  // A deep queue with a deep queue of its class behind it that cannot offer.
+  // Each case runs on its own engine, in a random class.
+  task sched_deep_behind();
+    int first = random_range(0, ENGINES - 1);
+    int counts [3] = '{1, 4, 8};
+
+    sched_deep_behind_blocked(first, random_range(0, num_classes - 1));
+    foreach (counts[i])
+      sched_deep_behind_limited((first + 1 + i) % ENGINES, random_range(0, num_classes - 1), counts[i]);
+  endtask
+
+  // Engine figures of a deep-behind case
+  function void deep_behind_checks(string name, int engine, int deep, int traffic_class, longint gap);
+    longint rate = per_kcycle(window_grants_engine[engine]);
+    figure($sformatf("%s_engine", name), engine);
+    figure($sformatf("%s_class", name), traffic_class);
+    figure($sformatf("%s_engine_grants", name), window_grants_engine[engine]);
+    figure($sformatf("%s_window_cycles", name), window_cycles());
+    figure($sformatf("%s_engine_grants_per_kcycle", name), rate);
+    figure($sformatf("%s_longest_idle_cycles", name), gap);
+    figure($sformatf("%s_deep_bytes_left", name), queues.waiting(deep, traffic_class));
+    if (queues.waiting(deep, traffic_class) == 0)
+      fail($sformatf("%s: the deep queue ran out of backlog, so the window does not measure a backlogged engine", name));
+    if (rate < NO_IDLE_PERMILLE)
+      miss($sformatf("%s: engine %0d class %0d took %0d grants per 1000 cycles with a deep queue backlogged with credit, expected at least %0d",
+                     name, engine, traffic_class, rate, NO_IDLE_PERMILLE));
+    if (gap > DEEP_BEHIND_GAP)
+      miss($sformatf("%s: engine %0d class %0d went %0d cycles without a grant with a deep queue backlogged with credit, expected at most %0d",
+                     name, engine, traffic_class, gap, DEEP_BEHIND_GAP));
+  endfunction
+
+  // Deep queue at slot 40, a deep queue at slot 41 allowed only sublink 3,
+  // on which the class has no credit, and 256 bytes every 20 cycles on
+  // average at slot 42, all of one class. The blocked queue is fetched
+  // behind the deep queue's visit again and again, and the deep queue alone
+  // keeps the engine backlogged with credit on sublinks 0 to 2.
+  task sched_deep_behind_blocked(int engine, int traffic_class);
+    string  name = "deep_behind_blocked";
+    int     warm = 400;
+    int     cycles = 1500;
+    int     deep;
+    int     blocked;
+    int     short_queue;
+    longint seen;
+    longint last;
+    longint gap = 0;
+
+    cycle_limit += 5000;
+    link_ample();
+    link_withhold[3][traffic_class] = 1;
+    sched_start();
+
+    deep        = destination_of(engine, 40);
+    blocked     = destination_of(engine, 41);
+    short_queue = destination_of(engine, 42);
+    table_stage(deep, 1, engine, 40, 4'hF);
+    table_stage(blocked, 1, engine, 41, 4'b1000);
+    table_stage(short_queue, 1, engine, 42, 4'hF);
+    table_flush();
+
+    for (int k = 0; k < 20; k++) enqueue_now(deep, traffic_class, 65280);
+    for (int k = 0; k < 4; k++) enqueue_now(blocked, traffic_class, 65280);
+    enq_destinations = '{short_queue};
+    enq_classes      = '{traffic_class};
+    enq_bytes_low    = 256;
+    enq_bytes_high   = 256;
+    enq_generate     = 1;
+    // Records arrive at random, one every 20 cycles on average. A fixed
+    // period locks the blocked queue's fetches to one phase of the short
+    // queue's visits, and at 20 cycles that phase never puts it behind them.
+    enq_interval     = 0;
+    enq_permille     = 50;
+    wait_cycles(warm);
+
+    window_begin();
+    seen = count_grants_engine[engine];
+    last = cycle;
+    repeat (cycles) begin
+      wait_cycles(1);
+      follow_engine_gap(engine, seen, last, gap);
+    end
+    deep_behind_checks(name, engine, deep, traffic_class, gap);
+    figure($sformatf("%s_short_grants", name), window_grants_destination[short_queue]);
+    figure($sformatf("%s_blocked_grants", name), window_grants_destination[blocked]);
+    if (window_grants_destination[short_queue] == 0)
+      fail($sformatf("%s: the short queue was never granted, so the window does not measure its visits", name));
+    traffic_stop();
+    enq_permille = 1000;
+    link_withhold[3][traffic_class] = 0;
+  endtask
+
+  // Unmarked deep queue at slot 50 beside `count` deep queues of its class
+  // at slots 51 and up, each cut to RATE_MIN by nine marks. Each time a
+  // marked slot's balance is back at 0 it is fetched behind the deep
+  // queue's visit as a deep, eligible context and offers one burst.
+  task sched_deep_behind_limited(int engine, int traffic_class, int count);
+    string  name = $sformatf("deep_behind_limited_%0d", count);
+    int     warm = 400;
+    int     cycles = 2000;
+    int     deep;
+    int     limited [$];
+    int     rate;
+    longint seen;
+    longint last;
+    longint gap = 0;
+    longint bytes;
+    longint bound;
+    longint expected;
+    longint most = 0;
+    longint fewest = -1;
+    rate_state_t starts [$];
+    txs_rate_envelope envelope;
+
+    cycle_limit += 7000;
+    link_ample();
+    sched_start();
+
+    deep = destination_of(engine, 50);
+    table_stage(deep, 1, engine, 50, 4'hF);
+    for (int k = 0; k < count; k++) begin
+      limited.push_back(destination_of(engine, 51 + k));
+      table_stage(limited[k], 1, engine, 51 + k, 4'hF);
+    end
+    table_flush();
+    set_engine_register(engine, ENG_MARK_GAIN, 0);
+    set_engine_register(engine, ENG_RATE_MIN, 64);
+    set_engine_register(engine, ENG_RECOVERY_PERIOD, 65535);
+    set_engine_register(engine, ENG_BUCKET, 1024);
+
+    // Unmerged marks. One epoch of the reset period can fall among them.
+    for (int k = 0; k < 9; k++) begin
+      foreach (limited[i]) mark_now(limited[i], traffic_class);
+      wait_cycles(40);
+    end
+    envelope = new(rate_params[engine]);
+    starts.push_back(rate_initial(rate_params[engine]));
+    envelope.burst(starts, 9, 1);
+    rate = envelope.highest;
+
+    for (int k = 0; k < 20; k++) enqueue_now(deep, traffic_class, 65280);
+    foreach (limited[i])
+      for (int k = 0; k < 4; k++) enqueue_now(limited[i], traffic_class, 65280);
+    wait_sources_empty();
+    wait_cycles(warm);
+
+    window_begin();
+    seen = count_grants_engine[engine];
+    last = cycle;
+    repeat (cycles) begin
+      wait_cycles(1);
+      follow_engine_gap(engine, seen, last, gap);
+    end
+    deep_behind_checks(name, engine, deep, traffic_class, gap);
+
+    expected = (longint'(rate) * window_cycles()) / 8;
+    // Bucket, a started visit and the offers in flight, plus the refill at the marked rate
+    bound = rate_window_bound(rate_params[engine], rate, int'(window_cycles()));
+    foreach (limited[i]) begin
+      bytes = window_bytes_destination[limited[i]];
+      if (bytes > most) most = bytes;
+      if (fewest < 0 || bytes < fewest) fewest = bytes;
+      if (queues.waiting(limited[i], traffic_class) == 0)
+        fail($sformatf("%s: the marked queue at slot %0d ran out of backlog, so the window does not measure its rate", name, 51 + i));
+      if (bytes > bound)
+        miss($sformatf("%s: slot %0d of engine %0d at rate %0d took %0d bytes in %0d cycles, expected at most %0d",
+                       name, 51 + i, engine, rate, bytes, window_cycles(), bound));
+      if (bytes < expected / 2)
+        miss($sformatf("%s: slot %0d of engine %0d at rate %0d took %0d bytes in %0d cycles, expected at least half of %0d",
+                       name, 51 + i, engine, rate, bytes, window_cycles(), expected));
+    end
+    figure($sformatf("%s_marked_rate", name), rate);
+    figure($sformatf("%s_marked_most_bytes", name), most);
+    figure($sformatf("%s_marked_fewest_bytes", name), fewest);
+    figure($sformatf("%s_marked_bound", name), bound);
+    figure($sformatf("%s_deep_grants", name), window_grants_destination[deep]);
   endtask
 
   // Slot 22 at RATE_MIN in class 0 beside unmarked slot 23 in class 1.
