@@ -252,11 +252,7 @@ module txs_eng_context #(
 
   assign rear_free = !rear_valid;
 
-  // An entry can offer for as long as a removed queue takes to come back
-  // through its ring only if it was fetched with 8,192 bytes or more (32
-  // offers), its slot is eligible and was not held by its rate lately, and
-  // one of its sublinks is available. The deep flag drops for good once the
-  // slot is seen ineligible.
+  // Entries that can cover a removed queue's return through its ring
   always_comb begin
     behind_deep = 1'b0;
     for (int e = 0; e < BEHIND; e++) begin

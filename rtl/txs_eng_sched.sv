@@ -427,13 +427,10 @@ module txs_eng_sched #(
   // Rate-held slots
   // ---------------------------------------------------------------------------
 
-  // Slots that the rate lanes showed ineligible again at least 16 cycles
-  // into one ineligible spell, within the last 1,024 to 2,048 cycles, eight
-  // a lane. Such a slot refills slower than it can offer and may stop again
-  // after a short burst, so its context is not counted on to offer while
-  // another queue returns through its ring. A slot at the full rate is back
-  // within a few cycles and is not held. A full table replaces its entries
-  // in turn.
+  // A slot that the lanes show ineligible again 16 cycles or more into one
+  // ineligible spell refills slower than it offers, so its context is not
+  // counted on to cover a removed queue. Entries age out after 1,024 to
+  // 2,048 cycles, and a full table replaces them in turn.
   assign held_tick = held_time == '0;
   assign held_step = held_time[3:0] == '0;
 
@@ -718,17 +715,9 @@ module txs_eng_sched #(
   assign offer_bytes    = front_bytes[chosen];
 
   // Each class works out its offer as if it were chosen, so the choice only
-  // selects. A visit goes on past four offers while no other queue of its
-  // class is ready, and past its turn while no other class is ready, so a
-  // lone queue is offered every cycle. A visit that ends at its class's turn
-  // end keeps its queue at the front, with its offers counted on, so the
-  // class stays ready for its next turn. A visit that ends at its fourth
-  // offer pops the front while a deep eligible context waits behind it,
-  // which offers while the queue returns through its ring, so the queues of
-  // a class take turns in ring order. Otherwise it moves its context to the
-  // tail of the buffer, so that the queue is offered again without a fetch
-  // and the engine does not idle while it returns, unless the one rear
-  // context is taken. Every other end pops the front.
+  // selects. A fourth-offer end pops the front only while a deep context
+  // behind it can cover the queue's return through its ring, and otherwise
+  // moves the front to the rear context when that is free.
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       class_mask[c]  = front_sublinks[c] & class_avail[c];
