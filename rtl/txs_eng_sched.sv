@@ -427,9 +427,9 @@ module txs_eng_sched #(
   // Rate-held slots
   // ---------------------------------------------------------------------------
 
-  // A slot that the lanes show ineligible again 16 cycles or more into one
-  // ineligible spell refills slower than it offers, so its context is not
-  // counted on to cover a removed queue. Entries age out after 1,024 to
+  // A slot whose ineligible spell lasts 16 cycles or more, as the lanes'
+  // results for it show, refills slower than it offers, so its context is
+  // not counted on to cover a removed queue. Entries age out after 1,024 to
   // 2,048 cycles, and a full table replaces them in turn.
   assign held_tick = held_time == '0;
   assign held_step = held_time[3:0] == '0;
@@ -513,6 +513,7 @@ module txs_eng_sched #(
         end else begin
           if (op_valid[l] && held_hit[l][i]) begin
             held_open[l][i] <= 1'b0;
+            held_sure[l][i] <= held_sure[l][i] || (held_open[l][i] && held_young[l][i] == 2'd0);
           end
           if (held_tick) begin
             held_old[l][i] <= 1'b1;
