@@ -27,6 +27,7 @@ module txs_top_tb;
   localparam int  RETURN_TO_GRANT    = 7;
   localparam int  SHARE_WINDOW       = 2000;
   localparam int  NEXT_QUEUE_WAIT    = 100;
+  localparam int  CLASS_CONTEXTS     = 7;
 
   // ---------------------------------------------------------------------------
   // Clocks, resets and ports
@@ -3403,6 +3404,8 @@ module txs_top_tb;
     for (int c = 0; c < num_classes; c++) sched_short_queues_every(c);
     sched_deep_turns(num_classes - 1);
     sched_deep_behind();
+    sched_kept_without_credit();
+    sched_rear_context();
     report_misses();
   endtask
 
@@ -4262,6 +4265,161 @@ module txs_top_tb;
       miss($sformatf("slot 23 of engine %0d took %0d grants per 1000 cycles beside the marked slot's %0d, expected at least %0d in all",
                      engine, others, per_kcycle(window_grants_destination[limited]), FULL_RATE_PERMILLE));
     report_misses();
+  endtask
+
+  // Class 0 of one engine holds a queue allowed only sublink 3, where class 0
+  // has no credit but the case's own returns, and a queue on sublinks 0 to 2.
+  // Class 1 holds one deep queue. With a class-0 quantum of one offer, every
+  // class-0 offer ends its turn, so the sublink-3 queue keeps its context at
+  // the front while the two grants of each 8-flit return take its credit.
+  task sched_kept_without_credit();
+    int     trials = 6;
+    int     trial_cycles = 300;
+    int     round = 1 + 4096 / GRANT_BYTES_MAX;
+    int     engine;
+    int     first_slot;
+    int     blocked;
+    int     other;
+    int     deep;
+    int     bound;
+    longint seen;
+    longint last;
+    longint earlier;
+    longint gap = 0;
+
+    cycle_limit += trials * trial_cycles + 4000;
+    link_ample();
+    link_withhold[3][0] = 1;
+    sched_start();
+
+    engine     = random_range(0, ENGINES - 1);
+    first_slot = random_range(0, SLOTS - 3);
+    blocked    = destination_of(engine, first_slot);
+    other      = destination_of(engine, first_slot + 1);
+    deep       = destination_of(engine, first_slot + 2);
+    table_stage(blocked, 1, engine, first_slot, 4'b1000);
+    table_stage(other, 1, engine, first_slot + 1, 4'b0111);
+    table_stage(deep, 1, engine, first_slot + 2, 4'hF);
+    table_flush();
+    set_engine_register(engine, ENG_QUANTUM, GRANT_BYTES_MAX);
+    set_engine_register(engine, ENG_QUANTUM + 8'd4, 4096);
+
+    for (int k = 0; k < 2; k++) enqueue_now(other, 0, 65280);
+    for (int k = 0; k < 2; k++) enqueue_now(blocked, 0, 65280);
+    for (int k = 0; k < 8; k++) enqueue_now(deep, 1, 65280);
+    wait_sources_empty();
+    wait_cycles(200);
+
+    window_begin();
+    seen = window_grants_destination[other];
+    last = cycle;
+    for (int t = 0; t < trials; t++) begin
+      earlier = window_grants_destination[blocked];
+      repeat (2) raw_returns[3].push_back('{0, 4, 0, 1'b0});
+      repeat (trial_cycles) begin
+        wait_cycles(1);
+        if (window_grants_destination[other] != seen) begin
+          seen = window_grants_destination[other];
+          last = cycle;
+        end
+        if (cycle - last > gap) gap = cycle - last;
+      end
+      if (window_grants_destination[blocked] - earlier != 2)
+        fail($sformatf("kept_without_credit: the sublink-3 queue took %0d grants on 8 returned flits in trial %0d, so the trial leaves no kept front without credit",
+                       window_grants_destination[blocked] - earlier, t));
+    end
+
+    // Two rounds for the kept offers, then the other queue in the next, as the kept front leaves once its settle issues
+    bound = 3 * round;
+    figure("kept_without_credit_engine", engine);
+    figure("kept_without_credit_sublink_3_grants", window_grants_destination[blocked]);
+    figure("kept_without_credit_other_grants", window_grants_destination[other]);
+    figure("kept_without_credit_deep_grants", window_grants_destination[deep]);
+    figure("kept_without_credit_other_longest_wait_cycles", gap);
+    figure("kept_without_credit_other_wait_bound", bound);
+    if (queues.waiting(other, 0) == 0 || queues.waiting(deep, 1) == 0)
+      fail("kept_without_credit: a queue on sublinks 0 to 2 ran out of backlog, so the window does not measure the wait");
+    if (gap > bound)
+      miss($sformatf("kept_without_credit: class-0 queue on sublinks 0 to 2 of engine %0d waited %0d cycles between grants beside a kept front without credit, expected at most %0d",
+                     engine, gap, bound));
+    link_withhold[3][0] = 0;
+    drain(20000);
+    check_registers();
+  endtask
+
+  // A deep class-1 queue beside 768-byte class-1 records on 32 other slots
+  // of its engine. A record goes to an idle slot whenever fewer than 24
+  // of them hold backlog, so fetches land all the time and no short queue
+  // grows deep. At each fourth offer the deep queue's context is moved
+  // behind the contexts then in the buffer.
+  task sched_rear_context();
+    int     busy = 24;
+    int     warm = 300;
+    int     cycles = 1500;
+    int     engine;
+    int     deep;
+    int     bound;
+    int     shorts [$];
+    longint seen;
+    longint last;
+    longint gap = 0;
+    longint short_grants = 0;
+
+    cycle_limit += warm + cycles + 4000;
+    link_ample();
+    sched_start();
+
+    engine = random_range(0, ENGINES - 1);
+    deep   = destination_of(engine, 100);
+    table_stage(deep, 1, engine, 100, 4'hF);
+    for (int slot = 101; slot < 133; slot++) begin
+      table_stage(destination_of(engine, slot), 1, engine, slot, 4'hF);
+      shorts.push_back(destination_of(engine, slot));
+    end
+    table_flush();
+    for (int k = 0; k < 8; k++) enqueue_now(deep, 1, 65280);
+    wait_sources_empty();
+
+    for (int k = 1; k <= warm + cycles; k++) begin
+      wait_cycles(1);
+      if (enq_fifo.size() == 0 && !enq_presenting) begin
+        int idle [$];
+        foreach (shorts[i])
+          if (queues.waiting(shorts[i], 1) == 0) idle.push_back(shorts[i]);
+        if (shorts.size() - idle.size() < busy) enqueue_now(idle[random_range(0, idle.size() - 1)], 1, 768);
+      end
+      if (k == warm) begin
+        window_begin();
+        seen = window_grants_destination[deep];
+        last = cycle;
+      end
+      else if (k > warm) begin
+        if (window_grants_destination[deep] != seen) begin
+          seen = window_grants_destination[deep];
+          last = cycle;
+        end
+        if (cycle - last > gap) gap = cycle - last;
+      end
+    end
+    foreach (shorts[i]) short_grants += window_grants_destination[shorts[i]];
+
+    // At most six other contexts, four offers each, go ahead of the moved one, so its grants are at most 25 cycles apart
+    bound = (CLASS_CONTEXTS - 1) * 4 + 1;
+    figure("rear_context_engine", engine);
+    figure("rear_context_engine_grants_per_kcycle", per_kcycle(window_grants_engine[engine]));
+    figure("rear_context_deep_grants", window_grants_destination[deep]);
+    figure("rear_context_short_grants", short_grants);
+    figure("rear_context_deep_longest_wait_cycles", gap);
+    figure("rear_context_deep_wait_bound", bound);
+    if (queues.waiting(deep, 1) == 0)
+      fail("rear_context: the deep queue ran out of backlog, so the window does not measure its waits");
+    if (short_grants == 0)
+      fail("rear_context: no short queue was granted, so the window does not measure the deep queue's moves");
+    if (gap > bound)
+      miss($sformatf("rear_context: class-1 deep queue of engine %0d waited %0d cycles between grants beside short queues of its class, expected at most %0d",
+                     engine, gap, bound));
+    drain(20000);
+    check_registers();
   endtask
 
   endclass
