@@ -507,9 +507,10 @@ queue is offered every cycle. A visit that ends at its class's turn end
 keeps its context at the front with the remaining bytes, so its class stays
 ready and the visit goes on at the class's next turn. A visit that ends at
 its fourth offer removes its context while a deep context waits behind it
-in its class's buffer (fetched with 8,192 bytes or more, 32 offers, and its
-slot eligible): that context offers while the queue returns through its
-ring, and the queues of the class take turns in ring order. Otherwise the
+in its class's buffer. A deep context was fetched with 8,192 bytes or more
+(32 offers), its slot is eligible and not rate-held, and one of its sublinks
+is available. That context offers while the queue returns through its ring,
+and the queues of the class take turns in ring order. Otherwise the
 visit moves its context, with the remaining bytes, behind the contexts then
 in the buffer, so the queue is offered again without a FETCH and the engine
 goes on offering while the short queues ahead of it end. A class holds one
@@ -518,6 +519,19 @@ removes the context instead. The granted bytes of a kept or moved context
 are settled as an interim settle. Every other end removes the context, and
 the queue returns to its ring through its settle, or directly when nothing
 was granted.
+
+A slot is rate-held for 1,024 to 2,048 cycles after an ineligible spell of
+16 cycles or more, from its first ineligible result to a later result of the
+rate lanes for it. Such a slot refills slower than it offers and can stop
+after one burst. A slot at the full rate that falls below zero is eligible
+again within a few cycles and is not held. The scheduler holds eight slots a
+lane and, when they are all taken, replaces them in turn. A context's deep
+mark is dropped for good once its slot is seen ineligible. The scheduler
+sees each slot's eligibility but not its rate, so a context can still stop
+while the removed queue returns, and leave the class without an offer until
+the queue is fetched again: one that loses its sublinks' credit, one whose
+slot is marked meanwhile, and the first burst of a slot whose rate was cut
+before it was ever ineligible.
 
 A settle that leaves its queue in a context reads the queue's backlog back
 at the bank's update stage, as a FETCH does. What the backlog exceeds the
@@ -990,28 +1004,27 @@ width                              the top's 388.8 um less its margins
 area                               12,125 um2, against 13,600 um2 at most
                                    (the goal set by six bump rows with
                                    release 1.0's strips)
-utilization                        7,339 um2 of synthesized cells with their
+utilization                        7,551 um2 of synthesized cells with their
                                    scan flops over 9,168 um2 of rows beside
-                                   the columns: 80.0% at the floorplan; 84.1%
+                                   the columns: 82.3% at the floorplan; 86.2%
                                    in the final layout, clock tree and
-                                   repairs included (scheduler sign-off 3).
-                                   The floorplan check holds the final
-                                   layout to 78% to 90%, the start less 2%
-                                   to the start plus 10% for scan and
-                                   repair. Release 1.1's netlist started at
-                                   72.4% (76.0% final), held to 70% to 82%.
+                                   repairs included (scheduler sign-off 4),
+                                   and 87.9% by the floorplan check's count.
+                                   The check holds the final layout to 78%
+                                   to 90%, set from a start of 80%.
 height over width                  2.12
 =================================  =============================================
 
-The figure of 72% stands because the trial outlines of the run record "Area
+The outline stands because the trial outlines of the run record "Area
 recovery, outline trials" placed and routed globally without overflow, with
 setup met at SS at placement and on global routes, from 63% to 84% at the
-floorplan (up to 89% of the rows at global routing), and the outline of 72%
-closed through detailed routing with setup 31.7 ps and hold 9.4 ps to spare
-in the router's own timing. A smaller engine gains the die nothing: the next
-step down is five bump rows (162.0 um), which would leave at most 23.7 um
-for both strips beside engines at least 137.2 um high, about 89% full at the
-floorplan; such an engine (trial F) missed setup at placement and its
+floorplan (up to 89% of the rows at global routing), and this outline, at
+72% with release 1.1's netlist, closed through detailed routing with setup
+31.7 ps and hold 9.4 ps to spare in the router's own timing. A smaller
+engine gains the die nothing: the next step down is five bump rows (162.0
+um), which would leave at most 23.7 um for both strips beside engines at
+least 137.2 um high, about 89% full at the floorplan; such an engine (trial
+F) missed setup at placement and its
 detailed placement failed after the tree. Padding of one site beside each
 scan flop and each cell of four or more inputs takes part of the rows left
 free. Routing on M6 over the engines loses every fifth track to the product
