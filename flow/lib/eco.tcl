@@ -126,6 +126,13 @@ if {$repair} {
   set touched {}
 }
 
+# Trunk steps off the trunk layers
+lassign [split $signal_layers -] bottom_layer top_layer
+set trunk_rounds [reroute_trunk_steps $trunks $trunk_layers 3 [list \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -first_nets $trunks \
+  -output_drc [file join $reports 5_3_eco_trunk_drc.rpt] -droute_time_limit $route_time_limit_s -verbose 1]]
+puts "trunk steps rerouted in $trunk_rounds rounds"
+
 # ---------------------------------------------------------------------------
 # Checks and the record of changes
 # ---------------------------------------------------------------------------

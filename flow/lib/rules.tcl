@@ -125,3 +125,89 @@ proc apply_product_rules {} {
   apply_padding
   apply_routing_layers
 }
+
+# ---------------------------------------------------------------------------
+# Trunk steps off the trunk layers
+# ---------------------------------------------------------------------------
+
+# The detailed router may step a trunk net between two of its tracks on a
+# layer below the trunk's, away from any pin. Wire below the trunk layers
+# counts as a pin's landing only within two row heights of one of the net's
+# own pins, as the rules report counts it.
+proc trunk_steps {names layers} {
+  lassign [split $layers -] low_name high_name
+  set low [[routing_layer $low_name] getRoutingLevel]
+  set high [[routing_layer $high_name] getRoutingLevel]
+  set reach [expr {2 * [[[lindex [[block] getRows] 0] getSite] getHeight]}]
+  set steps {}
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set level [$layer getRoutingLevel]
+      if {$level >= $low && $level <= $high} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      set nearest ""
+      foreach pin [concat [$net getITerms] [$net getBTerms]] {
+        set box [$pin getBBox]
+        set dx [expr {max(0, [$box xMin] - $x1, $x0 - [$box xMax])}]
+        set dy [expr {max(0, [$box yMin] - $y1, $y0 - [$box yMax])}]
+        set distance [expr {max($dx, $dy)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$level > $high || $nearest eq "" || $nearest > $reach} {
+        lappend steps [list $net $layer $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  return $steps
+}
+
+# Each step is blocked where it lies and its net routed again, until no
+# step is left or the rounds run out.
+proc reroute_trunk_steps {names layers rounds route_arguments} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set steps [trunk_steps $names $layers]
+    if {$steps eq {}} {
+      return [expr {$round - 1}]
+    }
+    global_route -start_incremental
+    set blockages {}
+    set nets {}
+    foreach step $steps {
+      lassign $step net layer x0 y0 x1 y1
+      lappend blockages [odb::dbObstruction_create [block] $layer $x0 $y0 $x1 $y1]
+      dict set nets [$net getName] $net
+    }
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    puts "trunk steps, round $round: [llength $steps] segments on [dict size $nets] nets blocked and routed again"
+    detailed_route {*}$route_arguments
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
+  }
+  set steps [trunk_steps $names $layers]
+  if {$steps ne {}} {
+    error "[llength $steps] trunk segments still off [join $layers] after $rounds rounds"
+  }
+  return $rounds
+}
