@@ -1163,10 +1163,118 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - ci_trials.rst
+   * - lanes run on copies of 4ad29fe without each part
+     - engine
+     - scratch builds of the bench of 42934c7 on RTL copies with one part of the repair taken out each: without the sublink condition 951 grants a kcycle and a pause of 19 cycles (blocked case); without the rate-held table 981, 964 and 937 with pauses of 8 (one, four, eight held queues); without the fresh-front disposal 981 and 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_4.rst
+   * - scheduler layout 4, first
+     - both
+     - both levels laid out from 881f7e2; router's report
+     - +23.7 / 0 engine, +23.7 / 0 top
+     - +8.2 engine, +9.3 top
+     - 0
+     - 0
+     - 12,125 and 75,583 um2
+     - scheduler_repair_4.rst
+   * - engine sign-off on scheduler layout 4, first
+     - engine
+     - sign-off with --record on the first layout and the bench of 42934c7: SIGNOFF PASS, 28 checks passed; mutants 27 of 30 and 16 of 20; drop 0.84% VDD, 0.82% VSS; 78.36 mW; the top's run beside it was stopped by hand in its mutant step when the RTL changed again (86245b9)
+     - +34.3 / 0
+     - +6.5
+     - 0
+     - 0
+     - 12,125 um2
+     - scheduler_repair_4.rst
+   * - own checks on scheduler layout 4, first
+     - both
+     - make own-checks FLAT_SIGNOFF=build/so18r: 11 of 13 pass, cell mix (FAIL, 228,131) and one-bank (FAIL, 726 to 728) as listed; flat timing on sign-off's extraction +21.6 / +3.4 ps, skew 70.7 / 53.3 ps; floorplan checks 20 of 20 and 25 of 25; make equiv-engine equiv-top passed
+     - +21.6 / 0 flat
+     - +3.4 flat
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_4.rst
+   * - cases run at 40 seeds on 4ad29fe and 86245b9
+     - both
+     - the bench's cases run at seeds 20 to 59 from zero and from random start values: small-grant case fails at 29, 58 (zero) and 27, 39, 56 (random) on both RTLs, with the same figures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cases_seeds_4.rst
+   * - lanes run at 40 seeds on 881f7e2 and 86245b9
+     - both
+     - the bench's lanes run (bench of 49af919) at seeds 20 to 59: 17 fail with one pause of 8 cycles (eight rate-held queues) on 881f7e2, all 40 pass on 86245b9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lanes_seeds_1.rst
+   * - scheduler layout 4, before the trunk repair
+     - both
+     - both levels laid out from 86245b9 and 49af919; router's report; the top's rules report fails on 3 trunk segments (0.3 um) on M5
+     - +30.9 / 0 engine, +8.2 / 0 top
+     - +9.0 engine, +10.3 top
+     - 0
+     - 0
+     - 12,125 and 75,583 um2
+     - scheduler_repair_4.rst
+   * - sign-off timing of scheduler layout 4
+     - top
+     - signoff --only parasitics,slack,corners: PARTIAL at +27.2 / +9.6 ps (input credit_flits[7] to u_credit.return_flits[7])
+     - +27.2
+     - +9.6
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_4.rst
+   * - scheduler layout 4
+     - both
+     - both levels laid out from abc4f4f, whose ECO stage routed the top's trunk step again in one round; the engine's final files equal the build before by sha256; router's report
+     - +30.9 / 0 engine, +8.2 / 0 top
+     - +9.0 engine, +10.3 top
+     - 0
+     - 0
+     - 12,125 and 75,583 um2
+     - scheduler_repair_4.rst
+   * - scheduler sign-off 4, engine
+     - engine
+     - sign-off with --record on scheduler layout 4 and the bench of 49af919: SIGNOFF PASS, 28 checks passed; mutants 28 of 30 and 17 of 20; drop 0.75% VDD, 0.76% VSS; 78.53 mW
+     - +41.7 / 0
+     - +8.6
+     - 0
+     - 0
+     - 12,125 um2
+     - scheduler_repair_4.rst
+   * - scheduler sign-off 4, top
+     - top
+     - sign-off with --record on scheduler layout 4 and the bench of 49af919, beside the engine's run: SIGNOFF PASS, 29 checks passed; levels read the engine's PASS; mutants 27 of 30 and 14 of 20; drop 1.46% VDD, 1.31% VSS; 331.82 mW
+     - +27.2 / 0
+     - +9.6
+     - 0
+     - 0
+     - 75,583 um2
+     - scheduler_repair_4.rst
+   * - own checks on scheduler layout 4
+     - both
+     - make own-checks FLAT_SIGNOFF=build/so19r: 11 of 13 pass, cell mix (FAIL, 227,399) and one-bank (FAIL, 726 to 728) as listed; flat timing on sign-off's extraction +31.9 / +8.6 ps, skew 51.0 / 45.0 ps; on the router's SPEF +25.7 / +9.0 ps; floorplan checks 20 of 20 and 25 of 25; make equiv-engine equiv-top passed
+     - +31.9 / 0 flat
+     - +8.6 flat
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_4.rst
 
 The routed pictures of the engine and the top with placed cells, the
 longest signal nets and a frame round each spare group are doc/txs_engine.png
-and doc/txs_top.png (the view-pictures scripts on scheduler layout 3);
+and doc/txs_top.png (the view-pictures scripts on scheduler layout 4);
 txs_engine.png here shows the engine's clock nets at engine
 sign-off 3. Short sign-off excerpts (the --release runs of release 1.0) are
 txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt, those of
@@ -1179,4 +1287,6 @@ are scheduler_signoff_2_engine_excerpt.txt and
 scheduler_signoff_2_top_excerpt.txt (the latter with the top's power and
 ir run and its levels run beside the engine's run), and those of scheduler
 sign-off 3 are scheduler_signoff_3_engine_excerpt.txt and
-scheduler_signoff_3_top_excerpt.txt.
+scheduler_signoff_3_top_excerpt.txt, and those of scheduler sign-off 4 are
+scheduler_signoff_4_engine_excerpt.txt and
+scheduler_signoff_4_top_excerpt.txt.

@@ -217,3 +217,7 @@ ended 54 minutes in, when the session was closed and the trial stopped, so
 this trial does not show CI's whole time or the top's mutant step on this
 commit; the top's record run caught 14 of 20 control mutants on the same
 bench.
+
+The project's CI run of commit ``1f33939`` (the records of trial 20 and of
+the seed runs, on the RTL, flow and bench of ``d48876d``) ran ``.ci/run``
+whole, both mutant steps included, and passed in 3,928 s (65 min 28 s).

@@ -31,42 +31,87 @@ txs_engine,bench_cut_by_core_reset_completed_after_reset_fell,30
 txs_engine,bench_cut_by_core_reset_pslverr,29
 txs_engine,bench_cut_slots_after_reset_drain_cycles,288
 txs_engine,bench_cycles,33917
+txs_engine,bench_deep_behind_blocked_blocked_grants,0
+txs_engine,bench_deep_behind_blocked_class,2
+txs_engine,bench_deep_behind_blocked_deep_bytes_left,847616
+txs_engine,bench_deep_behind_blocked_engine,0
+txs_engine,bench_deep_behind_blocked_engine_grants,1496
+txs_engine,bench_deep_behind_blocked_engine_grants_per_kcycle,997
+txs_engine,bench_deep_behind_blocked_longest_idle_cycles,1
+txs_engine,bench_deep_behind_blocked_short_grants,62
+txs_engine,bench_deep_behind_blocked_window_cycles,1500
+txs_engine,bench_deep_behind_limited_1_class,0
+txs_engine,bench_deep_behind_limited_1_deep_bytes_left,712704
+txs_engine,bench_deep_behind_limited_1_deep_grants,1936
+txs_engine,bench_deep_behind_limited_1_engine,1
+txs_engine,bench_deep_behind_limited_1_engine_grants,2000
+txs_engine,bench_deep_behind_limited_1_engine_grants_per_kcycle,1000
+txs_engine,bench_deep_behind_limited_1_longest_idle_cycles,0
+txs_engine,bench_deep_behind_limited_1_marked_bound,19072
+txs_engine,bench_deep_behind_limited_1_marked_fewest_bytes,16384
+txs_engine,bench_deep_behind_limited_1_marked_most_bytes,16384
+txs_engine,bench_deep_behind_limited_1_marked_rate,64
+txs_engine,bench_deep_behind_limited_1_window_cycles,2000
+txs_engine,bench_deep_behind_limited_4_class,2
+txs_engine,bench_deep_behind_limited_4_deep_bytes_left,759808
+txs_engine,bench_deep_behind_limited_4_deep_grants,1772
+txs_engine,bench_deep_behind_limited_4_engine,2
+txs_engine,bench_deep_behind_limited_4_engine_grants,2000
+txs_engine,bench_deep_behind_limited_4_engine_grants_per_kcycle,1000
+txs_engine,bench_deep_behind_limited_4_longest_idle_cycles,0
+txs_engine,bench_deep_behind_limited_4_marked_bound,19072
+txs_engine,bench_deep_behind_limited_4_marked_fewest_bytes,12288
+txs_engine,bench_deep_behind_limited_4_marked_most_bytes,16384
+txs_engine,bench_deep_behind_limited_4_marked_rate,64
+txs_engine,bench_deep_behind_limited_4_window_cycles,2000
+txs_engine,bench_deep_behind_limited_8_class,3
+txs_engine,bench_deep_behind_limited_8_deep_bytes_left,831488
+txs_engine,bench_deep_behind_limited_8_deep_grants,1544
+txs_engine,bench_deep_behind_limited_8_engine,3
+txs_engine,bench_deep_behind_limited_8_engine_grants,2000
+txs_engine,bench_deep_behind_limited_8_engine_grants_per_kcycle,1000
+txs_engine,bench_deep_behind_limited_8_longest_idle_cycles,0
+txs_engine,bench_deep_behind_limited_8_marked_bound,19072
+txs_engine,bench_deep_behind_limited_8_marked_fewest_bytes,12288
+txs_engine,bench_deep_behind_limited_8_marked_most_bytes,16384
+txs_engine,bench_deep_behind_limited_8_marked_rate,64
+txs_engine,bench_deep_behind_limited_8_window_cycles,2000
 txs_engine,bench_deep_turns_engine_0_grants_per_kcycle,1000
 txs_engine,bench_deep_turns_engine_0_marked_bound,26560
-txs_engine,bench_deep_turns_engine_0_marked_bytes,22016
-txs_engine,bench_deep_turns_engine_0_slot_23_grants,962
-txs_engine,bench_deep_turns_engine_0_slot_23_longest_wait_cycles,24
-txs_engine,bench_deep_turns_engine_0_slot_24_grants,976
+txs_engine,bench_deep_turns_engine_0_marked_bytes,19456
+txs_engine,bench_deep_turns_engine_0_slot_23_grants,972
+txs_engine,bench_deep_turns_engine_0_slot_23_longest_wait_cycles,28
+txs_engine,bench_deep_turns_engine_0_slot_24_grants,984
 txs_engine,bench_deep_turns_engine_0_slot_24_longest_wait_cycles,24
-txs_engine,bench_deep_turns_engine_0_slot_25_grants,976
-txs_engine,bench_deep_turns_engine_0_slot_25_longest_wait_cycles,24
+txs_engine,bench_deep_turns_engine_0_slot_25_grants,968
+txs_engine,bench_deep_turns_engine_0_slot_25_longest_wait_cycles,28
 txs_engine,bench_deep_turns_engine_1_grants_per_kcycle,1000
 txs_engine,bench_deep_turns_engine_1_marked_bound,26560
-txs_engine,bench_deep_turns_engine_1_marked_bytes,20992
-txs_engine,bench_deep_turns_engine_1_slot_23_grants,974
-txs_engine,bench_deep_turns_engine_1_slot_23_longest_wait_cycles,24
-txs_engine,bench_deep_turns_engine_1_slot_24_grants,980
-txs_engine,bench_deep_turns_engine_1_slot_24_longest_wait_cycles,24
-txs_engine,bench_deep_turns_engine_1_slot_25_grants,964
+txs_engine,bench_deep_turns_engine_1_marked_bytes,18432
+txs_engine,bench_deep_turns_engine_1_slot_23_grants,984
+txs_engine,bench_deep_turns_engine_1_slot_23_longest_wait_cycles,28
+txs_engine,bench_deep_turns_engine_1_slot_24_grants,976
+txs_engine,bench_deep_turns_engine_1_slot_24_longest_wait_cycles,28
+txs_engine,bench_deep_turns_engine_1_slot_25_grants,968
 txs_engine,bench_deep_turns_engine_1_slot_25_longest_wait_cycles,28
 txs_engine,bench_deep_turns_engine_2_grants_per_kcycle,1000
 txs_engine,bench_deep_turns_engine_2_marked_bound,26560
-txs_engine,bench_deep_turns_engine_2_marked_bytes,20992
-txs_engine,bench_deep_turns_engine_2_slot_23_grants,968
+txs_engine,bench_deep_turns_engine_2_marked_bytes,18432
+txs_engine,bench_deep_turns_engine_2_slot_23_grants,980
 txs_engine,bench_deep_turns_engine_2_slot_23_longest_wait_cycles,28
-txs_engine,bench_deep_turns_engine_2_slot_24_grants,972
-txs_engine,bench_deep_turns_engine_2_slot_24_longest_wait_cycles,24
-txs_engine,bench_deep_turns_engine_2_slot_25_grants,978
+txs_engine,bench_deep_turns_engine_2_slot_24_grants,976
+txs_engine,bench_deep_turns_engine_2_slot_24_longest_wait_cycles,28
+txs_engine,bench_deep_turns_engine_2_slot_25_grants,972
 txs_engine,bench_deep_turns_engine_2_slot_25_longest_wait_cycles,24
 txs_engine,bench_deep_turns_engine_3_grants_per_kcycle,1000
 txs_engine,bench_deep_turns_engine_3_marked_bound,26560
-txs_engine,bench_deep_turns_engine_3_marked_bytes,23040
-txs_engine,bench_deep_turns_engine_3_slot_23_grants,972
-txs_engine,bench_deep_turns_engine_3_slot_23_longest_wait_cycles,24
+txs_engine,bench_deep_turns_engine_3_marked_bytes,19456
+txs_engine,bench_deep_turns_engine_3_slot_23_grants,976
+txs_engine,bench_deep_turns_engine_3_slot_23_longest_wait_cycles,28
 txs_engine,bench_deep_turns_engine_3_slot_24_grants,972
-txs_engine,bench_deep_turns_engine_3_slot_24_longest_wait_cycles,24
-txs_engine,bench_deep_turns_engine_3_slot_25_grants,966
-txs_engine,bench_deep_turns_engine_3_slot_25_longest_wait_cycles,24
+txs_engine,bench_deep_turns_engine_3_slot_24_longest_wait_cycles,28
+txs_engine,bench_deep_turns_engine_3_slot_25_grants,976
+txs_engine,bench_deep_turns_engine_3_slot_25_longest_wait_cycles,28
 txs_engine,bench_engine_0_every_word_marks_per_kcycle,1000
 txs_engine,bench_engine_0_idle_revisit_max_cycles,128
 txs_engine,bench_engine_0_one_bank_enq_per_kcycle,726
@@ -97,7 +142,7 @@ txs_engine,bench_enq_stall_cycles,500
 txs_engine,bench_enq_stall_release_cycles,150
 txs_engine,bench_fed_deep_queue_deep_bytes_left,93184
 txs_engine,bench_fed_deep_queue_deep_grants,2849
-txs_engine,bench_fed_deep_queue_engine,1
+txs_engine,bench_fed_deep_queue_engine,2
 txs_engine,bench_fed_deep_queue_fewest_grants_per_kcycle,1000
 txs_engine,bench_fed_deep_queue_longest_idle_cycles,0
 txs_engine,bench_fed_deep_queue_short_grants,151
@@ -106,13 +151,13 @@ txs_engine,bench_fed_deep_queue_window_2_grants,1000
 txs_engine,bench_fed_deep_queue_window_3_grants,1000
 txs_engine,bench_four_flit_alone_drain_bound,32
 txs_engine,bench_four_flit_alone_drain_cycles,0
-txs_engine,bench_four_flit_drain_cycles,9894
+txs_engine,bench_four_flit_drain_cycles,7718
 txs_engine,bench_four_flit_engine1_granted,64
-txs_engine,bench_four_flit_engine1_offers,354
-txs_engine,bench_four_flit_longest_wait_cycles,1013
-txs_engine,bench_four_flit_one_flit_grants,1167
-txs_engine,bench_four_flit_other_engine_grants,60
-txs_engine,bench_four_flit_same_engine_grants,60
+txs_engine,bench_four_flit_engine1_offers,380
+txs_engine,bench_four_flit_longest_wait_cycles,772
+txs_engine,bench_four_flit_one_flit_grants,879
+txs_engine,bench_four_flit_other_engine_grants,61
+txs_engine,bench_four_flit_same_engine_grants,59
 txs_engine,bench_four_flit_stopped_shared_cycles,0
 txs_engine,bench_four_grant_cycles_per_kcycle,1000
 txs_engine,bench_full_queue_release_cycles,621
@@ -128,17 +173,23 @@ txs_engine,bench_kept_front_marked_kcycle_bound,11072
 txs_engine,bench_kept_front_marked_most_bytes_per_kcycle,8192
 txs_engine,bench_kept_front_marked_rate,64
 txs_engine,bench_kept_front_unmarked_grants_per_kcycle,970
+txs_engine,bench_kept_without_credit_deep_grants,1694
+txs_engine,bench_kept_without_credit_engine,2
+txs_engine,bench_kept_without_credit_other_grants,94
+txs_engine,bench_kept_without_credit_other_longest_wait_cycles,50
+txs_engine,bench_kept_without_credit_other_wait_bound,51
+txs_engine,bench_kept_without_credit_sublink_3_grants,12
 txs_engine,bench_lane_1_marked_every_cycle_bytes,0
 txs_engine,bench_lone_destination_bytes_per_kcycle,256000
 txs_engine,bench_mark_lane_revisit_max_cycles,470
 txs_engine,bench_mark_stall_cycles,1075
 txs_engine,bench_marked_every_cycle_bound,41472
 txs_engine,bench_marked_every_cycle_bytes,0
-txs_engine,bench_marked_every_cycle_mark_ops,1651
+txs_engine,bench_marked_every_cycle_mark_ops,1644
 txs_engine,bench_marked_rate,115
 txs_engine,bench_marked_rate_expected_bytes,172500
 txs_engine,bench_marked_rate_slot_1_bytes,172032
-txs_engine,bench_marked_rate_slot_4_bytes,172544
+txs_engine,bench_marked_rate_slot_4_bytes,169984
 txs_engine,bench_marks_per_kcycle,1000
 txs_engine,bench_marks_per_kcycle_table_writes,998
 txs_engine,bench_next_queue_class_0_first_grants,188
@@ -153,7 +204,7 @@ txs_engine,bench_next_queue_class_2_second_grants,188
 txs_engine,bench_next_queue_class_3_first_grants,184
 txs_engine,bench_next_queue_class_3_longest_wait_cycles,32
 txs_engine,bench_next_queue_class_3_second_grants,188
-txs_engine,bench_next_queue_engine,2
+txs_engine,bench_next_queue_engine,1
 txs_engine,bench_nominations_per_kcycle,1000
 txs_engine,bench_one_class_enq_per_kcycle,1000
 txs_engine,bench_one_class_nominations_per_kcycle,1000
@@ -236,6 +287,12 @@ txs_engine,bench_rate_limited_full_destination_grants_per_kcycle,701
 txs_engine,bench_rate_limited_marked_bound,445536
 txs_engine,bench_rate_limited_marked_bytes,266496
 txs_engine,bench_rate_limited_reference_grants_per_kcycle,1000
+txs_engine,bench_rear_context_deep_grants,316
+txs_engine,bench_rear_context_deep_longest_wait_cycles,15
+txs_engine,bench_rear_context_deep_wait_bound,25
+txs_engine,bench_rear_context_engine,1
+txs_engine,bench_rear_context_engine_grants_per_kcycle,1000
+txs_engine,bench_rear_context_short_grants,1184
 txs_engine,bench_return_to_grant_fewest_cycles,7
 txs_engine,bench_return_to_grant_most_cycles,7
 txs_engine,bench_revisit_max_cycles,443
@@ -243,7 +300,7 @@ txs_engine,bench_short_queues_class_0_longest_idle_cycles,0
 txs_engine,bench_short_queues_class_1_longest_idle_cycles,0
 txs_engine,bench_short_queues_class_2_longest_idle_cycles,0
 txs_engine,bench_short_queues_class_3_longest_idle_cycles,0
-txs_engine,bench_short_queues_engine,1
+txs_engine,bench_short_queues_engine,2
 txs_engine,bench_short_queues_grants_per_kcycle,1000
 txs_engine,bench_short_queues_longest_idle_cycles,0
 txs_engine,bench_short_queues_short_grants,36
@@ -276,33 +333,33 @@ txs_engine,bench_trial_9_return_to_grant_cycles,7
 txs_engine,bench_turn_256_every_20_class_0_bytes_left,57344
 txs_engine,bench_turn_256_every_20_class_0_grants,949
 txs_engine,bench_turn_256_every_20_class_1_grants,51
-txs_engine,bench_turn_256_every_20_engine,2
+txs_engine,bench_turn_256_every_20_engine,1
 txs_engine,bench_turn_256_every_20_engine_grants_per_kcycle,1000
 txs_engine,bench_turn_256_every_40_class_0_bytes_left,48640
 txs_engine,bench_turn_256_every_40_class_0_grants,975
 txs_engine,bench_turn_256_every_40_class_1_grants,25
-txs_engine,bench_turn_256_every_40_engine,0
+txs_engine,bench_turn_256_every_40_engine,1
 txs_engine,bench_turn_256_every_40_engine_grants_per_kcycle,1000
 txs_engine,bench_turn_512_every_20_class_0_bytes_left,75008
 txs_engine,bench_turn_512_every_20_class_0_grants,898
 txs_engine,bench_turn_512_every_20_class_1_grants,102
-txs_engine,bench_turn_512_every_20_engine,2
+txs_engine,bench_turn_512_every_20_engine,3
 txs_engine,bench_turn_512_every_20_engine_grants_per_kcycle,1000
 txs_engine,bench_window_end_ns,29927
 txs_engine,bench_window_start_ns,25483
 txs_engine,bench_writes_driven_in_apb_reset,4
-txs_engine,cell_area_um2,7809.67
+txs_engine,cell_area_um2,8060.36
 txs_engine,core_area_um2,11905.4
 txs_engine,die_area_um2,12124.7
 txs_engine,excepted_endpoints,0
 txs_engine,exceptions,1
-txs_engine,hold_slack_ns,0.006073
+txs_engine,hold_slack_ns,0.008592
 txs_engine,period_ns,1.111
-txs_engine,power_mw,78.3001
-txs_engine,setup_slack_ns,0.037334
-txs_engine,synth_cells,45963
-txs_engine,timed_endpoints,41804
-txs_engine,wire_length_um,287655
+txs_engine,power_mw,78.5297
+txs_engine,setup_slack_ns,0.041745
+txs_engine,synth_cells,46957
+txs_engine,timed_endpoints,42762
+txs_engine,wire_length_um,296374
 txs_top,bench_apb_transfer_ns,50
 txs_top,bench_apb_transfers_started_in_core_reset,5
 txs_top,bench_blocked_behind_first_grants,141
@@ -335,42 +392,87 @@ txs_top,bench_cut_by_core_reset_completed_after_reset_fell,30
 txs_top,bench_cut_by_core_reset_pslverr,29
 txs_top,bench_cut_slots_after_reset_drain_cycles,288
 txs_top,bench_cycles,33917
+txs_top,bench_deep_behind_blocked_blocked_grants,0
+txs_top,bench_deep_behind_blocked_class,2
+txs_top,bench_deep_behind_blocked_deep_bytes_left,847616
+txs_top,bench_deep_behind_blocked_engine,0
+txs_top,bench_deep_behind_blocked_engine_grants,1496
+txs_top,bench_deep_behind_blocked_engine_grants_per_kcycle,997
+txs_top,bench_deep_behind_blocked_longest_idle_cycles,1
+txs_top,bench_deep_behind_blocked_short_grants,62
+txs_top,bench_deep_behind_blocked_window_cycles,1500
+txs_top,bench_deep_behind_limited_1_class,0
+txs_top,bench_deep_behind_limited_1_deep_bytes_left,712704
+txs_top,bench_deep_behind_limited_1_deep_grants,1936
+txs_top,bench_deep_behind_limited_1_engine,1
+txs_top,bench_deep_behind_limited_1_engine_grants,2000
+txs_top,bench_deep_behind_limited_1_engine_grants_per_kcycle,1000
+txs_top,bench_deep_behind_limited_1_longest_idle_cycles,0
+txs_top,bench_deep_behind_limited_1_marked_bound,19072
+txs_top,bench_deep_behind_limited_1_marked_fewest_bytes,16384
+txs_top,bench_deep_behind_limited_1_marked_most_bytes,16384
+txs_top,bench_deep_behind_limited_1_marked_rate,64
+txs_top,bench_deep_behind_limited_1_window_cycles,2000
+txs_top,bench_deep_behind_limited_4_class,2
+txs_top,bench_deep_behind_limited_4_deep_bytes_left,759808
+txs_top,bench_deep_behind_limited_4_deep_grants,1772
+txs_top,bench_deep_behind_limited_4_engine,2
+txs_top,bench_deep_behind_limited_4_engine_grants,2000
+txs_top,bench_deep_behind_limited_4_engine_grants_per_kcycle,1000
+txs_top,bench_deep_behind_limited_4_longest_idle_cycles,0
+txs_top,bench_deep_behind_limited_4_marked_bound,19072
+txs_top,bench_deep_behind_limited_4_marked_fewest_bytes,12288
+txs_top,bench_deep_behind_limited_4_marked_most_bytes,16384
+txs_top,bench_deep_behind_limited_4_marked_rate,64
+txs_top,bench_deep_behind_limited_4_window_cycles,2000
+txs_top,bench_deep_behind_limited_8_class,3
+txs_top,bench_deep_behind_limited_8_deep_bytes_left,831488
+txs_top,bench_deep_behind_limited_8_deep_grants,1544
+txs_top,bench_deep_behind_limited_8_engine,3
+txs_top,bench_deep_behind_limited_8_engine_grants,2000
+txs_top,bench_deep_behind_limited_8_engine_grants_per_kcycle,1000
+txs_top,bench_deep_behind_limited_8_longest_idle_cycles,0
+txs_top,bench_deep_behind_limited_8_marked_bound,19072
+txs_top,bench_deep_behind_limited_8_marked_fewest_bytes,12288
+txs_top,bench_deep_behind_limited_8_marked_most_bytes,16384
+txs_top,bench_deep_behind_limited_8_marked_rate,64
+txs_top,bench_deep_behind_limited_8_window_cycles,2000
 txs_top,bench_deep_turns_engine_0_grants_per_kcycle,1000
 txs_top,bench_deep_turns_engine_0_marked_bound,26560
-txs_top,bench_deep_turns_engine_0_marked_bytes,22016
-txs_top,bench_deep_turns_engine_0_slot_23_grants,962
-txs_top,bench_deep_turns_engine_0_slot_23_longest_wait_cycles,24
-txs_top,bench_deep_turns_engine_0_slot_24_grants,976
+txs_top,bench_deep_turns_engine_0_marked_bytes,19456
+txs_top,bench_deep_turns_engine_0_slot_23_grants,972
+txs_top,bench_deep_turns_engine_0_slot_23_longest_wait_cycles,28
+txs_top,bench_deep_turns_engine_0_slot_24_grants,984
 txs_top,bench_deep_turns_engine_0_slot_24_longest_wait_cycles,24
-txs_top,bench_deep_turns_engine_0_slot_25_grants,976
-txs_top,bench_deep_turns_engine_0_slot_25_longest_wait_cycles,24
+txs_top,bench_deep_turns_engine_0_slot_25_grants,968
+txs_top,bench_deep_turns_engine_0_slot_25_longest_wait_cycles,28
 txs_top,bench_deep_turns_engine_1_grants_per_kcycle,1000
 txs_top,bench_deep_turns_engine_1_marked_bound,26560
-txs_top,bench_deep_turns_engine_1_marked_bytes,20992
-txs_top,bench_deep_turns_engine_1_slot_23_grants,974
-txs_top,bench_deep_turns_engine_1_slot_23_longest_wait_cycles,24
-txs_top,bench_deep_turns_engine_1_slot_24_grants,980
-txs_top,bench_deep_turns_engine_1_slot_24_longest_wait_cycles,24
-txs_top,bench_deep_turns_engine_1_slot_25_grants,964
+txs_top,bench_deep_turns_engine_1_marked_bytes,18432
+txs_top,bench_deep_turns_engine_1_slot_23_grants,984
+txs_top,bench_deep_turns_engine_1_slot_23_longest_wait_cycles,28
+txs_top,bench_deep_turns_engine_1_slot_24_grants,976
+txs_top,bench_deep_turns_engine_1_slot_24_longest_wait_cycles,28
+txs_top,bench_deep_turns_engine_1_slot_25_grants,968
 txs_top,bench_deep_turns_engine_1_slot_25_longest_wait_cycles,28
 txs_top,bench_deep_turns_engine_2_grants_per_kcycle,1000
 txs_top,bench_deep_turns_engine_2_marked_bound,26560
-txs_top,bench_deep_turns_engine_2_marked_bytes,20992
-txs_top,bench_deep_turns_engine_2_slot_23_grants,968
+txs_top,bench_deep_turns_engine_2_marked_bytes,18432
+txs_top,bench_deep_turns_engine_2_slot_23_grants,980
 txs_top,bench_deep_turns_engine_2_slot_23_longest_wait_cycles,28
-txs_top,bench_deep_turns_engine_2_slot_24_grants,972
-txs_top,bench_deep_turns_engine_2_slot_24_longest_wait_cycles,24
-txs_top,bench_deep_turns_engine_2_slot_25_grants,978
+txs_top,bench_deep_turns_engine_2_slot_24_grants,976
+txs_top,bench_deep_turns_engine_2_slot_24_longest_wait_cycles,28
+txs_top,bench_deep_turns_engine_2_slot_25_grants,972
 txs_top,bench_deep_turns_engine_2_slot_25_longest_wait_cycles,24
 txs_top,bench_deep_turns_engine_3_grants_per_kcycle,1000
 txs_top,bench_deep_turns_engine_3_marked_bound,26560
-txs_top,bench_deep_turns_engine_3_marked_bytes,23040
-txs_top,bench_deep_turns_engine_3_slot_23_grants,972
-txs_top,bench_deep_turns_engine_3_slot_23_longest_wait_cycles,24
+txs_top,bench_deep_turns_engine_3_marked_bytes,19456
+txs_top,bench_deep_turns_engine_3_slot_23_grants,976
+txs_top,bench_deep_turns_engine_3_slot_23_longest_wait_cycles,28
 txs_top,bench_deep_turns_engine_3_slot_24_grants,972
-txs_top,bench_deep_turns_engine_3_slot_24_longest_wait_cycles,24
-txs_top,bench_deep_turns_engine_3_slot_25_grants,966
-txs_top,bench_deep_turns_engine_3_slot_25_longest_wait_cycles,24
+txs_top,bench_deep_turns_engine_3_slot_24_longest_wait_cycles,28
+txs_top,bench_deep_turns_engine_3_slot_25_grants,976
+txs_top,bench_deep_turns_engine_3_slot_25_longest_wait_cycles,28
 txs_top,bench_engine_0_every_word_marks_per_kcycle,1000
 txs_top,bench_engine_0_idle_revisit_max_cycles,128
 txs_top,bench_engine_0_one_bank_enq_per_kcycle,726
@@ -401,7 +503,7 @@ txs_top,bench_enq_stall_cycles,500
 txs_top,bench_enq_stall_release_cycles,150
 txs_top,bench_fed_deep_queue_deep_bytes_left,93184
 txs_top,bench_fed_deep_queue_deep_grants,2849
-txs_top,bench_fed_deep_queue_engine,1
+txs_top,bench_fed_deep_queue_engine,2
 txs_top,bench_fed_deep_queue_fewest_grants_per_kcycle,1000
 txs_top,bench_fed_deep_queue_longest_idle_cycles,0
 txs_top,bench_fed_deep_queue_short_grants,151
@@ -410,13 +512,13 @@ txs_top,bench_fed_deep_queue_window_2_grants,1000
 txs_top,bench_fed_deep_queue_window_3_grants,1000
 txs_top,bench_four_flit_alone_drain_bound,32
 txs_top,bench_four_flit_alone_drain_cycles,0
-txs_top,bench_four_flit_drain_cycles,9894
+txs_top,bench_four_flit_drain_cycles,7718
 txs_top,bench_four_flit_engine1_granted,64
-txs_top,bench_four_flit_engine1_offers,354
-txs_top,bench_four_flit_longest_wait_cycles,1013
-txs_top,bench_four_flit_one_flit_grants,1167
-txs_top,bench_four_flit_other_engine_grants,60
-txs_top,bench_four_flit_same_engine_grants,60
+txs_top,bench_four_flit_engine1_offers,380
+txs_top,bench_four_flit_longest_wait_cycles,772
+txs_top,bench_four_flit_one_flit_grants,879
+txs_top,bench_four_flit_other_engine_grants,61
+txs_top,bench_four_flit_same_engine_grants,59
 txs_top,bench_four_flit_stopped_shared_cycles,0
 txs_top,bench_four_grant_cycles_per_kcycle,1000
 txs_top,bench_full_queue_release_cycles,621
@@ -432,17 +534,23 @@ txs_top,bench_kept_front_marked_kcycle_bound,11072
 txs_top,bench_kept_front_marked_most_bytes_per_kcycle,8192
 txs_top,bench_kept_front_marked_rate,64
 txs_top,bench_kept_front_unmarked_grants_per_kcycle,970
+txs_top,bench_kept_without_credit_deep_grants,1694
+txs_top,bench_kept_without_credit_engine,2
+txs_top,bench_kept_without_credit_other_grants,94
+txs_top,bench_kept_without_credit_other_longest_wait_cycles,50
+txs_top,bench_kept_without_credit_other_wait_bound,51
+txs_top,bench_kept_without_credit_sublink_3_grants,12
 txs_top,bench_lane_1_marked_every_cycle_bytes,0
 txs_top,bench_lone_destination_bytes_per_kcycle,256000
 txs_top,bench_mark_lane_revisit_max_cycles,470
 txs_top,bench_mark_stall_cycles,1075
 txs_top,bench_marked_every_cycle_bound,41472
 txs_top,bench_marked_every_cycle_bytes,0
-txs_top,bench_marked_every_cycle_mark_ops,1651
+txs_top,bench_marked_every_cycle_mark_ops,1644
 txs_top,bench_marked_rate,115
 txs_top,bench_marked_rate_expected_bytes,172500
 txs_top,bench_marked_rate_slot_1_bytes,172032
-txs_top,bench_marked_rate_slot_4_bytes,172544
+txs_top,bench_marked_rate_slot_4_bytes,169984
 txs_top,bench_marks_per_kcycle,1000
 txs_top,bench_marks_per_kcycle_table_writes,998
 txs_top,bench_next_queue_class_0_first_grants,188
@@ -457,7 +565,7 @@ txs_top,bench_next_queue_class_2_second_grants,188
 txs_top,bench_next_queue_class_3_first_grants,184
 txs_top,bench_next_queue_class_3_longest_wait_cycles,32
 txs_top,bench_next_queue_class_3_second_grants,188
-txs_top,bench_next_queue_engine,2
+txs_top,bench_next_queue_engine,1
 txs_top,bench_nominations_per_kcycle,1000
 txs_top,bench_one_class_enq_per_kcycle,1000
 txs_top,bench_one_class_nominations_per_kcycle,1000
@@ -540,6 +648,12 @@ txs_top,bench_rate_limited_full_destination_grants_per_kcycle,701
 txs_top,bench_rate_limited_marked_bound,445536
 txs_top,bench_rate_limited_marked_bytes,266496
 txs_top,bench_rate_limited_reference_grants_per_kcycle,1000
+txs_top,bench_rear_context_deep_grants,316
+txs_top,bench_rear_context_deep_longest_wait_cycles,15
+txs_top,bench_rear_context_deep_wait_bound,25
+txs_top,bench_rear_context_engine,1
+txs_top,bench_rear_context_engine_grants_per_kcycle,1000
+txs_top,bench_rear_context_short_grants,1184
 txs_top,bench_return_to_grant_fewest_cycles,7
 txs_top,bench_return_to_grant_most_cycles,7
 txs_top,bench_revisit_max_cycles,443
@@ -547,7 +661,7 @@ txs_top,bench_short_queues_class_0_longest_idle_cycles,0
 txs_top,bench_short_queues_class_1_longest_idle_cycles,0
 txs_top,bench_short_queues_class_2_longest_idle_cycles,0
 txs_top,bench_short_queues_class_3_longest_idle_cycles,0
-txs_top,bench_short_queues_engine,1
+txs_top,bench_short_queues_engine,2
 txs_top,bench_short_queues_grants_per_kcycle,1000
 txs_top,bench_short_queues_longest_idle_cycles,0
 txs_top,bench_short_queues_short_grants,36
@@ -580,32 +694,32 @@ txs_top,bench_trial_9_return_to_grant_cycles,7
 txs_top,bench_turn_256_every_20_class_0_bytes_left,57344
 txs_top,bench_turn_256_every_20_class_0_grants,949
 txs_top,bench_turn_256_every_20_class_1_grants,51
-txs_top,bench_turn_256_every_20_engine,2
+txs_top,bench_turn_256_every_20_engine,1
 txs_top,bench_turn_256_every_20_engine_grants_per_kcycle,1000
 txs_top,bench_turn_256_every_40_class_0_bytes_left,48640
 txs_top,bench_turn_256_every_40_class_0_grants,975
 txs_top,bench_turn_256_every_40_class_1_grants,25
-txs_top,bench_turn_256_every_40_engine,0
+txs_top,bench_turn_256_every_40_engine,1
 txs_top,bench_turn_256_every_40_engine_grants_per_kcycle,1000
 txs_top,bench_turn_512_every_20_class_0_bytes_left,75008
 txs_top,bench_turn_512_every_20_class_0_grants,898
 txs_top,bench_turn_512_every_20_class_1_grants,102
-txs_top,bench_turn_512_every_20_engine,2
+txs_top,bench_turn_512_every_20_engine,3
 txs_top,bench_turn_512_every_20_engine_grants_per_kcycle,1000
 txs_top,bench_window_end_ns,29927
 txs_top,bench_window_start_ns,25483
 txs_top,bench_writes_driven_in_apb_reset,4
-txs_top,cell_area_um2,2307.11
+txs_top,cell_area_um2,2271.65
 txs_top,core_area_um2,74995.8
 txs_top,die_area_um2,75582.7
 txs_top,die_width_over_height,2
 txs_top,excepted_endpoints,324
 txs_top,exceptions,9
-txs_top,hold_slack_ns,0.010133
+txs_top,hold_slack_ns,0.00958
 txs_top,max_delays_ns,1.111
 txs_top,period_ns,1.111
-txs_top,power_mw,331.011
-txs_top,setup_slack_ns,0.014724
-txs_top,synth_cells,9568
+txs_top,power_mw,331.821
+txs_top,setup_slack_ns,0.027248
+txs_top,synth_cells,9569
 txs_top,timed_endpoints,8652
-txs_top,wire_length_um,209819
+txs_top,wire_length_um,218483
