@@ -8,7 +8,7 @@ allows. It is built on ASAP7 at 900 MHz in two levels: the top level `txs_top` a
 registers are in [doc/interface.rst](doc/interface.rst), and the design review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Top level with its four engines: placed cells, the longest signal nets and a frame round each spare group (scheduler layout 3)](doc/txs_top.png)
+![Top level with its four engines: placed cells, the longest signal nets and a frame round each spare group (scheduler layout 4)](doc/txs_top.png)
 
 ## Status
 
@@ -37,17 +37,12 @@ own checks 12 of 13 pass, one-bank failing as listed. The metal-only stage's tri
 groups at both levels on those layouts. Later commits change records and documents, and remove two procedures
 that no script calls, after which both levels rebuild equal by sha256 to the release's layouts.
 
-The scheduler was repaired three times after release 1.2 (`runs/scheduler_repair_1.rst`,
-`runs/scheduler_repair_2.rst`, `runs/scheduler_repair_3.rst`), and the section Scheduler below gives what it does. The
-engine's scheduling RTL changed at `07cf1be`, `77dafd1` and `a93919c`. The engine's floorplan keeps the row above
-each macro column free of cells over the column's halo (`e502524`), spare groups are added after legalization for
-registers that the legalizer moved out of reach (`a9891fc`), the floorplan check's band of engine utilization was
-derived again from the repaired netlist (`912aee6`), and the top's final repair keeps 30 ps of setup in hand
-(`4ac5df1`). The bench's scheduler cases stand inside three of its twelve runs. Both levels were laid out again by the
-flow as it stands ("scheduler layout 3"), and the sign-off runs with `--record` ("scheduler sign-off 3") gave
-SIGNOFF PASS at both levels: 28 checks passed for the engine and 29 for the top, whose levels check read the
-engine's run beside it. The top's control mutants caught 14 of 20, at the bar. `runs/signoff.csv` holds the runs' figures. Of the project's own checks 11 of 13 pass, one-bank and cell-mix failing as listed. This is not a
-release: no clean clone was signed off with `--release` after the repair.
+The present design is commit `abc4f4f`, with the scheduler of the specification, section 3.6. Both levels laid
+out from it ("scheduler layout 4") gave SIGNOFF PASS in the sign-off runs with `--record` ("scheduler sign-off 4"),
+28 checks for the engine and 29 for the top, whose levels check read the engine's run beside it. Of the project's own
+checks 11 of 13 pass on the same layouts, one-bank and cell-mix failing as listed. The design is not signed off and
+is not a release, since no clean clone of it has run `make signoff` or `signoff run --release`. The run table
+`runs/README.rst` lists the runs that led to it.
 
 Releases 1.0 to 1.2 are rebuilt from their commits (`6faf3e3`, `3ebea28`, `ece5e7d`) in the same way: clone the
 repository at the commit beside the locked limits, and run `make signoff` and `make views` there. The lock holds
@@ -59,80 +54,77 @@ and CI, and were not run on the repaired layouts.
 No release is signed off at the items of the project's own list in `signoff/pending`, which the sign-off command does
 not judge. The own check of one enqueue a cycle into one backlog bank fails at 726 to 728 a kcycle against 1,000,
 measured in the first 1,500 cycles of the stream into an idle engine, the bench's small-grant case fails its drain
-window at one of 40 seeds, and the block's 221,863 placed instances exceed the own check's ceiling of 204,000.
+window at two of 40 seeds, and the block's 227,399 placed instances exceed the own check's ceiling of 204,000.
 `make signoff` exits non-zero from the first.
 
-The RTL was frozen at commit `d28fc72` (`runs/rtl_freeze.rst`) and changed since only in the engine's scheduler
-(`07cf1be`, `77dafd1`, `a93919c`). Each figure below comes from the record runs of the repaired design ("scheduler
-sign-off 3", layouts built by the flow of commit `4ac5df1`, bench of `d48876d`) and the own checks on the same layouts,
-unless its row names another run recorded in `runs/`.
+The RTL was frozen at commit `d28fc72` (`runs/rtl_freeze.rst`) and has changed since only in the engine's
+scheduler. Each figure below comes from scheduler sign-off 4 and the own checks on the same layouts, unless its row
+names another run recorded in `runs/`, and `runs/signoff.csv` holds the record runs' figures.
 
 The following table gives each target of the requirements against what was measured.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, hold at FF, engine | >= 0 | +37.3 / +6.1 ps | scheduler sign-off 3 |
-| Setup at SS, hold at FF, top (engines by their views) | >= 0 | +14.7 / +10.1 ps | scheduler sign-off 3 |
-| Setup and hold, flat, func, SS (sign-off's extraction) | >= 0 | +34.1 / +21.6 ps | own checks |
-| Setup and hold, flat, func, FF (sign-off's extraction) | >= 0 | +176.5 / +7.8 ps | own checks |
-| Setup and hold, flat, shift, SS / FF (sign-off's extraction) | >= 0 | +702.3 / +7.8 ps | own checks |
-| Setup and hold, flat, router's SPEF, func SS / FF | >= 0 | +24.9 / +7.9 ps | own checks |
-| Clock skew within an engine | <= 80 ps | 29.1 ps (SS), 19.2 ps (FF) | own checks |
-| Clock skew across the hierarchy | <= 100 ps (aim 50 at SS) | 72.3 ps (SS), 72.1 ps (FF); 61.1 / 63.3 ps on the router's SPEF (aim missed) | own checks |
-| SLVT share of instances | <= 28% | engine 10.3%, top 19.2%, total 11.1% | own checks |
-| Static IR drop, engine share | <= 1.0% | 0.77% VDD, 0.73% VSS | scheduler sign-off 3 |
-| Static IR drop, top share | <= 1.5% | 1.45% VDD, 1.31% VSS, fed at 72 bumps | scheduler sign-off 3 |
-| Outline, engine and top (locked goals) | <= 15,800 and 94,400 um2 | 12,125 and 75,583 um2 (75.600 x 160.380, 388.800 x 194.400 um) | scheduler sign-off 3 |
+| Setup at SS, hold at FF, engine | >= 0 | +41.7 / +8.6 ps | scheduler sign-off 4 |
+| Setup at SS, hold at FF, top (engines by their views) | >= 0 | +27.2 / +9.6 ps | scheduler sign-off 4 |
+| Setup and hold, flat, func, SS (sign-off's extraction) | >= 0 | +31.9 / +22.3 ps | own checks |
+| Setup and hold, flat, func, FF (sign-off's extraction) | >= 0 | +185.8 / +8.6 ps | own checks |
+| Setup and hold, flat, shift, SS / FF (sign-off's extraction) | >= 0 | +830.1 / +8.6 ps | own checks |
+| Setup and hold, flat, router's SPEF, func SS / FF | >= 0 | +25.7 / +9.0 ps | own checks |
+| Clock skew within an engine | <= 80 ps | 27.3 ps (SS), 22.2 ps (FF) | own checks |
+| Clock skew across the hierarchy | <= 100 ps (aim 50 at SS) | 51.0 ps (SS), 45.0 ps (FF); 50.2 / 45.8 ps on the router's SPEF (aim missed) | own checks |
+| SLVT share of instances | <= 28% | engine 15.2%, top 20.3%, total 15.7% | own checks |
+| Static IR drop, engine share | <= 1.0% | 0.75% VDD, 0.76% VSS | scheduler sign-off 4 |
+| Static IR drop, top share | <= 1.5% | 1.46% VDD, 1.31% VSS, fed at 72 bumps | scheduler sign-off 4 |
+| Outline, engine and top (locked goals) | <= 15,800 and 94,400 um2 | 12,125 and 75,583 um2 (75.600 x 160.380, 388.800 x 194.400 um) | scheduler sign-off 4 |
 | Outline goals of the area recovery | engine <= 13,600 um2; top <= 83,200 um2, <= 194.4 um high, width <= 2.2 x height | 12,125 um2; 75,583 um2, 194.4 um high, width 2.0 x height; die slot 388.8 x 194.4 um | scheduler sign-off 1, own floorplan check |
 | Pins where release 1.1 placed them | every signal pin | engine 183 of 183, top 296 of 296 | own floorplan check |
-| Spare groups within reach of every register | two complete groups within 20 um | engine 16.5 / 17.6 um, top 16.1 / 17.8 um (nearest / second) | own checks |
+| Spare groups within reach of every register | two complete groups within 20 um | engine 17.1 / 18.0 um, top 16.0 / 17.3 um (nearest / second) | own checks |
 | Mark to new rate in force | <= 11 cycles | 7 cycles | own checks |
 | Revisit of every destination | <= 900 cycles | 879 cycles at 4,000 grants a kcycle, marks one per two cycles | own checks |
-| Grants a kcycle, all engines backlogged | 4,000 | 4,000 | scheduler sign-off 3, bench workload |
-| Enqueues and marks a kcycle | 1,000 each | 1,000 each | scheduler sign-off 3, bench workload |
+| Grants a kcycle, all engines backlogged | 4,000 | 4,000 | scheduler sign-off 4, bench workload |
+| Enqueues and marks a kcycle | 1,000 each | 1,000 each | scheduler sign-off 4, bench workload |
 | Enqueues a kcycle, every slot in one backlog bank | 1,000 | 726 to 728 with records of 64 to 320 bytes, in the first 1,500 cycles of the stream into an idle engine (miss; best attempt 765 to 775, not merged) | own checks; `runs/enqueue_bank_1.rst` |
-| Granted nominations a kcycle, worst engine | 1,000 | 1,000 | scheduler sign-off 3, bench workload |
-| Grants a kcycle, one deep class beside short records of another | about 1,000 | 1,000 in all three cases | scheduler sign-off 3, bench lanes |
-| Grants a kcycle, a deep queue beside short queues of its class, and a fed deep queue | about 1,000, no idle cycle | 1,000 with no idle cycle in all three cases | scheduler sign-off 3, bench lanes |
-| Bytes of a slot cut to RATE_MIN (8 bytes a cycle), kept at its class's turn end | 8 a cycle, bucket and offers in flight | 30,208 in 4,000 cycles (bound 35,072), at most 8,192 in 1,000 | scheduler sign-off 3, bench limits |
-| Byte shares of backlogged classes, one queue a class | by quantum | 0.334 / 0.665 for quanta 4096 / 8192; 0.143, 0.142, 0.142 / 0.572 for 1024 x 3 / 4096 | scheduler sign-off 3, bench review_load |
-| Credit return to grant, head waiting without credit | 7 cycles | 7 in 12 of 12 trials | scheduler sign-off 3, bench limits |
+| Granted nominations a kcycle, worst engine | 1,000 | 1,000 | scheduler sign-off 4, bench workload |
+| Grants a kcycle, one deep class beside short records of another | about 1,000 | 1,000 in all three cases | scheduler sign-off 4, bench lanes |
+| Grants a kcycle, a deep queue beside short queues of its class, and a fed deep queue | about 1,000, no idle cycle | 1,000 with no idle cycle in all three cases | scheduler sign-off 4, bench lanes |
+| Bytes of a slot cut to RATE_MIN (8 bytes a cycle), kept at its class's turn end | 8 a cycle, bucket and offers in flight | 30,208 in 4,000 cycles (bound 35,072), at most 8,192 in 1,000 | scheduler sign-off 4, bench limits |
+| Byte shares of backlogged classes, one queue a class | by quantum | 0.334 / 0.665 for quanta 4096 / 8192; 0.143, 0.142, 0.142 / 0.572 for 1024 x 3 / 4096 | scheduler sign-off 4, bench review_load |
+| Credit return to grant, head waiting without credit | 7 cycles | 7 in 12 of 12 trials | scheduler sign-off 4, bench limits |
 | Reserved tracks, padding, trunk layers | clean | clean at both levels | own checks |
-| Placed instances, macros | about 102,000 (ceiling 204,000), 34 | 221,863 (4,966 spares and ties; ceiling missed), 34 | own checks, `scripts/instance_classes.py` |
-| Engine cells, buffers and ties aside | planned 44,000, at most 66,000 | 45,902 | scheduler sign-off 3 |
-| Coverage, lines / branches | >= 90% | engine 100% / 99.6%, top 99.9% / 99.3% | scheduler sign-off 3 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 29 / 17, top 29 / 14 | scheduler sign-off 3 |
-| Equivalence, final netlist to RTL | proved | engine 9,614 of 9,614 registers, top 1,806 of 1,806 registers | scheduler sign-off 3 |
-| DRC, LVS | clean | clean at both levels | scheduler sign-off 3 |
+| Placed instances, macros | about 102,000 (ceiling 204,000), 34 | 227,399 (4,836 spares and ties; ceiling missed), 34 | own checks, `scripts/instance_classes.py` |
+| Engine cells, buffers and ties aside | planned 44,000, at most 66,000 | 46,867 | scheduler sign-off 4 |
+| Coverage, lines / branches | >= 90% | engine 100% / 99.6%, top 99.9% / 99.3% | scheduler sign-off 4 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 28 / 17, top 27 / 14 | scheduler sign-off 4 |
+| Equivalence, final netlist to RTL | proved | engine 9,858 of 9,858 registers, top 1,806 of 1,806 registers | scheduler sign-off 4 |
+| DRC, LVS | clean | clean at both levels | scheduler sign-off 4 |
 
 The instance count is 2.2 times the estimate of the requirements and above the own check's ceiling of twice the
-estimate. Each engine synthesizes to 45,963 cells against its estimate of 22,000 with the function at full size (four
-classes, 34 macros), and places 50,529 instances at 84.1% of its rows. In release 1.1 its 43,928 placed instances held 9,018 scan registers, 673 hold buffers, about 1,900 repair buffers and
+estimate. Each engine synthesizes to 46,957 cells against its estimate of 22,000 with the function at full size (four
+classes, 34 macros), and places 52,060 instances at 86.2% of its rows. In release 1.1 its 43,928 placed instances held 9,018 scan registers, 673 hold buffers, about 1,900 repair buffers and
 rebuilt cones, the clock tree and about 5,200 inverters behind a register's QN: the kit's scan register has only
 QN, and neither the equivalence proof nor sign-off's equiv and rtl checks pair a register stored inverted (tried
 on three registers, `runs/instances_1.rst`), so synthesis keeps each register's polarity.
 
 ## Scheduler
 
-Each class's visit offers from the context at the front of its class's buffer. Every context follows the rate lanes'
-results for its slot from its FETCH on, so a slot is held to its rate however its class's turns fall. A visit that
-reaches its class's turn end keeps its context at the front. One that ends at its fourth offer returns its queue
-through the ring while a deep context of its class waits behind it, which offers meanwhile, so the deep queues of a
-class take turns in ring order; behind short contexts only, it moves its context behind them instead, so the queue is
-offered again without a FETCH. A settle of a queue that stays in a context adds the bytes enqueued since to that
-context. An engine backlogged with credit therefore offers once a cycle beside another class that empties and beside
-short queues of its own class, deep queues of one class share its grants equally, and classes share it by quantum
-with one queue or many. A head without an available sublink moves to the tail of its ring only when its registered
-mask and the present availability are both empty, so it is granted 7 cycles after its credit returns. The
-specification, section 3.6, gives the scheduler in full.
+The specification, section 3.6, gives the scheduler's rules. The grant rate, the byte shares, the rate of a slot
+kept at its turn end and the credit return are in the target table above. The bench's lanes run gives the following
+figures on engines and classes that its seed picks (scheduler sign-off 4, seed 9).
 
-The grant rate, the byte shares, the rate of a slot kept at its turn end and the credit return are in the target
-table above. In the bench's lanes run a queue allowed only sublink 3 behind a deep queue of its class waits at most 32
-cycles between grants, against the bench's bound of 100. Three deep queues of one class beside a rate-limited queue of
-that class, on all four engines at once, take 962 to 980 grants each in 3,000 cycles and wait at most 28 cycles
-between grants (scheduler sign-off 3). The engine unit test gives 1,000 offers a kcycle in every backlogged case and a
-longest gap of 9 cycles between class-0 offers after a class-1 credit outage of 10,000 cycles. The engine synthesizes
-to 45,963 cells, and the engine and the top with its engines draw 78.30 and 331.01 mW (scheduler sign-off 3).
+| Case | Figure |
+|---|---|
+| A queue allowed only sublink 3 behind a deep queue of its class | at most 32 cycles between grants (bound 100) |
+| Three deep queues of one class beside a rate-limited queue of that class, all four engines | 968 to 984 grants each in 3,000 cycles, at most 28 cycles between grants |
+| A deep queue behind which a deep queue without credit on its only sublink is fetched | 997 grants a kcycle, longest pause 1 cycle |
+| A deep queue beside one, four and eight deep queues of its class cut to RATE_MIN | 1,000 grants a kcycle, no pause |
+| A kept front without credit beside another queue of its class | at most 50 cycles between the other queue's grants (bound 51) |
+| A deep queue moved at its fourth offer among steady fetches of short queues | at most 15 cycles between grants (bound 25) |
+
+The lanes run passes at seeds 20 to 59 too (`runs/lanes_seeds_1.rst`). The engine unit test gives 1,000 offers a
+kcycle in every backlogged case and a longest gap of 9 cycles between class-0 offers after a class-1 credit outage of
+10,000 cycles. The engine synthesizes to 46,957 cells, and the engine and the top with its engines draw 78.53 and
+331.82 mW (scheduler sign-off 4).
 
 ## Release 1.1 (area recovery)
 
@@ -192,9 +184,9 @@ move clear of the M5 straps before the trunks are routed; flat timing of record 
 
 A user of the block must know the following first.
 
-- Neither release nor the scheduler repair is signed off at one enqueue a cycle into one backlog bank (726 to 728 a
+- Neither release nor the present design is signed off at one enqueue a cycle into one backlog bank (726 to 728 a
   kcycle against 1,000 in the first 1,500 cycles of the stream into an idle engine) or at the small-grant case of the
-  bench, listed in `signoff/pending`. The repaired design is over the own check's ceiling of placed instances.
+  bench, listed in `signoff/pending`. The present design is over the own check's ceiling of placed instances.
 - The SRAM and register file views of the kit are typical only, so each Liberty arc through a macro is an estimate
   and is marked so in the views.
 - The top is placed at R0 only, on a grid of 0.192 um in x and 0.048 um in y, with a keep-out of 2.16 um east and
@@ -202,8 +194,8 @@ A user of the block must know the following first.
   (integration notes, sections 2 and 7).
 - Ports are budgeted from the mean clock arrival as the specification gives. The top's own constraints add -10 ps
   of minimum delay at the core inputs and 40 ps of maximum delay at the core outputs, and flat timing keeps the
-  specification's figures. Hold at the inputs is among the thinnest margins (+8.9 ps at FF in flat timing on
-  sign-off's extraction, at the input `apb_pwdata[29]`).
+  specification's figures. Hold at the inputs is among the thinnest margins (+10.4 ps at FF in flat timing on
+  sign-off's extraction, at the input `apb_pwdata[27]`), beside a scan connection inside an engine at +8.6 ps.
 - Spare groups lie at both levels, two complete groups within 20 um of every register. Their flops are clocked and
   off the scan chains (specification, section 11).
 - The top is fed at a stated array of 72 bumps on M9, 12 columns by 6 rows. The top's drop share is 1.5% and each
@@ -219,56 +211,56 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   and is busy in every cycle; three attempts that carry enqueues in fetches and settles reached at most 775 and are
   not merged (`runs/enqueue_bank_1.rst`).
 - Four-flit offers beside one-flit grants (design review row 15): the bench's drain window of 10,000 cycles fails at
-  seed 37 of seeds 20 to 59 from zero register start values and at seeds 32, 37 and 47 from random start values, as
-  the stated arbitration serves whichever head meets returning credit (`cases_seeds` in `signoff/pending`). The
-  bench's own seed 8 passes from zero start values and from all four sets that sign-off's gatesim check uses, so
-  gatesim passes at both levels. The drain bound once the queue is alone passes at all 40 seeds
-  (`runs/scheduler_repair_3.rst`).
-- Hold at FF is the thinnest margin: +6.1 ps in the engine and +10.1 ps at the top in sign-off, and +7.8 ps in flat
-  timing on sign-off's extraction.
-- Skew across the hierarchy reads 72.3 ps at SS and 72.1 ps at FF on sign-off's extraction against the aim of 50 ps
-  (limit 100). The clock arrivals were not probed again on these layouts; on the layouts of scheduler sign-off 1 the
-  grant loop's offer and matching registers arrived latest (303 ps at SS against a mean of 252 ps for the engines'
+  seeds 29 and 58 of seeds 20 to 59 from zero register start values and at seeds 27, 39 and 56 from random start
+  values, as the stated arbitration serves whichever head meets returning credit (`cases_seeds` in `signoff/pending`).
+  The bench's own seed 8 passes, and gatesim passes at both levels. The drain bound once the queue is alone passes at
+  all 80 runs (`runs/cases_seeds_4.rst`).
+- A deep context can still stop while a queue removed at its fourth offer returns through its ring, and leave its class
+  without an offer for a few cycles: one that loses its credit, one whose slot is marked meanwhile, or the first burst
+  of a slot whose rate was cut before it was ever ineligible. The scheduler sees each slot's eligibility but not its
+  rate (specification, section 3.6). No bench case shows such a pause at seeds 20 to 59.
+- Hold at FF is the thinnest margin: +8.6 ps in the engine and +9.6 ps at the top in sign-off, and +8.6 ps
+  in flat timing on sign-off's extraction.
+- Skew across the hierarchy reads 51.0 ps at SS and 45.0 ps at FF on sign-off's extraction against the aim of
+  50 ps (limit 100). The clock arrivals were not probed again on these layouts; on the layouts of scheduler sign-off 1
+  the grant loop's offer and matching registers arrived latest (303 ps at SS against a mean of 252 ps for the engines'
   registers). The top's tree has not been tuned toward the aim (`runs/scheduler_repair_1.rst`).
-- Flat setup at SS reads +34.1 ps on sign-off's extraction and +24.9 ps on the router's SPEF, and flat hold at FF
-  +7.8 ps (scheduler layout 3); the paths behind these figures were not printed or traced on this layout. The top's
-  own worst setup path is the input `credit_class[7]` to `u_credit.return_class[7]` at +14.7 ps, where sign-off
-  reads the credit inputs 14.5 to 18 ps below the final repair's own timing, which now keeps 30 ps in hand.
+- Flat setup at SS reads +31.9 ps on sign-off's extraction and +25.7 ps on the router's SPEF, and flat hold
+  at FF +8.6 ps (scheduler layout 4); the paths behind these figures were not printed or traced on this layout.
+  The top's own worst setup path is the input `credit_flits[7]` to `u_credit.return_flits[7]` at +27.2 ps, where sign-off reads the credit inputs
+  below the final repair's own timing, which keeps 30 ps in hand.
 - Flat timing's stored delays: in release 1.1, 19.8 ps of the gap between the engine's own setup and the flat reading
   came from delays that the flat session stores on the path's last three cells and that its own delay report does
   not reproduce (`runs/flat_trace_1.rst`). The cause was not found, and it was not traced again on release 1.2's
   layouts.
-- The block holds 221,863 placed instances against the own check's ceiling of 204,000 (`cell_mix` in
-  `signoff/pending`), with 19,092 repair buffers, 4,966 spares and ties, 2,774 hold buffers and 3,601 cells of the
-  clock tree (`scripts/instance_classes.py` on scheduler layout 3). The repaired scheduler adds about 4,750 synthesized
-  cells to each engine, and each engine places 50,529 instances at 84.1% of its rows; the floorplan check's
-  utilization band was derived again from the repaired netlist (specification, section 7.1), and the engine stands
-  above release 1.1's band (`engine_utilization` in `signoff/pending`). The repair buffers have not been traced path
-  by path nor pruned to those that a limit needs.
+- The block holds 227,399 placed instances against the own check's ceiling of 204,000 (`cell_mix` in
+  `signoff/pending`), with 18,320 repair buffers, 4,836 spares and ties, 3,867 hold buffers and 3,659 cells of
+  the clock tree (`scripts/instance_classes.py` on scheduler layout 4). Each engine synthesizes to 46,957 cells and
+  places 52,060 instances at 86.2% of its rows, above release 1.1's band (`engine_utilization` in
+  `signoff/pending`) and inside the floorplan check's band (specification, section 7.1). The repair buffers have not
+  been traced path by path nor pruned to those that a limit needs.
 - A metal-only change with a non-empty `rtl.diff` has not been tried. Sign-off's `rtl` check reads `rtl/` itself,
   so such a change must also point its configuration's design at the patched copy.
 - The pin tables in `doc/` are inputs of the floorplan, but a change of them does not enter the layout stages'
   content stamps, so it does not redo a layout by itself.
-- CI runs the mutants of both levels beside its other steps and took 31, 38, 27, 29, 31 and 30 minutes on clean clones
-  against an aim of 20, and 40 minutes on the first scheduler repair (`runs/ci_trials.rst`, trials 7, 9, 10, 11, 12,
-  14 and 16); the top's mutant run alone takes that long at the 3 cores that its memory allows. On the second repair
-  `.ci/run` took 53 minutes on a clean clone of `cb69ac1` (trial 18, 13 of 13 steps). On the third, CI's eleven other
-  steps passed in 910 s on a clean clone of `0f93816` (trial 19). `.ci/run` whole on a clean clone of `1d444d6` (trial
-  20) passed its first twelve steps, the engine's mutant run among them (1,563 s), and was stopped in the top's mutant
-  run after 54 minutes, so no whole `.ci/run` has passed on this repair. The top's mutant step has no pending row and
-  passes only at 14 of 20 control mutants, as the record run on the same bench gave. The bench's twelve runs now take 46 to 48 s against 34 s, which
-  sign-off notes as slowing gatesim and the mutant runs.
-- The top's control mutants caught 14 of 20 in scheduler sign-off 3, at the bar of 14 and without margin. The
-  survivors are 94, 98, 101, 103, 105 and 110; four lie in the engine's scheduler (an interim settle's class register,
-  a context's follow in the cycle of its write, the rear context held eligible, a front's disposal with its kept
-  settles inverted). Two cases added for 106 and 110 caught 106 and also 102. 110 survived: the forced copy that the
-  case was checked against inverted the disposal in every class of engine 0, which the draw's mutant need not do, and
-  this was not traced further. A case of interim settles beside a busy bank did not reach mutant 94 and was not kept
-  (`runs/scheduler_repair_3.rst`).
+- No whole `.ci/run` has passed on the present design yet. The project's CI run of `1f33939`, on the design before
+  it, passed `.ci/run` whole in 3,928 s (65 minutes against an aim of 20), both mutant steps included, and the top's
+  mutant run at the 3 cores that its memory allows sets that length (`runs/ci_trials.rst`). The bench's twelve
+  runs take about 61 s together in sign-off's run, which sign-off notes as slowing gatesim and the mutant runs.
+- With NUM_CLASSES = 2 the bench's lanes run stops at bring-up: the bench's link returns credit for four classes before
+  the bench has read CONFIG, which sets the credit class error. The scheduler's cases themselves ran with NUM_CLASSES
+  = 2 only in a copy of the bench that holds that first return.
+- The top's control mutants caught 14 of 20 in scheduler sign-off 4, at the bar of 14 and without margin, and one more
+  was proved equivalent. The survivors are 94, 98, 101, 103, 105 and 110. Mutant 110 refreshes a rate-held table
+  entry's age by a result that hits it while its spell is open, which the engine's draw also leaves alive (its 27);
+  the others are those of scheduler sign-off 3 (`runs/scheduler_repair_3.rst`). The all draw caught 27 of 30, and two
+  of its survivors lie in the table of rate-held slots: 0 holds a slot at the end of every ineligible spell however
+  short, and 30 inverts the table's look-up. Neither was traced, and no case was written for them
+  (`runs/scheduler_repair_4.rst`).
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`. In scheduler
-  sign-off 3 the engine's draw leaves one in the scheduler's new logic alive (control draw, mutant 108): with the
-  condition of the rear context's place inverted, a context moved at its fourth offer waits behind contexts written
-  after it, which no port shows within the bench's runs (`runs/scheduler_repair_3.rst`).
+  sign-off 4 the engine's draw leaves two in the table of rate-held slots alive (all draw 27, control draw 106): each
+  moves when a table entry ages out by at most a few hundred cycles, inside the 1,024 to 2,048 cycles that the
+  specification gives (`runs/scheduler_repair_4.rst`).
 - In the shift mode, OpenROAD's timer passes no rising edge through a clock gate whose test enable is held at 1, so
   the views' read-back in `make views` times only the registers on ungated branches there (engine 11,162 of 19,657
   endpoints). On release 1.0's layouts the router's timer timed all of them (`runs/shift_endpoints_1.rst`).
@@ -290,7 +282,7 @@ that fails on a layout without them; a metal-only ECO stage with its sign-off co
 (`runs/eco_trial_1.rst`); pins placed from release 1.1's tables and checked against them; flat timing of record on
 sign-off's extraction; release 1.2 from a clean clone (`runs/release_1_2.rst`); the scheduler of the specification,
 section 3.6, with its bench cases, laid out again and signed off at both levels with `--record`, SIGNOFF PASS at both
-(`runs/scheduler_repair_1.rst`, `runs/scheduler_repair_2.rst`, `runs/scheduler_repair_3.rst`).
+(`runs/scheduler_repair_1.rst` to `runs/scheduler_repair_4.rst`).
 
 ## Build and test
 
