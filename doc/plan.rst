@@ -520,9 +520,11 @@ are settled as an interim settle. Every other end removes the context, and
 the queue returns to its ring through its settle, or directly when nothing
 was granted.
 
-A slot is rate-held for 1,024 to 2,048 cycles after an ineligible spell of
-16 cycles or more, from its first ineligible result to a later result of the
-rate lanes for it. Such a slot refills slower than it offers and can stop
+A slot is rate-held for 1,024 to 2,048 cycles after a long ineligible
+spell, from its first ineligible result to a later result of the rate lanes
+for it. The spell is timed in steps of 16 cycles of a free-running count, so
+a spell of 32 cycles or more is long, one of 16 cycles or less is not, and
+one in between is long when it spans two steps. Such a slot refills slower than it offers and can stop
 after one burst. A slot at the full rate that falls below zero is eligible
 again within a few cycles and is not held. The scheduler holds eight slots a
 lane and, when they are all taken, replaces them in turn. A context's deep

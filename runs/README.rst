@@ -1271,6 +1271,51 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - scheduler_repair_4.rst
+   * - lanes run on mutant copies of 881f7e2
+     - engine
+     - scratch builds of the bench of 49af919 on RTL copies with engine mutants 0 (kept-context count up every cycle) and 110 (class 1's moved context behind later fetches): sched_kept_without_credit waits 340 cycles against 51 on mutant 0, sched_rear_context 1,500 cycles with no grant against 25 on mutant 110; both pass on the repository's RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_4.rst
+   * - top sign-off on scheduler layout 4 before the trunk repair
+     - top
+     - sign-off with --record on the layout of 86245b9 beside the engine's run, stopped by hand about 26 minutes in, when the own checks' rules report failed on that layout; no verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_4.rst
+   * - own checks on scheduler layout 4 before the trunk repair
+     - both
+     - make own-checks FLAT_SIGNOFF=build/so19r on the layout of 86245b9: 10 of 13 pass; rules-report-top FAIL (3 segments, 0.3 um, of the trunk net clknet_0__02207_ on M5), cell mix and one-bank as listed; flat timing +31.9 / +8.6 ps
+     - +31.9 / 0 flat
+     - +8.6 flat
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_4.rst
+   * - trunk repair trial
+     - top
+     - the ECO stage of abc4f4f run on a copy of the top's routed database of 86245b9: one round, the 3 segments blocked and the net routed again with no router violation; rules report PASS; router timing +8.2 / +10.1 ps
+     - +8.2 / 0
+     - +10.1
+     - n/a
+     - 0
+     - n/a
+     - scheduler_repair_4.rst
+   * - bench with NUM_CLASSES = 2
+     - both
+     - scratch builds of the bench on the RTL of abc4f4f and 1f33939 with NUM_CLASSES = 2: workload, table, limits and backpressure pass; resets, review_load, review_rate and lanes fail at bring-up (credit class error); cases fails at 685 nominations a kcycle against 950 on both RTLs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - two_classes_1.rst
 
 The routed pictures of the engine and the top with placed cells, the
 longest signal nets and a frame round each spare group are doc/txs_engine.png

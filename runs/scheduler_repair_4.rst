@@ -44,8 +44,8 @@ Repair
 1. A deep entry counts only while one of its sublinks is available in the
    cycle of the decision.
 2. A table of eight slots a lane holds the slots whose ineligible spell, from
-   the first ineligible result of the rate lanes to a later result, lasted
-   16 cycles or more. Entries age out after 1,024 to 2,048 cycles and a full
+   the first ineligible result of the rate lanes to a later result, spans
+   two steps of a 16-cycle count (17 to 32 cycles at least). Entries age out after 1,024 to 2,048 cycles and a full
    table replaces them in turn. A fetched slot found in the table is not
    deep, and an entry's deep flag drops for good once its slot is seen
    ineligible.
@@ -65,7 +65,7 @@ share at 968 to 984 but missed most spells of a slot at ``RATE_MIN``, whose
 ineligible results all come in its first 20 cycles; the lanes run then
 failed at 17 of seeds 20 to 59 with one pause of 8 cycles
 (``lanes_seeds_1.rst``). ``86245b9`` also holds a slot when the eligible
-result that ends its spell comes 16 cycles or more after it began, and all
+result that ends its spell comes two 16-cycle steps after it began, and all
 40 seeds pass.
 
 Each part was taken out in turn from the RTL of ``4ad29fe`` and the lanes

@@ -247,9 +247,10 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   it, passed `.ci/run` whole in 3,928 s (65 minutes against an aim of 20), both mutant steps included, and the top's
   mutant run at the 3 cores that its memory allows sets that length (`runs/ci_trials.rst`). The bench's twelve
   runs take about 61 s together in sign-off's run, which sign-off notes as slowing gatesim and the mutant runs.
-- With NUM_CLASSES = 2 the bench's lanes run stops at bring-up: the bench's link returns credit for four classes before
-  the bench has read CONFIG, which sets the credit class error. The scheduler's cases themselves ran with NUM_CLASSES
-  = 2 only in a copy of the bench that holds that first return.
+- With NUM_CLASSES = 2 four of the bench's runs stop at bring-up, since the bench's link returns credit for four
+  classes before the bench has read CONFIG, which sets the credit class error, and the cases run gives 685
+  nominations a kcycle over one-record queues against 950 (`two_classes` in `signoff/pending`,
+  `runs/two_classes_1.rst`). The sign-off builds the design at four classes.
 - The top's control mutants caught 14 of 20 in scheduler sign-off 4, at the bar of 14 and without margin, and one more
   was proved equivalent. The survivors are 94, 98, 101, 103, 105 and 110. Mutant 110 refreshes a rate-held table
   entry's age by a result that hits it while its spell is open, which the engine's draw also leaves alive (its 27);
