@@ -1316,6 +1316,15 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - two_classes_1.rst
+   * - CI trial 21
+     - both
+     - .ci/run whole on a fresh clone of 5c42ea3 with an empty HOME: 13 of 13 steps passed in 3,627 s, the engine's mutant run in 1,338 s; both final DEF equal to scheduler layout 4 by sha256
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_trials.rst
 
 The routed pictures of the engine and the top with placed cells, the
 longest signal nets and a frame round each spare group are doc/txs_engine.png

@@ -221,3 +221,12 @@ bench.
 The project's CI run of commit ``1f33939`` (the records of trial 20 and of
 the seed runs, on the RTL, flow and bench of ``d48876d``) ran ``.ci/run``
 whole, both mutant steps included, and passed in 3,928 s (65 min 28 s).
+
+A twenty-first trial, on a fresh clone of commit ``5c42ea3`` (scheduler
+sign-off 4's records, on the RTL of ``86245b9``, the bench of ``49af919``
+and the flow of ``abc4f4f``) with the locked limits beside it and an empty
+HOME, ran ``.ci/run`` whole and passed 13 of 13 steps in 3,627 s, the
+top's mutant run setting that length; the engine's mutant run passed in
+1,338 s. Both levels' final DEF equal by sha256 those of scheduler layout
+4. The commits after it change records, documents and the pending list
+only.

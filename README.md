@@ -243,10 +243,10 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   so such a change must also point its configuration's design at the patched copy.
 - The pin tables in `doc/` are inputs of the floorplan, but a change of them does not enter the layout stages'
   content stamps, so it does not redo a layout by itself.
-- No whole `.ci/run` has passed on the present design yet. The project's CI run of `1f33939`, on the design before
-  it, passed `.ci/run` whole in 3,928 s (65 minutes against an aim of 20), both mutant steps included, and the top's
-  mutant run at the 3 cores that its memory allows sets that length (`runs/ci_trials.rst`). The bench's twelve
-  runs take about 61 s together in sign-off's run, which sign-off notes as slowing gatesim and the mutant runs.
+- CI is slow: `.ci/run` on a clean clone of `5c42ea3`, on the present design, passed whole in 3,627 s (60 minutes
+  against an aim of 20), both mutant steps included, and the top's mutant run at the 3 cores that its memory allows
+  sets that length (`runs/ci_trials.rst`, trial 21). The bench's twelve runs take about 61 s together in sign-off's
+  run, which sign-off notes as slowing gatesim and the mutant runs.
 - With NUM_CLASSES = 2 four of the bench's runs stop at bring-up, since the bench's link returns credit for four
   classes before the bench has read CONFIG, which sets the credit class error, and the cases run gives 685
   nominations a kcycle over one-record queues against 950 (`two_classes` in `signoff/pending`,
