@@ -24,6 +24,8 @@ module txs_top_tb;
   localparam int  NO_IDLE_PERMILLE   = 990;
   localparam int  NO_IDLE_GAP        = 1;
   localparam int  DEEP_BEHIND_GAP    = 2;
+  localparam int  REPLACED_HELD_GAP  = 8;
+  localparam int  OUTAGE_GAP         = 7;
   localparam int  RETURN_TO_GRANT    = 7;
   localparam int  SHARE_WINDOW       = 2000;
   localparam int  NEXT_QUEUE_WAIT    = 100;
@@ -288,6 +290,9 @@ module txs_top_tb;
   bit          link_single_flit;
   int          link_delay_low;
   int          link_delay_high;
+  bit          link_delay_own [SUBLINKS][PORT_CLASSES];
+  int          link_own_delay_low [SUBLINKS][PORT_CLASSES];
+  int          link_own_delay_high [SUBLINKS][PORT_CLASSES];
   int          link_init_delay;
   bit          link_init_hold;
   bit          link_init_pending;
@@ -582,6 +587,13 @@ module txs_top_tb;
         if (link_buffer[s][c] > 0) link_queue[s].push_back('{c, link_buffer[s][c], due, 1'b0});
   endfunction
 
+  // Cycle at which a granted flit leaves the link's buffer
+  function automatic longint link_due(int sublink, int traffic_class);
+    if (link_delay_own[sublink][traffic_class])
+      return cycle + random_range(link_own_delay_low[sublink][traffic_class], link_own_delay_high[sublink][traffic_class]);
+    return cycle + random_range(link_delay_low, link_delay_high);
+  endfunction
+
   function automatic void link_flush();
     for (int s = 0; s < SUBLINKS; s++) begin
       link_queue[s].delete();
@@ -667,6 +679,12 @@ module txs_top_tb;
     for (int s = 0; s < SUBLINKS; s++) link_withhold[s][traffic_class] = value;
   endfunction
 
+  function automatic void link_set_delay(int sublink, int traffic_class, int low, int high);
+    link_delay_own[sublink][traffic_class]      = 1;
+    link_own_delay_low[sublink][traffic_class]  = low;
+    link_own_delay_high[sublink][traffic_class] = high;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Grant monitor
   // ---------------------------------------------------------------------------
@@ -721,7 +739,7 @@ module txs_top_tb;
             fail($sformatf("%s: second grant of engine %0d in one cycle", grant_text(s, destination, traffic_class, bytes), engine));
         end
 
-        link_queue[s].push_back('{traffic_class, flits, cycle + random_range(link_delay_low, link_delay_high), 1'b0});
+        link_queue[s].push_back('{traffic_class, flits, link_due(s, traffic_class), 1'b0});
         count_grants++;
         count_grants_sublink[s]++;
         count_grants_engine[engine]++;
@@ -1174,8 +1192,9 @@ module txs_top_tb;
   function void link_defaults();
     for (int s = 0; s < SUBLINKS; s++)
       for (int c = 0; c < PORT_CLASSES; c++) begin
-        link_buffer[s][c]   = LINK_BUFFER;
-        link_withhold[s][c] = 0;
+        link_buffer[s][c]    = LINK_BUFFER;
+        link_withhold[s][c]  = 0;
+        link_delay_own[s][c] = 0;
       end
     link_single_flit = 0;
     link_delay_low   = 3;
@@ -4001,7 +4020,8 @@ module txs_top_tb;
   endtask
 
   // A deep queue with a deep queue of its class behind it that cannot offer.
-  // Each case runs on its own engine, in a random class.
+  // The first four cases run on four different engines, and every case in a
+  // random class.
   task sched_deep_behind();
     int first = random_range(0, ENGINES - 1);
     int counts [3] = '{1, 4, 8};
@@ -4009,26 +4029,35 @@ module txs_top_tb;
     sched_deep_behind_blocked(first, random_range(0, num_classes - 1));
     foreach (counts[i])
       sched_deep_behind_limited((first + 1 + i) % ENGINES, random_range(0, num_classes - 1), counts[i]);
+    sched_deep_behind_outage(random_range(0, ENGINES - 1), random_range(0, num_classes - 1));
+    // The scheduler holds eight slots a lane, so one of twelve can stop after a burst, and the rate alone is required
+    sched_deep_behind_limited(random_range(0, ENGINES - 1), random_range(0, num_classes - 1), 24, REPLACED_HELD_GAP);
   endtask
 
   // Engine figures of a deep-behind case
-  function void deep_behind_checks(string name, int engine, int deep, int traffic_class, longint gap);
-    longint rate = per_kcycle(window_grants_engine[engine]);
+  function void deep_behind_figures(string name, int engine, int deep, int traffic_class, longint gap);
     figure($sformatf("%s_engine", name), engine);
     figure($sformatf("%s_class", name), traffic_class);
     figure($sformatf("%s_engine_grants", name), window_grants_engine[engine]);
     figure($sformatf("%s_window_cycles", name), window_cycles());
-    figure($sformatf("%s_engine_grants_per_kcycle", name), rate);
+    figure($sformatf("%s_engine_grants_per_kcycle", name), per_kcycle(window_grants_engine[engine]));
     figure($sformatf("%s_longest_idle_cycles", name), gap);
     figure($sformatf("%s_deep_bytes_left", name), queues.waiting(deep, traffic_class));
     if (queues.waiting(deep, traffic_class) == 0)
       fail($sformatf("%s: the deep queue ran out of backlog, so the window does not measure a backlogged engine", name));
+  endfunction
+
+  // Engine figures and checks of a deep-behind case
+  function void deep_behind_checks(string name, int engine, int deep, int traffic_class, longint gap,
+                                   longint gap_bound = DEEP_BEHIND_GAP);
+    longint rate = per_kcycle(window_grants_engine[engine]);
+    deep_behind_figures(name, engine, deep, traffic_class, gap);
     if (rate < NO_IDLE_PERMILLE)
       miss($sformatf("%s: engine %0d class %0d took %0d grants per 1000 cycles with a deep queue backlogged with credit, expected at least %0d",
                      name, engine, traffic_class, rate, NO_IDLE_PERMILLE));
-    if (gap > DEEP_BEHIND_GAP)
+    if (gap > gap_bound)
       miss($sformatf("%s: engine %0d class %0d went %0d cycles without a grant with a deep queue backlogged with credit, expected at most %0d",
-                     name, engine, traffic_class, gap, DEEP_BEHIND_GAP));
+                     name, engine, traffic_class, gap, gap_bound));
   endfunction
 
   // Deep queue at slot 40, a deep queue at slot 41 allowed only sublink 3,
@@ -4091,11 +4120,72 @@ module txs_top_tb;
     link_withhold[3][traffic_class] = 0;
   endtask
 
+  // Deep queue at slot 40 on every sublink and a deep queue at slot 41 on
+  // sublink 3 alone, both of one class. Sublink 3 holds 8 flits of the
+  // class and frees them 40 to 80 cycles after each grant, so the slot-41
+  // queue covers for the deep queue with two grants and then has no credit.
+  task sched_deep_behind_outage(int engine, int traffic_class);
+    string  name = "deep_behind_outage";
+    int     warm = 400;
+    int     cycles = 3000;
+    int     deep;
+    int     covering;
+    longint seen;
+    longint last;
+    longint previous;
+    longint gap = 0;
+    longint pauses = 0;
+    bit [7:0] preferred = 8'hE4;
+
+    cycle_limit += 6000;
+    link_ample();
+    for (int s = 0; s < SUBLINKS - 1; s++) link_set_delay(s, traffic_class, 1, 3);
+    link_buffer[3][traffic_class] = 8;
+    link_set_delay(3, traffic_class, 40, 80);
+    sched_start();
+
+    deep     = destination_of(engine, 40);
+    covering = destination_of(engine, 41);
+    table_stage(deep, 1, engine, 40, 4'hF);
+    table_stage(covering, 1, engine, 41, 4'b1000);
+    table_flush();
+
+    // The deep queue names sublink 0, so that it leaves the credit of
+    // sublink 3 to the covering queue on engine 3 too
+    preferred[2 * engine +: 2] = 2'd0;
+    apb_write(REG_SUBLINK_PREF, 32'(preferred));
+
+    for (int k = 0; k < 20; k++) enqueue_now(deep, traffic_class, 65280);
+    for (int k = 0; k < 4; k++) enqueue_now(covering, traffic_class, 65280);
+    wait_sources_empty();
+    wait_cycles(warm);
+
+    window_begin();
+    seen = count_grants_engine[engine];
+    last = cycle;
+    repeat (cycles) begin
+      previous = last;
+      wait_cycles(1);
+      follow_engine_gap(engine, seen, last, gap);
+      if (last != previous && last - previous - 1 > OUTAGE_GAP) pauses++;
+    end
+    if (cycle - last > OUTAGE_GAP) pauses++;
+    deep_behind_figures(name, engine, deep, traffic_class, gap);
+    figure($sformatf("%s_pauses_over_%0d_cycles", name, OUTAGE_GAP), pauses);
+    figure($sformatf("%s_covering_grants", name), window_grants_destination[covering]);
+    if (window_grants_destination[covering] == 0)
+      fail($sformatf("%s: the sublink-3 queue was never granted, so the window does not measure its cover", name));
+    if (gap > OUTAGE_GAP)
+      miss($sformatf("%s: engine %0d class %0d went %0d cycles without a grant with a deep queue backlogged with credit on sublinks 0 to 2, expected at most %0d",
+                     name, engine, traffic_class, gap, OUTAGE_GAP));
+    apb_write(REG_SUBLINK_PREF, 32'hE4);
+  endtask
+
   // Unmarked deep queue at slot 50 beside `count` deep queues of its class
   // at slots 51 and up, each cut to RATE_MIN by nine marks. Each time a
   // marked slot's balance is back at 0 it is fetched behind the deep
   // queue's visit as a deep, eligible context and offers one burst.
-  task sched_deep_behind_limited(int engine, int traffic_class, int count);
+  task sched_deep_behind_limited(int engine, int traffic_class, int count, longint gap_bound = DEEP_BEHIND_GAP);
     string  name = $sformatf("deep_behind_limited_%0d", count);
     int     warm = 400;
     int     cycles = 2000;
@@ -4152,7 +4242,7 @@ module txs_top_tb;
       wait_cycles(1);
       follow_engine_gap(engine, seen, last, gap);
     end
-    deep_behind_checks(name, engine, deep, traffic_class, gap);
+    deep_behind_checks(name, engine, deep, traffic_class, gap, gap_bound);
 
     expected = (longint'(rate) * window_cycles()) / 8;
     // Bucket, a started visit and the offers in flight, plus the refill at the marked rate
