@@ -28,6 +28,31 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -droute_time_limit $route_time_limit_s \
   -verbose 1
 
+# Nets with a wiring fault, such as a ring of metal that no DRC flags, are
+# routed again from their global routes, a few rounds at most. Faults left
+# after that fail the checks below.
+for {set round 1} {$round <= 3} {incr round} {
+  with_output_to_variable listing { check_wiring -verbose }
+  set nets {}
+  foreach line [split $listing "\n"] {
+    if {[regexp {(\S+) \S+ \([-0-9.]+, [-0-9.]+\)\s*$} $line -> name]} {
+      dict set nets $name [[block] findNet $name]
+    }
+  }
+  if {[dict size $nets] == 0} {
+    break
+  }
+  global_route -start_incremental
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  puts "wiring faults, round $round: [dict keys $nets] routed again"
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit_s \
+    -verbose 1
+}
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
