@@ -74,7 +74,7 @@ module txs_eng_sched #(
   localparam int VISIT_W   = $clog2(VISIT_DEPTH + 1);
   localparam int OUTCOME_W = $clog2(SETTLE_INTERVAL);
   localparam int KEEP_W    = $clog2(VISIT_DEPTH + 8);
-  localparam int HELD_DEPTH = 8;
+  localparam int ROOM_WAIT = 8;
 
   // ---------------------------------------------------------------------------
   // Declarations
@@ -108,27 +108,12 @@ module txs_eng_sched #(
   logic [1:0]                           track3_eligible;
   logic [1:0]                           track1_hit;
   logic [1:0]                           track2_hit;
-  logic [1:0]                           track2_steady;
-  logic [1:0]                           track3_steady;
-
-  logic [9:0]                           held_time;
-  logic                                 held_tick;
-  logic [1:0]                           held_mark;
-  logic [1:0][HELD_DEPTH-1:0]           held_valid;
-  logic [1:0][HELD_DEPTH-1:0]           held_old;
-  logic [1:0][HELD_DEPTH-1:0]           held_sure;
-  logic [1:0][HELD_DEPTH-1:0]           held_open;
-  logic [1:0][HELD_DEPTH-1:0][1:0]      held_young;
-  logic                                 held_step;
-  logic [1:0][HELD_DEPTH-1:0][7:0]      held_slot;
-  logic [1:0][HELD_DEPTH-1:0]           held_hit;
-  logic [1:0][HELD_DEPTH-1:0]           held_free;
-  logic [1:0][HELD_DEPTH-1:0]           held_write;
-  logic [1:0][2:0]                      held_victim;
-  logic [1:0]                           held_full;
-  logic [1:0]                           track1_held;
+  logic [NUM_CLASSES-1:0][3:0]          room_wait;
+  logic [NUM_CLASSES-1:0]               ring_pressure;
 
   logic [3:1]                           refresh_valid;
+  logic [3:1]                           refresh_last;
+  logic                                 refresh_final;
   logic [3:1][7:0]                      refresh_slot;
   logic [3:1][1:0]                      refresh_class;
   logic [3:1][24:0]                     refresh_bytes;
@@ -141,11 +126,9 @@ module txs_eng_sched #(
   logic [24:0]                          refresh_added;
   logic [24:0]                          refresh_front_plus;
   logic [24:0]                          refresh_consume_plus;
-  logic [24:0]                          refresh_rear_plus;
   logic [NUM_CLASSES-1:0][24:0]         refresh_base;
   logic [NUM_CLASSES-1:0][24:0]         consume_rest;
-  logic [NUM_CLASSES-1:0][24:0]         rear_amount;
-  logic [NUM_CLASSES-1:0]               rear_free;
+  logic [NUM_CLASSES-1:0]               refresh_late;
 
   logic [NUM_CLASSES-1:0]               context_write;
   logic [NUM_CLASSES-1:0][7:0]          context_slot;
@@ -153,13 +136,31 @@ module txs_eng_sched #(
   logic [NUM_CLASSES-1:0][3:0]          context_sublinks;
   logic [NUM_CLASSES-1:0][24:0]         context_amount;
   logic [NUM_CLASSES-1:0]               context_eligible;
-  logic [NUM_CLASSES-1:0]               context_steady;
   logic [NUM_CLASSES-1:0]               context_pop;
   logic [NUM_CLASSES-1:0]               context_consume;
   logic [NUM_CLASSES-1:0]               context_drop;
   logic [NUM_CLASSES-1:0]               context_requeue;
 
   logic [NUM_CLASSES-1:0]               front_valid;
+  logic [NUM_CLASSES-1:0]               front_standby;
+  logic [NUM_CLASSES-1:0]               front_oldest;
+  logic [NUM_CLASSES-1:0]               take_merge;
+  logic [NUM_CLASSES-1:0]               standby_promote;
+  logic [NUM_CLASSES-1:0]               standby_allowed;
+  logic [NUM_CLASSES-1:0]               standby_swap;
+  logic [1:0]                           lane_merge;
+  logic [1:0]                           track1_merge;
+  logic [1:0]                           track2_merge;
+  logic [1:0]                           track3_merge;
+  logic [NUM_CLASSES-1:0]               ring_hold;
+  logic [NUM_CLASSES-1:0][7:0]          hold_slot;
+  logic [NUM_CLASSES-1:0][KEEP_W-1:0]   standby_ends;
+  logic [NUM_CLASSES-1:0]               standby_drop;
+  logic [NUM_CLASSES-1:0]               standby_stuck;
+  logic [NUM_CLASSES-1:0]               class_drop;
+  logic                                 offer_drop;
+  logic                                 offer_standby;
+  logic                                 standby_settle;
   logic [NUM_CLASSES-1:0]               front_ready;
   logic [NUM_CLASSES-1:0]               second_ready;
   logic [NUM_CLASSES-1:0]               second_valid;
@@ -207,9 +208,9 @@ module txs_eng_sched #(
   logic [NUM_CLASSES-1:0]               class_fourth;
   logic [NUM_CLASSES-1:0]               class_end;
   logic [NUM_CLASSES-1:0]               class_requeue;
-  logic [NUM_CLASSES-1:0]               class_rear;
+  logic [NUM_CLASSES-1:0]               class_leave;
+  logic [NUM_CLASSES-1:0]               front_stuck;
   logic [NUM_CLASSES-1:0]               class_yield;
-  logic [NUM_CLASSES-1:0]               behind_deep;
   logic                                 deficit_spent;
   logic                                 offer_end;
   logic                                 offer_requeue;
@@ -233,10 +234,11 @@ module txs_eng_sched #(
   logic [4:1][8:0]                      stage_bytes;
   logic [4:1]                           stage_last;
   logic [4:1]                           stage_keep;
+  logic                                 stage0_standby;
+  logic [4:1]                           stage_standby;
   logic                                 granted;
   logic                                 outcome_granted;
   logic                                 end_enter;
-  logic                                 keep_dropped;
   logic [24:0]                          gathered;
   logic [24:0]                          visit_total;
 
@@ -246,6 +248,7 @@ module txs_eng_sched #(
   logic [VISIT_DEPTH-1:0][24:0]         end_total;
   logic [VISIT_DEPTH-1:0]               end_granted;
   logic [VISIT_DEPTH-1:0]               end_keep;
+  logic [VISIT_DEPTH-1:0]               end_standby;
   logic                                 keep_waiting;
   logic                                 keep_issue;
   logic [VISIT_DEPTH-1:0]               end_free;
@@ -307,10 +310,13 @@ module txs_eng_sched #(
   // Two heads a cycle, from two classes and two banks, starting with the
   // current class. They are chosen a cycle ahead into the lane registers,
   // away from banks held for an aged enqueue in that cycle, and settles are
-  // steered around the lane banks.
+  // steered around the lane banks. A queue whose standby context leaves is
+  // not fetched in that cycle, nor until that context's settles are issued.
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      fetch_candidate[c] = head_valid[c] && context_room[c] && !bank_reserved_next[head_slot[c][1:0]];
+      fetch_candidate[c] = head_valid[c] && context_room[c] && !bank_reserved_next[head_slot[c][1:0]]
+                        && !(ring_hold[c] && head_slot[c] == hold_slot[c])
+                        && !(standby_drop[c] && head_slot[c] == front_slot[c]);
     end
   end
 
@@ -369,6 +375,16 @@ module txs_eng_sched #(
     end
   end
 
+  // A fetch of a queue whose standby context offers is read and dropped
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      lane_merge[l] <= take_merge[lane_pick_class[l]];
+    end
+    track1_merge <= lane_merge;
+    track2_merge <= track1_merge;
+    track3_merge <= track2_merge;
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       lane_class[l] <= lane_pick_class[l];
@@ -406,11 +422,9 @@ module txs_eng_sched #(
       track2_class[l]    <= track1_class[l];
       track2_slot[l]     <= track1_slot[l];
       track2_eligible[l] <= track1_hit[l] ? op_eligible[track1_slot[l][0]] : eligible[track1_slot[l]];
-      track2_steady[l]   <= !track1_held[l] && !(track1_hit[l] && !op_eligible[track1_slot[l][0]]);
       track3_class[l]    <= track2_class[l];
       track3_slot[l]     <= track2_slot[l];
       track3_eligible[l] <= track2_hit[l] ? op_eligible[track2_slot[l][0]] : track2_eligible[l];
-      track3_steady[l]   <= track2_steady[l] && !(track2_hit[l] && !op_eligible[track2_slot[l][0]]);
     end
   end
 
@@ -420,121 +434,6 @@ module txs_eng_sched #(
     for (int l = 0; l < 2; l++) begin
       track1_hit[l] = op_valid[track1_slot[l][0]] && op_slot[8*track1_slot[l][0] +: 8] == track1_slot[l];
       track2_hit[l] = op_valid[track2_slot[l][0]] && op_slot[8*track2_slot[l][0] +: 8] == track2_slot[l];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Rate-held slots
-  // ---------------------------------------------------------------------------
-
-  // A slot whose ineligible spell lasts 16 cycles or more, as the lanes'
-  // results for it show, refills slower than it offers, so its context is
-  // not counted on to cover a removed queue. Entries age out after 1,024 to
-  // 2,048 cycles, and a full table replaces them in turn.
-  assign held_tick = held_time == '0;
-  assign held_step = held_time[3:0] == '0;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      held_time <= '0;
-    end else begin
-      held_time <= held_time + 10'd1;
-    end
-  end
-
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      held_mark[l] = op_valid[l] && !op_eligible[l];
-      held_full[l] = 1'b1;
-      for (int i = 0; i < HELD_DEPTH; i++) begin
-        held_hit[l][i] = held_valid[l][i] && held_slot[l][i] == op_slot[8*l +: 8];
-      end
-      held_free[l] = '0;
-      for (int i = HELD_DEPTH - 1; i >= 0; i--) begin
-        if (!held_valid[l][i] || held_old[l][i]) begin
-          held_free[l]    = '0;
-          held_free[l][i] = 1'b1;
-          held_full[l]    = 1'b0;
-        end
-      end
-      for (int i = HELD_DEPTH - 1; i >= 0; i--) begin
-        if (!held_valid[l][i]) begin
-          held_free[l]    = '0;
-          held_free[l][i] = 1'b1;
-        end
-      end
-      if (held_full[l]) begin
-        held_free[l] = HELD_DEPTH'(1) << held_victim[l];
-      end
-      held_write[l] = '0;
-      if (held_mark[l]) begin
-        held_write[l] = (held_hit[l] != '0) ? held_hit[l] : held_free[l];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      held_valid  <= '0;
-      held_victim <= '0;
-    end else begin
-      for (int l = 0; l < 2; l++) begin
-        for (int i = 0; i < HELD_DEPTH; i++) begin
-          if (held_write[l][i]) begin
-            held_valid[l][i] <= 1'b1;
-          end else if (held_tick && held_old[l][i]) begin
-            held_valid[l][i] <= 1'b0;
-          end
-        end
-        if (held_mark[l] && held_hit[l] == '0 && held_full[l]) begin
-          held_victim[l] <= held_victim[l] + 3'd1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
-      for (int i = 0; i < HELD_DEPTH; i++) begin
-        if (held_write[l][i] && held_hit[l][i] && held_open[l][i]) begin
-          held_old[l][i]   <= 1'b0;
-          held_sure[l][i]  <= held_sure[l][i] || held_young[l][i] == 2'd0;
-          held_young[l][i] <= held_step ? held_young[l][i] >> 1 : held_young[l][i];
-        end else if (held_write[l][i] && held_hit[l][i]) begin
-          held_old[l][i]   <= 1'b0;
-          held_open[l][i]  <= 1'b1;
-          held_young[l][i] <= 2'b11;
-        end else if (held_write[l][i]) begin
-          held_slot[l][i]  <= op_slot[8*l +: 8];
-          held_old[l][i]   <= 1'b0;
-          held_sure[l][i]  <= 1'b0;
-          held_open[l][i]  <= 1'b1;
-          held_young[l][i] <= 2'b11;
-        end else begin
-          if (op_valid[l] && held_hit[l][i]) begin
-            held_open[l][i] <= 1'b0;
-            held_sure[l][i] <= held_sure[l][i] || (held_open[l][i] && held_young[l][i] == 2'd0);
-          end
-          if (held_tick) begin
-            held_old[l][i] <= 1'b1;
-          end
-          if (held_step) begin
-            held_young[l][i] <= held_young[l][i] >> 1;
-          end
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int t = 0; t < 2; t++) begin
-      track1_held[t] = 1'b0;
-      for (int i = 0; i < HELD_DEPTH; i++) begin
-        if (held_valid[track1_slot[t][0]][i] && held_sure[track1_slot[t][0]][i]
-            && held_slot[track1_slot[t][0]][i] == track1_slot[t]) begin
-          track1_held[t] = 1'b1;
-        end
-      end
     end
   end
 
@@ -550,6 +449,12 @@ module txs_eng_sched #(
     end
   end
 
+  // Settles of ended visits, as against interim ones
+  always_ff @(posedge clk) begin
+    refresh_last  <= {refresh_last[2:1], keep_issue};
+    refresh_final <= refresh_last[3];
+  end
+
   always_ff @(posedge clk) begin
     refresh_slot        <= {refresh_slot[2:1], settle_slot};
     refresh_class       <= {refresh_class[2:1], settle_class};
@@ -561,10 +466,10 @@ module txs_eng_sched #(
     refresh_total       <= result_backlog[refresh_slot[3][1:0]] + refresh_bytes[3];
   end
 
-  // Only the settled queue's context returns its last backlog, and the sums
-  // are formed once for the settled class.
+  // Only the settled queue's front returns its base, and the sums are
+  // formed once for the settled class.
   always_comb begin
-    refresh_added = refresh_total;
+    refresh_added = (refresh_late != '0) ? refresh_backlog : refresh_total;
     for (int c = 0; c < NUM_CLASSES; c++) begin
       refresh_added = refresh_added - refresh_base[c];
     end
@@ -572,7 +477,6 @@ module txs_eng_sched #(
 
   assign refresh_front_plus   = front_rest[refresh_ready_class] + refresh_added;
   assign refresh_consume_plus = consume_rest[refresh_ready_class] + refresh_added;
-  assign refresh_rear_plus    = rear_amount[refresh_ready_class] + refresh_added;
 
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -582,32 +486,61 @@ module txs_eng_sched #(
       context_sublinks[c] = result_sublinks[track3_slot[0][1:0]];
       context_amount[c]   = result_backlog[track3_slot[0][1:0]];
       context_eligible[c] = track3_eligible[0];
-      context_steady[c]   = track3_steady[0];
       for (int l = 0; l < 2; l++) begin
-        if (track3_valid[l] && track3_class[l] == c[1:0]) begin
+        if (track3_valid[l] && track3_class[l] == c[1:0] && !track3_merge[l]) begin
           context_write[c]    = 1'b1;
           context_slot[c]     = track3_slot[l];
           context_dest[c]     = result_dest[track3_slot[l][1:0]];
           context_sublinks[c] = result_sublinks[track3_slot[l][1:0]];
           context_amount[c]   = result_backlog[track3_slot[l][1:0]];
           context_eligible[c] = track3_eligible[l];
-          context_steady[c]   = track3_steady[l];
         end
       end
     end
   end
 
   // Contexts of a class are counted from the fetch to the end of their use,
-  // so every fetched context finds a place.
+  // so every fetched context finds a place. A standby context comes back
+  // into a class with no other context counted, or in place of a front
+  // moved aside.
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      standby_allowed[c] = !ring_hold[c] && context_used[c] == CONTEXT_W'(context_pop[c] || context_drop[c]);
+      standby_swap[c]    = !ring_hold[c] && !second_ready[c]
+                        && (dispose_park || dispose_move) && dispose_class == c[1:0] && !dispose_behind[c];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       context_used <= '0;
       context_room <= '1;
     end else begin
       for (int c = 0; c < NUM_CLASSES; c++) begin
-        context_used[c] <= context_used[c] + CONTEXT_W'(head_take[c]) - CONTEXT_W'(context_pop[c] || context_drop[c]);
-        context_room[c] <= context_used[c] + CONTEXT_W'(head_take[c]) - CONTEXT_W'(context_pop[c] || context_drop[c])
+        context_used[c] <= context_used[c] + CONTEXT_W'(head_take[c] && !take_merge[c]) + CONTEXT_W'(standby_promote[c])
+                         - CONTEXT_W'(context_pop[c] || context_drop[c]);
+        context_room[c] <= context_used[c] + CONTEXT_W'(head_take[c] && !take_merge[c]) + CONTEXT_W'(standby_promote[c])
+                         - CONTEXT_W'(context_pop[c] || context_drop[c])
                          < CONTEXT_W'(CONTEXT_DEPTH);
+      end
+    end
+  end
+
+  // Ring pressure. Contexts that stop on their own make room first, so a
+  // head puts its ring under pressure only after ROOM_WAIT cycles without
+  // room.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      room_wait     <= '0;
+      ring_pressure <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (!head_valid[c] || context_room[c]) begin
+          room_wait[c] <= '0;
+        end else if (room_wait[c] != 4'(ROOM_WAIT)) begin
+          room_wait[c] <= room_wait[c] + 4'd1;
+        end
+        ring_pressure[c] <= head_valid[c] && !context_room[c] && room_wait[c] == 4'(ROOM_WAIT);
       end
     end
   end
@@ -628,35 +561,42 @@ module txs_eng_sched #(
       .write_sublinks (context_sublinks[c]),
       .write_amount   (context_amount[c]),
       .write_eligible (context_eligible[c]),
-      .write_steady   (context_steady[c]),
       .pop            (context_pop[c]),
+      .leave          (offering && chosen == c[1:0] && class_leave[c] && !class_stop[c]),
       .requeue        (context_requeue[c]),
+      .visit_kept     (offering && chosen == c[1:0] && offer_keep),
       .drop_second    (context_drop[c]),
       .consume        (context_consume[c]),
       .available      (class_avail[c]),
       .preferred      (sublink_pref),
+      .take_valid     (head_take[c]),
+      .take_slot      (head_slot[c]),
+      .standby_allowed (standby_allowed[c]),
+      .standby_swap   (standby_swap[c]),
+      .take_merge     (take_merge[c]),
+      .promote        (standby_promote[c]),
       .op_valid       (op_valid),
       .op_slot        (op_slot),
       .op_eligible    (op_eligible),
       .refresh_valid  (refresh_ready && refresh_ready_class == c[1:0]),
+      .refresh_final  (refresh_final),
       .refresh_slot   (refresh_ready_slot),
       .refresh_sublinks (refresh_sublinks),
       .refresh_backlog (refresh_backlog),
       .front_plus     (refresh_front_plus),
       .consume_plus   (refresh_consume_plus),
-      .rear_plus      (refresh_rear_plus),
       .refresh_base   (refresh_base[c]),
       .consume_rest   (consume_rest[c]),
-      .rear_amount    (rear_amount[c]),
+      .refresh_late   (refresh_late[c]),
       .front_valid    (front_valid[c]),
+      .front_standby  (front_standby[c]),
+      .front_oldest   (front_oldest[c]),
       .front_ready    (front_ready[c]),
       .second_ready   (second_ready[c]),
-      .behind_deep    (behind_deep[c]),
       .second_valid   (second_valid[c]),
       .second_eligible (second_eligible[c]),
       .second_blocked (second_blocked[c]),
       .second_visited (second_visited[c]),
-      .rear_free      (rear_free[c]),
       .second_slot    (second_slot[c]),
       .second_sublinks (second_sublinks[c]),
       .front_eligible (front_eligible[c]),
@@ -716,9 +656,10 @@ module txs_eng_sched #(
   assign offer_bytes    = front_bytes[chosen];
 
   // Each class works out its offer as if it were chosen, so the choice only
-  // selects. A fourth-offer end pops the front only while a deep context
-  // behind it can cover the queue's return through its ring, and otherwise
-  // moves the front to the rear context when that is free.
+  // selects. A fourth-offer end moves the front behind the contexts in its
+  // buffer, so the queue stays ready without a return through its ring. It
+  // pops the front only while a head of the class waits for room and no
+  // context in the buffer has had more turns than the front.
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       class_mask[c]  = front_sublinks[c] & class_avail[c];
@@ -735,9 +676,10 @@ module txs_eng_sched #(
                       || (visit_active && !visit_eligible)
                       || class_mask[c] == 4'd0;
       class_fourth[c]  = front_count[c] == 2'd3 && second_ready[c];
-      class_rear[c]    = rear_free[c] && !behind_deep[c];
-      class_end[c]     = class_stop[c] || (class_fourth[c] && !class_rear[c]);
-      class_requeue[c] = class_fourth[c] && !class_stop[c] && class_rear[c];
+      class_leave[c]   = class_fourth[c] && ring_pressure[c] && front_oldest[c] && !front_standby[c];
+      class_end[c]     = (class_stop[c] || class_leave[c]) && !front_standby[c];
+      class_requeue[c] = class_fourth[c] && !class_stop[c] && !class_leave[c] && !front_standby[c];
+      class_drop[c]    = (class_stop[c] || class_fourth[c]) && front_standby[c];
       class_yield[c]   = class_spent[c] && (front_ready & ~(NUM_CLASSES'(1) << c)) != '0;
     end
   end
@@ -745,17 +687,26 @@ module txs_eng_sched #(
   assign deficit_spent = |(class_spent & chosen_onehot);
   assign offer_end     = |(class_end & chosen_onehot);
   assign offer_requeue = |(class_requeue & chosen_onehot);
-  assign offer_last    = offer_end || offer_requeue || |(class_yield & chosen_onehot);
+  assign offer_drop    = |(class_drop & chosen_onehot);
+  assign offer_standby = |(front_standby & chosen_onehot);
+  assign offer_last    = offer_end || offer_requeue || offer_drop || |(class_yield & chosen_onehot);
   assign offer_keep    = offer_last && !offer_end;
 
-  // Front pops and refreshes
+  // Front pops and refreshes. A kept front that cannot offer is moved
+  // aside only once its settles are issued, so until then it steps behind
+  // a ready context of its class. A standby front gives way to a ready
+  // context behind it, and leaves the buffer with its queue on the ring.
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      context_pop[c]     = (offering && chosen == c[1:0] && offer_end)
+      front_stuck[c]     = front_valid[c] && !front_ready[c] && front_visited[c] && keep_count[c] != '0
+                        && second_ready[c] && !(visit_active && current == c[1:0]) && !front_standby[c];
+      standby_stuck[c]   = front_standby[c] && !front_ready[c] && second_ready[c] && !(visit_active && current == c[1:0]);
+      standby_drop[c]    = (offering && chosen == c[1:0] && offer_drop) || standby_stuck[c];
+      context_pop[c]     = (offering && chosen == c[1:0] && offer_end) || standby_drop[c]
                         || ((dispose_park || dispose_move) && dispose_class == c[1:0] && !dispose_behind[c]);
       context_drop[c]    = (dispose_park || dispose_move) && dispose_class == c[1:0] && dispose_behind[c];
       context_consume[c] = offering && chosen == c[1:0] && !offer_end;
-      context_requeue[c] = offering && chosen == c[1:0] && offer_requeue;
+      context_requeue[c] = (offering && chosen == c[1:0] && offer_requeue) || front_stuck[c];
     end
   end
 
@@ -858,6 +809,7 @@ module txs_eng_sched #(
       stage0_slot <= '0;
       stage0_last <= 1'b0;
       stage0_keep <= 1'b0;
+      stage0_standby <= 1'b0;
     end else begin
       nom_valid   <= offering;
       nom_dest    <= offer_dest;
@@ -868,6 +820,7 @@ module txs_eng_sched #(
       stage0_slot <= offer_slot;
       stage0_last <= offer_last;
       stage0_keep <= offer_keep;
+      stage0_standby <= offer_standby;
     end
   end
 
@@ -889,16 +842,16 @@ module txs_eng_sched #(
     stage_bytes <= {stage_bytes[3:1], nom_bytes};
     stage_last  <= {stage_last[3:1], stage0_last};
     stage_keep  <= {stage_keep[3:1], stage0_keep};
+    stage_standby <= {stage_standby[3:1], stage0_standby};
   end
 
   assign granted         = nom_granted && stage_valid[4];
   assign visit_total     = gathered + (granted ? {16'd0, stage_bytes[4]} : 25'd0);
   assign outcome_granted = gathered != 25'd0 || granted;
 
-  // A visit that kept its queue at the front and was granted nothing has
-  // nothing to settle.
-  assign keep_dropped = stage_valid[4] && stage_last[4] && stage_keep[4] && !outcome_granted;
-  assign end_enter    = stage_valid[4] && stage_last[4] && !keep_dropped;
+  // A visit that kept its context settles even when nothing was granted,
+  // so its context sees the settle read back.
+  assign end_enter    = stage_valid[4] && stage_last[4];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -945,13 +898,13 @@ module txs_eng_sched #(
     end_settle = '0;
     end_rotate = '0;
     for (int i = VISIT_DEPTH - 1; i >= 0; i--) begin
-      if (end_valid[i] && end_granted[i] && admit[end_class[i][1]] && !interim_valid
+      if (end_valid[i] && (end_granted[i] || end_keep[i]) && admit[end_class[i][1]] && !interim_valid
           && (end_keep[i] || !keep_waiting)
           && !lane_banks[end_slot[i][1:0]] && !bank_reserved[end_slot[i][1:0]]) begin
         end_settle = '0;
         end_settle[i] = 1'b1;
       end
-      if (end_valid[i] && !end_granted[i] && admit[end_class[i][1]] && !interim_valid && !keep_waiting) begin
+      if (end_valid[i] && !end_granted[i] && !end_keep[i] && admit[end_class[i][1]] && !interim_valid && !keep_waiting) begin
         end_rotate = '0;
         end_rotate[i] = 1'b1;
       end
@@ -961,6 +914,7 @@ module txs_eng_sched #(
   assign settle_issue = |end_settle;
   assign rotate_issue = |end_rotate;
   assign keep_issue   = |(end_settle & end_keep);
+  assign standby_settle = |(end_settle & end_standby);
 
   always_comb begin
     settle_slot  = '0;
@@ -1005,6 +959,7 @@ module txs_eng_sched #(
         end_total[i]   <= visit_total;
         end_granted[i] <= outcome_granted;
         end_keep[i]    <= stage_keep[4];
+        end_standby[i] <= stage_standby[4];
       end
     end
   end
@@ -1073,8 +1028,7 @@ module txs_eng_sched #(
 
   // A context kept by a visit leaves only once that visit's settles are
   // issued, so a fetch of its queue finds them done. Kept contexts are
-  // counted from the offer to the settle, or to an outcome with nothing
-  // granted.
+  // counted from the offer to the settle.
   always_ff @(posedge clk) begin
     if (reset) begin
       keep_count <= '0;
@@ -1082,8 +1036,35 @@ module txs_eng_sched #(
       for (int c = 0; c < NUM_CLASSES; c++) begin
         keep_count[c] <= keep_count[c]
                        + KEEP_W'(offering && offer_keep && chosen == c[1:0])
-                       - KEEP_W'(keep_dropped && stage_class[4] == c[1:0])
                        - KEEP_W'(keep_issue && settle_class == c[1:0]);
+      end
+    end
+  end
+
+  // A dropped standby context's queue is fetched only once the settles of
+  // its offers are issued, and no other standby offers meanwhile.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      standby_ends <= '0;
+      ring_hold    <= '0;
+    end else begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        standby_ends[c] <= standby_ends[c]
+                         + KEEP_W'(offering && offer_keep && offer_standby && chosen == c[1:0])
+                         - KEEP_W'(standby_settle && settle_class == c[1:0]);
+        if (standby_drop[c]) begin
+          ring_hold[c] <= 1'b1;
+        end else if (standby_ends[c] == '0) begin
+          ring_hold[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (standby_drop[c]) begin
+        hold_slot[c] <= front_slot[c];
       end
     end
   end
@@ -1103,7 +1084,7 @@ module txs_eng_sched #(
                         ? second_valid[c] && front_rest[c] != 25'd0 && visit_eligible
                           && front_count[c] != 2'd3 && class_mask[c] != 4'd0
                           && (!second_visited[c] || keep_count[c] == '0)
-                        : front_valid[c] && (!front_visited[c] || keep_count[c] == '0) && !interim_valid;
+                        : front_valid[c] && (!front_visited[c] || keep_count[c] == '0) && !interim_valid && !front_standby[c];
       aside_eligible[c] = dispose_behind[c] ? second_eligible[c] : front_eligible[c];
       aside_blocked[c]  = dispose_behind[c] ? second_blocked[c] : front_eligible[c] && front_mask[c] == 4'd0;
       aside_sublinks[c] = dispose_behind[c] ? second_sublinks[c] : front_sublinks[c];
