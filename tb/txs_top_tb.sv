@@ -24,7 +24,6 @@ module txs_top_tb;
   localparam int  NO_IDLE_PERMILLE   = 990;
   localparam int  NO_IDLE_GAP        = 1;
   localparam int  DEEP_BEHIND_GAP    = 2;
-  localparam int  REPLACED_HELD_GAP  = 8;
   localparam int  OUTAGE_GAP         = 7;
   localparam int  RETURN_TO_GRANT    = 7;
   localparam int  SHARE_WINDOW       = 2000;
@@ -4030,8 +4029,8 @@ module txs_top_tb;
     foreach (counts[i])
       sched_deep_behind_limited((first + 1 + i) % ENGINES, random_range(0, num_classes - 1), counts[i]);
     sched_deep_behind_outage(random_range(0, ENGINES - 1), random_range(0, num_classes - 1));
-    // The scheduler holds eight slots a lane, so one of twelve can stop after a burst, and the rate alone is required
-    sched_deep_behind_limited(random_range(0, ENGINES - 1), random_range(0, num_classes - 1), 24, REPLACED_HELD_GAP);
+    sched_deep_behind_limited(random_range(0, ENGINES - 1), random_range(0, num_classes - 1), 24);
+    sched_deep_behind_crowd(random_range(0, ENGINES - 1), random_range(0, num_classes - 1));
   endtask
 
   // Engine figures of a deep-behind case
@@ -4048,16 +4047,15 @@ module txs_top_tb;
   endfunction
 
   // Engine figures and checks of a deep-behind case
-  function void deep_behind_checks(string name, int engine, int deep, int traffic_class, longint gap,
-                                   longint gap_bound = DEEP_BEHIND_GAP);
+  function void deep_behind_checks(string name, int engine, int deep, int traffic_class, longint gap);
     longint rate = per_kcycle(window_grants_engine[engine]);
     deep_behind_figures(name, engine, deep, traffic_class, gap);
     if (rate < NO_IDLE_PERMILLE)
       miss($sformatf("%s: engine %0d class %0d took %0d grants per 1000 cycles with a deep queue backlogged with credit, expected at least %0d",
                      name, engine, traffic_class, rate, NO_IDLE_PERMILLE));
-    if (gap > gap_bound)
+    if (gap > DEEP_BEHIND_GAP)
       miss($sformatf("%s: engine %0d class %0d went %0d cycles without a grant with a deep queue backlogged with credit, expected at most %0d",
-                     name, engine, traffic_class, gap, gap_bound));
+                     name, engine, traffic_class, gap, DEEP_BEHIND_GAP));
   endfunction
 
   // Deep queue at slot 40, a deep queue at slot 41 allowed only sublink 3,
@@ -4181,11 +4179,72 @@ module txs_top_tb;
     apb_write(REG_SUBLINK_PREF, 32'hE4);
   endtask
 
+  // Deep queue at slot 40 on every sublink beside eight deep queues at
+  // slots 41 to 48 on sublink 3 alone, all of one class. Sublink 3 holds
+  // 128 flits of the class and frees them 100 to 200 cycles after each
+  // grant, so the eight fill the class's buffer while that credit lasts,
+  // the deep queue is sent back to its ring to make room, and then all
+  // eight stop together. The case takes every queue through the standby
+  // context and its ring's copy, and every byte must drain.
+  task sched_deep_behind_crowd(int engine, int traffic_class);
+    string  name = "deep_behind_crowd";
+    int     warm = 400;
+    int     cycles = 3000;
+    int     deep;
+    int     covering [$];
+    longint seen;
+    longint last;
+    longint gap = 0;
+    longint covered = 0;
+    bit [7:0] preferred = 8'hE4;
+
+    cycle_limit += 30000;
+    link_ample();
+    for (int s = 0; s < SUBLINKS - 1; s++) link_set_delay(s, traffic_class, 1, 3);
+    link_buffer[3][traffic_class] = 128;
+    link_set_delay(3, traffic_class, 100, 200);
+    sched_start();
+
+    deep = destination_of(engine, 40);
+    table_stage(deep, 1, engine, 40, 4'hF);
+    for (int k = 0; k < 8; k++) begin
+      covering.push_back(destination_of(engine, 41 + k));
+      table_stage(covering[k], 1, engine, 41 + k, 4'b1000);
+    end
+    table_flush();
+    preferred[2 * engine +: 2] = 2'd0;
+    apb_write(REG_SUBLINK_PREF, 32'(preferred));
+
+    for (int k = 0; k < 20; k++) enqueue_now(deep, traffic_class, 65280);
+    foreach (covering[i]) enqueue_now(covering[i], traffic_class, 65280);
+    wait_sources_empty();
+    wait_cycles(warm);
+
+    window_begin();
+    seen = count_grants_engine[engine];
+    last = cycle;
+    repeat (cycles) begin
+      wait_cycles(1);
+      follow_engine_gap(engine, seen, last, gap);
+    end
+    deep_behind_figures(name, engine, deep, traffic_class, gap);
+    foreach (covering[i]) covered += window_grants_destination[covering[i]];
+    figure($sformatf("%s_covering_grants", name), covered);
+    if (covered == 0)
+      fail($sformatf("%s: the sublink-3 queues were never granted, so the window does not crowd the buffer", name));
+
+    link_buffer[3][traffic_class] = AMPLE_BUFFER;
+    link_set_delay(3, traffic_class, 1, 3);
+    drain(20000);
+    apb_write(REG_SUBLINK_PREF, 32'hE4);
+    check_registers();
+  endtask
+
   // Unmarked deep queue at slot 50 beside `count` deep queues of its class
   // at slots 51 and up, each cut to RATE_MIN by nine marks. Each time a
   // marked slot's balance is back at 0 it is fetched behind the deep
   // queue's visit as a deep, eligible context and offers one burst.
-  task sched_deep_behind_limited(int engine, int traffic_class, int count, longint gap_bound = DEEP_BEHIND_GAP);
+  task sched_deep_behind_limited(int engine, int traffic_class, int count);
     string  name = $sformatf("deep_behind_limited_%0d", count);
     int     warm = 400;
     int     cycles = 2000;
@@ -4242,7 +4301,7 @@ module txs_top_tb;
       wait_cycles(1);
       follow_engine_gap(engine, seen, last, gap);
     end
-    deep_behind_checks(name, engine, deep, traffic_class, gap, gap_bound);
+    deep_behind_checks(name, engine, deep, traffic_class, gap);
 
     expected = (longint'(rate) * window_cycles()) / 8;
     // Bucket, a started visit and the offers in flight, plus the refill at the marked rate
