@@ -43,6 +43,26 @@ proc electrical_violations {name} {
   return $count
 }
 
+# Setup is judged and repaired with scan_en low, as the functional mode
+# holds it in sign-off. Its own paths at the core clock belong to no mode:
+# the functional mode holds it low and the shift mode runs at 10 ns. Hold
+# keeps both the shift and the capture paths.
+proc scan_enable_low {low} {
+  global scan_enable_port
+  if {$low} {
+    set_case_analysis 0 [get_ports $scan_enable_port]
+  } else {
+    unset_case_analysis [get_ports $scan_enable_port]
+  }
+}
+
+proc worst_setup_functional {} {
+  scan_enable_low 1
+  set worst [worst_of max]
+  scan_enable_low 0
+  return $worst
+}
+
 proc worst_of {side} {
   set worst ""
   foreach corner [session_corners] {
@@ -55,7 +75,7 @@ proc worst_of {side} {
 }
 
 extract_and_time 5_3_eco_before
-set setup_before [worst_of max]
+set setup_before [worst_setup_functional]
 set hold_before  [worst_of min]
 set electrical_before [electrical_violations 5_3_eco_before]
 puts [format "before: setup %.1f ps, hold %.1f ps, %d electrical violations" \
@@ -74,8 +94,15 @@ set repair [expr {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_
                   || $electrical_before > 0}]
 if {$repair} {
   global_route -start_incremental
-  repair_design
+  # Electrical repair runs only on extracted violations. On routed wires
+  # its own estimate can buffer nets that meet every limit, and those
+  # buffers are routed again round full channels.
+  if {$electrical_before > 0} {
+    repair_design
+  }
+  scan_enable_low 1
   repair_timing -setup -setup_margin $eco_setup_margin
+  scan_enable_low 0
   repair_timing -hold -hold_margin $eco_hold_margin
 
   # Only new and resized cells move in legalization.
@@ -163,7 +190,7 @@ foreach name [dict keys $cells_before] {
 
 if {$repair} {
   extract_and_time 5_3_eco_after
-  set setup_after [worst_of max]
+  set setup_after [worst_setup_functional]
   set hold_after  [worst_of min]
   set electrical_after [electrical_violations 5_3_eco_after]
 } else {
@@ -175,7 +202,7 @@ save_stage 5_3_eco
 
 set channel [open [file join $reports 5_3_eco.rpt] w]
 puts $channel [format "%-28s %10s %10s" "" before after]
-puts $channel [format "%-28s %10.1f %10.1f" "worst setup, ps" $setup_before $setup_after]
+puts $channel [format "%-28s %10.1f %10.1f" "worst setup, scan_en low, ps" $setup_before $setup_after]
 puts $channel [format "%-28s %10.1f %10.1f" "worst hold, ps" $hold_before $hold_after]
 puts $channel [format "%-28s %10d %10d" "electrical violations" $electrical_before $electrical_after]
 puts $channel ""
