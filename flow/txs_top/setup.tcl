@@ -69,7 +69,12 @@ set place_density       0.6
 set scan_stripe_um      5.4
 set scan_late_penalty_um 2.0
 set place_rc_target     0.9
-set place_setup_margin  10
+
+# Placement repairs to 50 ps: the top's registers are clocked about 50 ps
+# after the mean arrival once the tree is built, and the port budgets count
+# from that mean. At 10 ps the register behind credit_ready ended 270 um
+# from its pin and its budget failed by 3.7 ps after the ECO stage's repair.
+set place_setup_margin  50
 
 # Clock trees: SLVT buffers, as in the engines, and leaves well inside
 # sign-off's slew limit. Engine and top registers must lie within 100 ps.
