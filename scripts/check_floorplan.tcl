@@ -37,8 +37,8 @@ if {$level eq "txs_engine"} {
   set chain_count      4
   set chain_clocks     {core_clk core_clk core_clk core_clk}
   set outline          {75.600 160.380}
-  set start_utilization 0.801
-  set utilization_band {0.78 0.90}
+  set start_utilization 0.855
+  set utilization_band {0.835 0.915}
   set pin_sides {
     bottom {enq_* mark_*}
     top    {nom_* sublink_* reg_*}
@@ -393,7 +393,7 @@ if {$utilization_band ne {}} {
   set utilization [expr {$free > 0 ? $cell_area / $free : 1.0}]
   lassign $utilization_band low high
   verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.1f%% of %.1f um2 free, band %.0f%% to %.0f%% (start %.0f%% plus scan and repair)" \
+    [format "%.1f%% of %.1f um2 free, band %.1f%% to %.1f%% (start %.1f%% plus scan and repair)" \
        [expr {100 * $utilization}] $free [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $start_utilization}]]
 }
 
