@@ -47,6 +47,12 @@ insert_spare_groups $spare_pitch_um $spare_cover_um $spare_vt_tag [lindex $clock
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
+
+# A level may hand the slack beyond its margin back to slower cells here
+if {[info exists place_recover_power]} {
+  repair_timing -recover_power $place_recover_power -setup_margin $place_setup_margin
+}
+
 detailed_placement
 
 # Registers that the legalizer took out of the groups' reach get their own

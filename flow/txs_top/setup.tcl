@@ -76,6 +76,11 @@ set place_rc_target     0.9
 # from its pin and its budget failed by 3.7 ps after the ECO stage's repair.
 set place_setup_margin  50
 
+# Slack beyond that margin goes back to slower cells: the margin alone
+# brought the top's SLVT share to 28.6% of its instances, over the
+# specification's 28%
+set place_recover_power 100
+
 # Clock trees: SLVT buffers, as in the engines, and leaves well inside
 # sign-off's slew limit. Engine and top registers must lie within 100 ps.
 set tree_vt_tag         SL
