@@ -506,42 +506,48 @@ ready, and past its class's turn while no other class is ready, and a lone
 queue is offered every cycle. A visit that ends at its class's turn end
 keeps its context at the front with the remaining bytes, so its class stays
 ready and the visit goes on at the class's next turn. A visit that ends at
-its fourth offer removes its context while a deep context waits behind it
-in its class's buffer. A deep context was fetched with 8,192 bytes or more
-(32 offers), its slot is eligible and not rate-held, and one of its sublinks
-is available. That context offers while the queue returns through its ring,
-and the queues of the class take turns in ring order. Otherwise the
-visit moves its context, with the remaining bytes, behind the contexts then
-in the buffer, so the queue is offered again without a FETCH and the engine
-goes on offering while the short queues ahead of it end. A class holds one
-such moved context at a time, and while it holds one the fourth offer
-removes the context instead. The granted bytes of a kept or moved context
-are settled as an interim settle. Every other end removes the context, and
-the queue returns to its ring through its settle, or directly when nothing
-was granted.
+its fourth offer moves its context, with the remaining bytes, behind the
+contexts then in the buffer, so the queue is offered again without a FETCH
+and stays ready whatever the contexts ahead of it do. The queues in a
+class's buffer therefore take turns in the buffer's order. The granted bytes
+of a kept or moved context are settled as an interim settle, and so is a
+visit of such a context that was granted nothing. Every other end removes
+the context, and the queue returns to its ring through its settle, or
+directly when nothing was granted.
 
-A slot is rate-held for 1,024 to 2,048 cycles after a long ineligible
-spell, from its first ineligible result to a later result of the rate lanes
-for it. The spell is timed in steps of 16 cycles of a free-running count, so
-a spell of 32 cycles or more is long, one of 16 cycles or less is not, and
-one in between is long when it spans two steps. Such a slot refills slower than it offers and can stop
-after one burst. A slot at the full rate that falls below zero is eligible
-again within a few cycles and is not held. The scheduler holds eight slots a
-lane and, when they are all taken, replaces them in turn. A context's deep
-mark is dropped for good once its slot is seen ineligible. The scheduler
-sees each slot's eligibility but not its rate, so a context can still stop
-while the removed queue returns, and leave the class without an offer until
-the queue is fetched again: one that loses its sublinks' credit, one whose
-slot is marked meanwhile, and the first burst of a slot whose rate was cut
-before it was ever ineligible.
+A class's ring is under pressure while one of its heads has waited 8
+cycles or more for room in the buffer. Under pressure a fourth-offer end
+removes the context when no context in the buffer has had more turns since
+its FETCH, and the queue returns to its ring behind the heads that wait. So
+more deep queues than a buffer holds take turns in ring order, and a queue
+is never removed while its class has room.
+
+A context removed under pressure stays on standby, one a class, while its
+queue returns. When the class has no other context, or a front that cannot
+offer is moved aside with no ready context behind it, the standby becomes
+the front while its queue is still on its ring. It offers all but the
+queue's last byte and takes no refresh, and it gives way to a ready context
+behind it at its fourth offer or when it cannot offer. The ring's copy of
+its queue is dropped when it is fetched while the standby is the front,
+and is not fetched while the standby gives way, nor later until the
+standby's settles are issued. A class under pressure can still go without
+an offer while such a queue returns, when every context in its buffer
+cannot offer and none of them is moved aside, as a kept context waits for
+its settles.
 
 A settle that leaves its queue in a context reads the queue's backlog back
-at the bank's update stage, as a FETCH does. What the backlog exceeds the
-last one read less the settled bytes by was enqueued since, and it is added
-to the bytes that the context may offer, behind the offer in hand. The
-context also takes the destination's sublinks as read there. A queue
-that is fed while it is offered therefore keeps its context, and a long
-visit finds the new bytes at its settles every 64 outcomes.
+at the bank's update stage, as a FETCH does. The front keeps the backlog
+last read. What the backlog before the settle exceeds it by was enqueued
+since, and it is added to the bytes that the front may offer, behind the
+offer in hand. A context behind the front counts the settles due for its
+ended visits instead, and once the last of them is read back it has no
+offer in flight and takes the backlog as its bytes. A front that came from
+behind with settles due takes no refresh until the last of them, and then
+adds the backlog less the bytes that it held when its last visit ended, or
+when it came to the front. Each context also takes the destination's
+sublinks as read there. A queue that is fed while it is offered therefore
+keeps its context, and a long visit finds the new bytes at its settles
+every 64 outcomes.
 
 A head that cannot offer is moved aside in the background and never holds
 the turn. While a visit runs, the context behind its front is judged in its
@@ -550,8 +556,10 @@ parked-revisit request goes to the slot's lane). If none of its sublinks is
 available, both in the cycle before and in the present one, it goes to the
 tail of its ring while other sublinks of its class are available, and waits
 while none is. A kept or moved context is moved aside or parked only once
-its visits' settles are issued. No new offer is made while ``debit_hold`` is
-high.
+its visits' settles are issued. Until then a kept front that cannot offer
+steps behind a ready context of its class and gives back the offer in hand.
+A standby front is never moved aside or parked. No new offer is made while
+``debit_hold`` is high.
 
 A queue whose allowed sublinks are short of credit while other sublinks of
 its class have credit therefore goes to the tail of its ring whenever it
@@ -1006,14 +1014,15 @@ width                              the top's 388.8 um less its margins
 area                               12,125 um2, against 13,600 um2 at most
                                    (the goal set by six bump rows with
                                    release 1.0's strips)
-utilization                        7,551 um2 of synthesized cells with their
+utilization                        7,845 um2 of synthesized cells with their
                                    scan flops over 9,168 um2 of rows beside
-                                   the columns: 82.3% at the floorplan; 86.2%
+                                   the columns: 85.5% at the floorplan; 88.5%
                                    in the final layout, clock tree and
-                                   repairs included (scheduler sign-off 4),
-                                   and 87.9% by the floorplan check's count.
-                                   The check holds the final layout to 78%
-                                   to 90%, set from a start of 80%.
+                                   repairs included (scheduler sign-off 5),
+                                   and 90.9% by the floorplan check's count.
+                                   The check holds the final layout from 2
+                                   points below its start to 6 points above
+                                   it, 83.5% to 91.5%.
 height over width                  2.12
 =================================  =============================================
 
