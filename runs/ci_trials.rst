@@ -230,3 +230,15 @@ top's mutant run setting that length; the engine's mutant run passed in
 1,338 s. Both levels' final DEF equal by sha256 those of scheduler layout
 4. The commits after it change records, documents and the pending list
 only.
+
+The project's CI run of commit ``8cc79ac`` (the records of trial 21) ran
+``.ci/run`` whole and passed in 3,726 s.
+
+A twenty-second trial, on a fresh clone of commit ``e039d3d`` (the RTL of
+``404728a``, the bench of ``893e391`` and the flow of scheduler layout 5)
+with the locked limits beside it and an empty HOME, ran CI's eleven steps
+other than the mutant runs (``.ci/run`` with ``CI_MUTANTS=``), beside the
+top's first record sign-off at ``-j 3``, and all passed in 748 s. Both levels'
+final DEF equal by sha256 those of scheduler layout 5. The mutant runs were
+left out to keep the machine's memory for the record runs, whose mutants
+checks ran the same bench and draw.
