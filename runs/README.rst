@@ -1325,10 +1325,136 @@ last column gives the paths, the diagnosis and the fix.
      - n/a
      - n/a
      - ci_trials.rst
+   * - lanes run on copies of 404728a's scheduler rules
+     - engine
+     - scratch builds of the bench with a probe of N deep queues of one class and the 24-queue case alone: pop when a deep context waits (8cc79ac) 980 to 984 grants a kcycle; after 32 cycles of a waiting head 996 to 1,000 with 8 queues at 876 / 620 grants; after 2 cycles 997 to 1,000 with 8 queues at 900 / 600; held pressure 977 to 995; after 8 cycles by turns 998 to 999 with 8 queues at 756 / 748
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_5.rst
+   * - lanes run at 40 seeds on 404728a
+     - both
+     - the bench's lanes run (bench of 893e391) at seeds 20 to 59: all 40 pass; deep_behind_outage 928 to 947 grants a kcycle, pause 3; deep_behind_limited_24 999 to 1,000, pause 0 to 2; deep_behind_crowd 606 to 663, every queue drained
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lanes_seeds_2.rst
+   * - cases run at 40 seeds on 404728a
+     - both
+     - the bench's cases run at seeds 20 to 59 from zero and from random start values: small-grant case fails at 35, 44 (zero) and 24, 29, 35, 36, 41, 59 (random)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cases_seeds_5.rst
+   * - bench with NUM_CLASSES = 2 on 404728a
+     - both
+     - scratch build of the bench of 893e391 on an RTL copy with two classes: four runs stop at bring-up on the credit class error; the cases run reads 705 nominations a kcycle, a limit of the case
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - two_classes_2.rst
+   * - scheduler layout 5, first
+     - engine
+     - engine laid out from 404728a before the wiring-fault repair: the route stage stopped on one ring of M2 metal (check_wiring); the layout before the standby context (v2 RTL) read +30.7 / +9.2 ps at the router
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 12,125 um2
+     - scheduler_repair_5.rst
+   * - scheduler layout 5, top trials
+     - top
+     - top laid out on the new engine: ECO stage at -158.0 ps after electrical repair of 135 nets (before 15cbd08), then -3.7 ps on credit_ready; east-strip binding of the credit register -50.9 ps; tree skew aim 40 ps the same tree; placement margin 50 ps +3.8 ps with SLVT 28.6%; SLVT kept out of the placement repair stopped on a clock trunk step in the ECO stage's third round; margin 30 ps +7.3 / +9.9 ps with SLVT 24.0%
+     - -158.0 to +7.3
+     - +9.9
+     - 0
+     - 0
+     - 75,583 um2
+     - scheduler_repair_5.rst
+   * - sign-off timing of top trials
+     - top
+     - signoff --only parasitics,slack,corners: margin 50 ps +20.4 / +11.0 ps; margin 30 ps +20.5 / +11.2 ps; margin 50 ps with power recovery +32.3 / +9.7 ps
+     - +20.4 to +32.3
+     - +9.7 to +11.2
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_5.rst
+   * - engine sign-off on scheduler layout 5, first
+     - engine
+     - sign-off with --record on the engine laid out from 404728a with the flow of 53b5415 (final files equal to scheduler layout 5's by sha256): SIGNOFF PASS, 28 checks passed; mutants 27 of 30 and 18 of 20; drop 0.87% VDD, 0.72% VSS; 78.73 mW; the top's run beside it was stopped by hand about 18 minutes in, when the own checks found the top's SLVT share at 28.6%
+     - +17.1 / 0
+     - +6.3
+     - 0
+     - 0
+     - 12,125 um2
+     - scheduler_repair_5.rst
+   * - own checks on the first top of scheduler layout 5
+     - both
+     - make own-checks FLAT_SIGNOFF=build/so20 on the top of b315c4b: 10 of 13 pass; cell mix FAIL (240,121 instances and top SLVT 28.6%), spare reach FAIL (engine 20.2 um), one-bank FAIL as listed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_5.rst
+   * - scheduler layout 5
+     - both
+     - both levels laid out from e039d3d; the engine's final files equal the first engine's by sha256; router's report
+     - +9.5 / 0 engine, +11.2 / 0 top
+     - +6.3 engine, +9.9 top
+     - 0
+     - 0
+     - 12,125 and 75,583 um2
+     - scheduler_repair_5.rst
+   * - scheduler sign-off 5, engine
+     - engine
+     - sign-off with --record on scheduler layout 5 and the bench of 893e391: SIGNOFF PASS, 28 checks passed; mutants 27 / 18; drop 0.87% VDD, 0.72% VSS; 78.73 mW
+     - +17.1 / 0
+     - +6.3
+     - 0
+     - 0
+     - 12,125 um2
+     - scheduler_repair_5.rst
+   * - top sign-off on scheduler layout 5, first
+     - top
+     - sign-off with --record on scheduler layout 5, started beside the engine's run and CI trial 22: SIGNOFF FAIL; levels found no engine run that had judged the GDS when the top's run began, and the mutant build was killed for memory (cc1plus); the other 27 checks passed, setup +32.3 ps; run again alone
+     - +32.3 / 0
+     - +9.7
+     - 0
+     - 0
+     - 75,583 um2
+     - scheduler_repair_5.rst
+   * - scheduler sign-off 5, top
+     - top
+     - sign-off with --record on scheduler layout 5 and the bench of 893e391, run alone after the engine's: SIGNOFF FAIL on mutants alone (control 9 of 20 against 14; all 27 of 30), 28 checks passed, levels read the engine's PASS; the control item then listed in signoff/pending; coverage 99.9% / 99.3%; drop 1.46% VDD, 1.31% VSS; 332.82 mW
+     - +32.3 / 0
+     - +9.7
+     - 0
+     - 0
+     - 75,583 um2
+     - scheduler_repair_5.rst
+   * - own checks on scheduler layout 5
+     - both
+     - make own-checks FLAT_SIGNOFF=build/so21: 10 of 13 pass, cell mix (FAIL, 240,123), spare reach (FAIL, engine 20.2 um) and one-bank (FAIL, 726 to 728) as listed; flat timing on sign-off's extraction +21.8 / +6.3 ps, skew 55.9 / 54.7 ps; on the router's SPEF +9.0 / +7.2 ps; SLVT engine 16.2%, top 22.0%; floorplan checks 20 of 20 and 25 of 25; make equiv-engine equiv-top passed
+     - +21.8 / 0 flat
+     - +6.3 flat
+     - n/a
+     - n/a
+     - n/a
+     - scheduler_repair_5.rst
 
 The routed pictures of the engine and the top with placed cells, the
 longest signal nets and a frame round each spare group are doc/txs_engine.png
-and doc/txs_top.png (the view-pictures scripts on scheduler layout 4);
+and doc/txs_top.png (the view-pictures scripts on scheduler layout 5);
 txs_engine.png here shows the engine's clock nets at engine
 sign-off 3. Short sign-off excerpts (the --release runs of release 1.0) are
 txs_engine_signoff_excerpt.txt and txs_top_signoff_excerpt.txt, those of
@@ -1341,6 +1467,8 @@ are scheduler_signoff_2_engine_excerpt.txt and
 scheduler_signoff_2_top_excerpt.txt (the latter with the top's power and
 ir run and its levels run beside the engine's run), and those of scheduler
 sign-off 3 are scheduler_signoff_3_engine_excerpt.txt and
-scheduler_signoff_3_top_excerpt.txt, and those of scheduler sign-off 4 are
+scheduler_signoff_3_top_excerpt.txt, those of scheduler sign-off 4 are
 scheduler_signoff_4_engine_excerpt.txt and
-scheduler_signoff_4_top_excerpt.txt.
+scheduler_signoff_4_top_excerpt.txt, and those of scheduler sign-off 5 are
+scheduler_signoff_5_engine_excerpt.txt and
+scheduler_signoff_5_top_excerpt.txt.
