@@ -8,7 +8,7 @@ allows. It is built on ASAP7 at 900 MHz in two levels: the top level `txs_top` a
 registers are in [doc/interface.rst](doc/interface.rst), and the design review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Top level with its four engines: placed cells, the longest signal nets and a frame round each spare group (scheduler layout 4)](doc/txs_top.png)
+![Top level with its four engines: placed cells, the longest signal nets and a frame round each spare group (scheduler layout 5)](doc/txs_top.png)
 
 ## Status
 
@@ -37,12 +37,15 @@ own checks 12 of 13 pass, one-bank failing as listed. The metal-only stage's tri
 groups at both levels on those layouts. Later commits change records and documents, and remove two procedures
 that no script calls, after which both levels rebuild equal by sha256 to the release's layouts.
 
-The present design is commit `abc4f4f`, with the scheduler of the specification, section 3.6. Both levels laid
-out from it ("scheduler layout 4") gave SIGNOFF PASS in the sign-off runs with `--record` ("scheduler sign-off 4"),
-28 checks for the engine and 29 for the top, whose levels check read the engine's run beside it. Of the project's own
-checks 11 of 13 pass on the same layouts, one-bank and cell-mix failing as listed. The design is not signed off and
-is not a release, since no clean clone of it has run `make signoff` or `signoff run --release`. The run table
-`runs/README.rst` lists the runs that led to it.
+The present design is commit `e039d3d`, with the scheduler of the specification, section 3.6. Of both levels
+laid out from it ("scheduler layout 5"), the engine gave SIGNOFF PASS in its sign-off run with `--record` ("scheduler
+sign-off 5"), 28 checks. The top's run gave SIGNOFF FAIL on its control mutants alone, 9 of 20 caught against 14,
+while its 28 other checks passed, its levels check reading the engine's run; that item is now listed in
+`signoff/pending` (`txs_top:mutants:control`), so the top is open and not signed off. Of the project's own checks 10 of
+13 pass on the same layouts, one-bank, cell-mix and spare-reach failing as listed. The design is not a release, since
+no clean clone of it has run `make signoff` or `signoff run --release`. A probe bench that takes the case of 24
+rate-held queues on all four engines at once still finds engines pausing for up to 22 cycles (see the open items).
+The run table `runs/README.rst` lists the runs that led to it.
 
 Releases 1.0 to 1.2 are rebuilt from their commits (`6faf3e3`, `3ebea28`, `ece5e7d`) in the same way: clone the
 repository at the commit beside the locked limits, and run `make signoff` and `make views` there. The lock holds
@@ -54,54 +57,55 @@ and CI, and were not run on the repaired layouts.
 No release is signed off at the items of the project's own list in `signoff/pending`, which the sign-off command does
 not judge. The own check of one enqueue a cycle into one backlog bank fails at 726 to 728 a kcycle against 1,000,
 measured in the first 1,500 cycles of the stream into an idle engine, the bench's small-grant case fails its drain
-window at two of 40 seeds, and the block's 227,399 placed instances exceed the own check's ceiling of 204,000.
+window or its wait bound at two of 40 seeds, the block's 240,123 placed instances exceed the own check's ceiling of
+204,000, and six registers of the engine lie up to 20.2 um from their second spare group against 20 um.
 `make signoff` exits non-zero from the first.
 
 The RTL was frozen at commit `d28fc72` (`runs/rtl_freeze.rst`) and has changed since only in the engine's
-scheduler. Each figure below comes from scheduler sign-off 4 and the own checks on the same layouts, unless its row
+scheduler. Each figure below comes from scheduler sign-off 5 and the own checks on the same layouts, unless its row
 names another run recorded in `runs/`, and `runs/signoff.csv` holds the record runs' figures.
 
 The following table gives each target of the requirements against what was measured.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, hold at FF, engine | >= 0 | +41.7 / +8.6 ps | scheduler sign-off 4 |
-| Setup at SS, hold at FF, top (engines by their views) | >= 0 | +27.2 / +9.6 ps | scheduler sign-off 4 |
-| Setup and hold, flat, func, SS (sign-off's extraction) | >= 0 | +31.9 / +22.3 ps | own checks |
-| Setup and hold, flat, func, FF (sign-off's extraction) | >= 0 | +185.8 / +8.6 ps | own checks |
-| Setup and hold, flat, shift, SS / FF (sign-off's extraction) | >= 0 | +830.1 / +8.6 ps | own checks |
-| Setup and hold, flat, router's SPEF, func SS / FF | >= 0 | +25.7 / +9.0 ps | own checks |
-| Clock skew within an engine | <= 80 ps | 27.3 ps (SS), 22.2 ps (FF) | own checks |
-| Clock skew across the hierarchy | <= 100 ps (aim 50 at SS) | 51.0 ps (SS), 45.0 ps (FF); 50.2 / 45.8 ps on the router's SPEF (aim missed) | own checks |
-| SLVT share of instances | <= 28% | engine 15.2%, top 20.3%, total 15.7% | own checks |
-| Static IR drop, engine share | <= 1.0% | 0.75% VDD, 0.76% VSS | scheduler sign-off 4 |
-| Static IR drop, top share | <= 1.5% | 1.46% VDD, 1.31% VSS, fed at 72 bumps | scheduler sign-off 4 |
-| Outline, engine and top (locked goals) | <= 15,800 and 94,400 um2 | 12,125 and 75,583 um2 (75.600 x 160.380, 388.800 x 194.400 um) | scheduler sign-off 4 |
+| Setup at SS, hold at FF, engine | >= 0 | +17.1 / +6.3 ps | scheduler sign-off 5 |
+| Setup at SS, hold at FF, top (engines by their views) | >= 0 | +32.3 / +9.7 ps | scheduler sign-off 5 |
+| Setup and hold, flat, func, SS (sign-off's extraction) | >= 0 | +21.8 / +21.5 ps | own checks |
+| Setup and hold, flat, func, FF (sign-off's extraction) | >= 0 | +147.1 / +6.3 ps | own checks |
+| Setup and hold, flat, shift, SS / FF (sign-off's extraction) | >= 0 | +782.4 / +6.3 ps | own checks |
+| Setup and hold, flat, router's SPEF, func SS / FF | >= 0 | +9.0 / +7.2 ps | own checks |
+| Clock skew within an engine | <= 80 ps | 30.7 ps (SS), 22.3 ps (FF) | own checks |
+| Clock skew across the hierarchy | <= 100 ps (aim 50 at SS) | 55.9 ps (SS), 54.7 ps (FF); 49.6 / 50.2 ps on the router's SPEF (aim missed on sign-off's extraction) | own checks |
+| SLVT share of instances | <= 28% | engine 16.2%, top 22.0%, total 16.7% | own checks |
+| Static IR drop, engine share | <= 1.0% | 0.87% VDD, 0.72% VSS | scheduler sign-off 5 |
+| Static IR drop, top share | <= 1.5% | 1.46% VDD, 1.31% VSS, fed at 72 bumps | scheduler sign-off 5 |
+| Outline, engine and top (locked goals) | <= 15,800 and 94,400 um2 | 12,125 and 75,583 um2 (75.600 x 160.380, 388.800 x 194.400 um) | scheduler sign-off 5 |
 | Outline goals of the area recovery | engine <= 13,600 um2; top <= 83,200 um2, <= 194.4 um high, width <= 2.2 x height | 12,125 um2; 75,583 um2, 194.4 um high, width 2.0 x height; die slot 388.8 x 194.4 um | scheduler sign-off 1, own floorplan check |
 | Pins where release 1.1 placed them | every signal pin | engine 183 of 183, top 296 of 296 | own floorplan check |
-| Spare groups within reach of every register | two complete groups within 20 um | engine 17.1 / 18.0 um, top 16.0 / 17.3 um (nearest / second) | own checks |
+| Spare groups within reach of every register | two complete groups within 20 um | engine 18.7 / 20.2 um (six registers beyond 20 um, miss), top 15.6 / 16.7 um (nearest / second) | own checks |
 | Mark to new rate in force | <= 11 cycles | 7 cycles | own checks |
 | Revisit of every destination | <= 900 cycles | 879 cycles at 4,000 grants a kcycle, marks one per two cycles | own checks |
-| Grants a kcycle, all engines backlogged | 4,000 | 4,000 | scheduler sign-off 4, bench workload |
-| Enqueues and marks a kcycle | 1,000 each | 1,000 each | scheduler sign-off 4, bench workload |
+| Grants a kcycle, all engines backlogged | 4,000 | 4,000 | scheduler sign-off 5, bench workload |
+| Enqueues and marks a kcycle | 1,000 each | 1,000 each | scheduler sign-off 5, bench workload |
 | Enqueues a kcycle, every slot in one backlog bank | 1,000 | 726 to 728 with records of 64 to 320 bytes, in the first 1,500 cycles of the stream into an idle engine (miss; best attempt 765 to 775, not merged) | own checks; `runs/enqueue_bank_1.rst` |
-| Granted nominations a kcycle, worst engine | 1,000 | 1,000 | scheduler sign-off 4, bench workload |
-| Grants a kcycle, one deep class beside short records of another | about 1,000 | 1,000 in all three cases | scheduler sign-off 4, bench lanes |
-| Grants a kcycle, a deep queue beside short queues of its class, and a fed deep queue | about 1,000, no idle cycle | 1,000 with no idle cycle in all three cases | scheduler sign-off 4, bench lanes |
-| Bytes of a slot cut to RATE_MIN (8 bytes a cycle), kept at its class's turn end | 8 a cycle, bucket and offers in flight | 30,208 in 4,000 cycles (bound 35,072), at most 8,192 in 1,000 | scheduler sign-off 4, bench limits |
-| Byte shares of backlogged classes, one queue a class | by quantum | 0.334 / 0.665 for quanta 4096 / 8192; 0.143, 0.142, 0.142 / 0.572 for 1024 x 3 / 4096 | scheduler sign-off 4, bench review_load |
-| Credit return to grant, head waiting without credit | 7 cycles | 7 in 12 of 12 trials | scheduler sign-off 4, bench limits |
+| Granted nominations a kcycle, worst engine | 1,000 | 1,000 | scheduler sign-off 5, bench workload |
+| Grants a kcycle, one deep class beside short records of another | about 1,000 | 1,000 in all three cases | scheduler sign-off 5, bench lanes |
+| Grants a kcycle, a deep queue beside short queues of its class, and a fed deep queue | about 1,000, no idle cycle | 1,000 with no idle cycle in all three cases | scheduler sign-off 5, bench lanes |
+| Bytes of a slot cut to RATE_MIN (8 bytes a cycle), kept at its class's turn end | 8 a cycle, bucket and offers in flight | 30,208 in 4,000 cycles (bound 35,072), at most 8,192 in 1,000 | scheduler sign-off 5, bench limits |
+| Byte shares of backlogged classes, one queue a class | by quantum | 0.332 / 0.668 for quanta 4096 / 8192; 0.142, 0.143, 0.144 / 0.570 for 1024 x 3 / 4096 | scheduler sign-off 5, bench review_load |
+| Credit return to grant, head waiting without credit | 7 cycles | 7 in 12 of 12 trials | scheduler sign-off 5, bench limits |
 | Reserved tracks, padding, trunk layers | clean | clean at both levels | own checks |
-| Placed instances, macros | about 102,000 (ceiling 204,000), 34 | 227,399 (4,836 spares and ties; ceiling missed), 34 | own checks, `scripts/instance_classes.py` |
-| Engine cells, buffers and ties aside | planned 44,000, at most 66,000 | 46,867 | scheduler sign-off 4 |
-| Coverage, lines / branches | >= 90% | engine 100% / 99.6%, top 99.9% / 99.3% | scheduler sign-off 4 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 28 / 17, top 27 / 14 | scheduler sign-off 4 |
-| Equivalence, final netlist to RTL | proved | engine 9,858 of 9,858 registers, top 1,806 of 1,806 registers | scheduler sign-off 4 |
-| DRC, LVS | clean | clean at both levels | scheduler sign-off 4 |
+| Placed instances, macros | about 102,000 (ceiling 204,000), 34 | 240,123 (5,070 spares and ties; ceiling missed), 34 | own checks, `scripts/instance_classes.py` |
+| Engine cells, buffers and ties aside | planned 44,000, at most 66,000 | 49,966 | scheduler sign-off 5 |
+| Coverage, lines / branches | >= 90% | engine 100% / 99.6%, top 99.9% / 99.3% | scheduler sign-off 5 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | engine 27 / 18, top 27 / 9 (control missed, listed) | scheduler sign-off 5 |
+| Equivalence, final netlist to RTL | proved | engine 9,829 of 9,829 registers, top 1,806 of 1,806 registers | scheduler sign-off 5 |
+| DRC, LVS | clean | clean at both levels | scheduler sign-off 5 |
 
-The instance count is 2.2 times the estimate of the requirements and above the own check's ceiling of twice the
-estimate. Each engine synthesizes to 46,957 cells against its estimate of 22,000 with the function at full size (four
-classes, 34 macros), and places 52,060 instances at 86.2% of its rows. In release 1.1 its 43,928 placed instances held 9,018 scan registers, 673 hold buffers, about 1,900 repair buffers and
+The instance count is 2.4 times the estimate of the requirements and above the own check's ceiling of twice the
+estimate. Each engine synthesizes to 50,100 cells against its estimate of 22,000 with the function at full size (four
+classes, 34 macros), and places 55,036 instances at 88.5% of its rows. In release 1.1 its 43,928 placed instances held 9,018 scan registers, 673 hold buffers, about 1,900 repair buffers and
 rebuilt cones, the clock tree and about 5,200 inverters behind a register's QN: the kit's scan register has only
 QN, and neither the equivalence proof nor sign-off's equiv and rtl checks pair a register stored inverted (tried
 on three registers, `runs/instances_1.rst`), so synthesis keeps each register's polarity.
@@ -110,21 +114,26 @@ on three registers, `runs/instances_1.rst`), so synthesis keeps each register's 
 
 The specification, section 3.6, gives the scheduler's rules. The grant rate, the byte shares, the rate of a slot
 kept at its turn end and the credit return are in the target table above. The bench's lanes run gives the following
-figures on engines and classes that its seed picks (scheduler sign-off 4, seed 9).
+figures on engines and classes that its seed picks (scheduler sign-off 5, seed 9).
 
 | Case | Figure |
 |---|---|
-| A queue allowed only sublink 3 behind a deep queue of its class | at most 32 cycles between grants (bound 100) |
-| Three deep queues of one class beside a rate-limited queue of that class, all four engines | 968 to 984 grants each in 3,000 cycles, at most 28 cycles between grants |
+| A queue allowed only sublink 3 behind a deep queue of its class | at most 29 cycles between grants (bound 100) |
+| Three deep queues of one class beside a rate-limited queue of that class, all four engines | 956 to 1,004 grants each in 3,000 cycles, at most 12 cycles between grants |
 | A deep queue behind which a deep queue without credit on its only sublink is fetched | 997 grants a kcycle, longest pause 1 cycle |
-| A deep queue beside one, four and eight deep queues of its class cut to RATE_MIN | 1,000 grants a kcycle, no pause |
+| A deep queue beside one, four, eight and 24 deep queues of its class cut to RATE_MIN | 1,000 grants a kcycle, no pause |
+| A deep queue beside a sublink-3 queue of its class with 8 flits there, freed 40 to 80 cycles after each grant | 937 grants a kcycle, longest pause 3 cycles (bound 7) |
+| A deep queue beside eight sublink-3 queues with 128 flits there, freed 100 to 200 cycles after each grant | 618 grants a kcycle, longest pause 17 cycles, every queue drained (no rate is stated) |
 | A kept front without credit beside another queue of its class | at most 50 cycles between the other queue's grants (bound 51) |
 | A deep queue moved at its fourth offer among steady fetches of short queues | at most 15 cycles between grants (bound 25) |
 
-The lanes run passes at seeds 20 to 59 too (`runs/lanes_seeds_1.rst`). The engine unit test gives 1,000 offers a
-kcycle in every backlogged case and a longest gap of 9 cycles between class-0 offers after a class-1 credit outage of
-10,000 cycles. The engine synthesizes to 46,957 cells, and the engine and the top with its engines draw 78.53 and
-331.82 mW (scheduler sign-off 4).
+The lanes run passes at seeds 20 to 59 too (`runs/lanes_seeds_2.rst`). With more deep queues in a class than its
+buffer holds they take turns in ring order: in a probe of 8 and 20 deep queues of one class over 6,000 cycles
+(scratch bench, `runs/scheduler_repair_5.rst`) the most and fewest grants of a queue were 756 and 748, and 312 and
+284, against equal shares of 750 and 300. The engine unit test gives 1,000 offers a kcycle in every backlogged case
+and a longest gap of 9 cycles between class-0 offers after a class-1 credit outage of 10,000 cycles. The engine
+synthesizes to 50,100 cells, and the engine and the top with its engines draw 78.73 and 332.82 mW (scheduler
+sign-off 5).
 
 ## Release 1.1 (area recovery)
 
@@ -194,8 +203,8 @@ A user of the block must know the following first.
   (integration notes, sections 2 and 7).
 - Ports are budgeted from the mean clock arrival as the specification gives. The top's own constraints add -10 ps
   of minimum delay at the core inputs and 40 ps of maximum delay at the core outputs, and flat timing keeps the
-  specification's figures. Hold at the inputs is among the thinnest margins (+10.4 ps at FF in flat timing on
-  sign-off's extraction, at the input `apb_pwdata[27]`), beside a scan connection inside an engine at +8.6 ps.
+  specification's figures. Hold at FF is the thinnest margin: +6.3 ps in flat timing on sign-off's extraction and
+  +6.3 ps in the engine's own sign-off.
 - Spare groups lie at both levels, two complete groups within 20 um of every register. Their flops are clocked and
   off the scan chains (specification, section 11).
 - The top is fed at a stated array of 72 bumps on M9, 12 columns by 6 rows. The top's drop share is 1.5% and each
@@ -210,58 +219,81 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   against 1,000, measured in the first 1,500 cycles of the stream into an idle engine. The bank does one op a cycle
   and is busy in every cycle; three attempts that carry enqueues in fetches and settles reached at most 775 and are
   not merged (`runs/enqueue_bank_1.rst`).
-- Four-flit offers beside one-flit grants (design review row 15): the bench's drain window of 10,000 cycles fails at
-  seeds 29 and 58 of seeds 20 to 59 from zero register start values and at seeds 27, 39 and 56 from random start
-  values, as the stated arbitration serves whichever head meets returning credit (`cases_seeds` in `signoff/pending`).
-  The bench's own seed 8 passes, and gatesim passes at both levels. The drain bound once the queue is alone passes at
-  all 80 runs (`runs/cases_seeds_4.rst`).
-- A deep context can still stop while a queue removed at its fourth offer returns through its ring, and leave its class
-  without an offer for a few cycles: one that loses its credit, one whose slot is marked meanwhile, or the first burst
-  of a slot whose rate was cut before it was ever ineligible. The scheduler sees each slot's eligibility but not its
-  rate (specification, section 3.6). No bench case shows such a pause at seeds 20 to 59.
-- Hold at FF is the thinnest margin: +8.6 ps in the engine and +9.6 ps at the top in sign-off, and +8.6 ps
-  in flat timing on sign-off's extraction.
-- Skew across the hierarchy reads 51.0 ps at SS and 45.0 ps at FF on sign-off's extraction against the aim of
-  50 ps (limit 100). The clock arrivals were not probed again on these layouts; on the layouts of scheduler sign-off 1
-  the grant loop's offer and matching registers arrived latest (303 ps at SS against a mean of 252 ps for the engines'
-  registers). The top's tree has not been tuned toward the aim (`runs/scheduler_repair_1.rst`).
-- Flat setup at SS reads +31.9 ps on sign-off's extraction and +25.7 ps on the router's SPEF, and flat hold
-  at FF +8.6 ps (scheduler layout 4); the paths behind these figures were not printed or traced on this layout.
-  The top's own worst setup path is the input `credit_flits[7]` to `u_credit.return_flits[7]` at +27.2 ps, where sign-off reads the credit inputs
-  below the final repair's own timing, which keeps 30 ps in hand.
+- Four-flit offers beside one-flit grants (design review row 15): the bench's drain window of 10,000 cycles or its
+  bound of 2,000 cycles between four-flit grants fails at seeds 35 and 44 of seeds 20 to 59 from zero register start
+  values and at seeds 24, 29, 35, 36, 41 and 59 from random ones, as the stated arbitration serves whichever head meets
+  returning credit (`cases_seeds` in `signoff/pending`). The longest wait averages 948 cycles against 818 with the
+  scheduler before, which was not traced. The bench's own seed 8 passes, and gatesim passes at both levels. The drain
+  bound once the queue is alone passes at all 80 runs (`runs/cases_seeds_5.rst`).
+- A queue leaves its class's buffer at a fourth-offer end only while a head of its ring has waited 8 cycles for
+  room, and its standby context covers the class only when the buffer runs empty, or when a front that cannot offer
+  is moved aside with none ready behind it. A class under that pressure can still pause while every context in its
+  buffer cannot offer and none is moved aside, as when a kept context waits for its settles (specification, section
+  3.6). No case of the bench's runs shows a pause of more than 2 cycles from it at seeds 20 to 59; the probe of all
+  four engines at once, below, shows longer ones.
+- Queues of a class limited to one sublink whose credit comes back a few flits at a time make refused offers, since
+  availability reaches the scheduler a few cycles after each grant: the crowded-buffer case gives 606 to 663 grants a
+  kcycle at seeds 20 to 59, where about 250 offers a kcycle were refused in a probe of it (`runs/lanes_seeds_2.rst`).
+- Hold at FF is the thinnest margin: +6.3 ps in the engine and +9.7 ps at the top in sign-off, and +6.3 ps in
+  flat timing on sign-off's extraction.
+- Skew across the hierarchy reads 55.9 ps at SS and 54.7 ps at FF on sign-off's extraction against the aim of 50 ps
+  (limit 100), and 49.6 / 50.2 ps on the router's SPEF. The top's own registers are clocked about 50 ps after the mean
+  arrival (the register behind `credit_ready` at 286 ps against 241 ps on an earlier layout of this design), so the
+  top's placement repairs to 50 ps of setup and then hands the slack beyond back to slower cells
+  (`runs/scheduler_repair_5.rst`). The top's tree has not been tuned toward the aim.
+- Flat setup at SS reads +21.8 ps on sign-off's extraction and +9.0 ps on the router's SPEF, and flat hold at FF
+  +6.3 ps (scheduler layout 5); the paths behind these figures were not printed or traced on this layout. The top's
+  own worst setup in sign-off is +32.3 ps.
 - Flat timing's stored delays: in release 1.1, 19.8 ps of the gap between the engine's own setup and the flat reading
   came from delays that the flat session stores on the path's last three cells and that its own delay report does
   not reproduce (`runs/flat_trace_1.rst`). The cause was not found, and it was not traced again on release 1.2's
   layouts.
-- The block holds 227,399 placed instances against the own check's ceiling of 204,000 (`cell_mix` in
-  `signoff/pending`), with 18,320 repair buffers, 4,836 spares and ties, 3,867 hold buffers and 3,659 cells of
-  the clock tree (`scripts/instance_classes.py` on scheduler layout 4). Each engine synthesizes to 46,957 cells and
-  places 52,060 instances at 86.2% of its rows, above release 1.1's band (`engine_utilization` in
-  `signoff/pending`) and inside the floorplan check's band (specification, section 7.1). The repair buffers have not
-  been traced path by path nor pruned to those that a limit needs.
+- The block holds 240,123 placed instances against the own check's ceiling of 204,000 (`cell_mix` in
+  `signoff/pending`), with 27,833 repair buffers, 5,070 spares and ties, 2,220 hold buffers and 3,458 cells of
+  the clock tree (`scripts/instance_classes.py` on scheduler layout 5). Each engine synthesizes to 50,100 cells and
+  places 55,036 instances at 88.5% of its rows, above release 1.1's band (`engine_utilization` in
+  `signoff/pending`). The floorplan check's band was derived again from the start of 85.5%, 2 points below to 6 above
+  (specification, section 7.1). The repair buffers have not been traced path by path nor pruned to those that a limit
+  needs.
+- Six registers of the engine lie 20.0 to 20.2 um from their second complete spare group against the specification's
+  20 um (own check spare-reach, `spare_reach` in `signoff/pending`). Placement leaves every register within 17.7 um,
+  and the clock stage's legalization moves registers by up to about 3 um at this density; no cover runs after it.
 - A metal-only change with a non-empty `rtl.diff` has not been tried. Sign-off's `rtl` check reads `rtl/` itself,
   so such a change must also point its configuration's design at the patched copy.
 - The pin tables in `doc/` are inputs of the floorplan, but a change of them does not enter the layout stages'
   content stamps, so it does not redo a layout by itself.
-- CI is slow: `.ci/run` on a clean clone of `5c42ea3`, on the present design, passed whole in 3,627 s (60 minutes
-  against an aim of 20), both mutant steps included, and the top's mutant run at the 3 cores that its memory allows
-  sets that length (`runs/ci_trials.rst`, trial 21). The bench's twelve runs take about 61 s together in sign-off's
-  run, which sign-off notes as slowing gatesim and the mutant runs.
+- CI is slow: the project's CI run of `8cc79ac`, on the scheduler before this one, passed whole in 3,726 s (62 minutes
+  against an aim of 20), and the top's mutant run at the 3 cores that its memory allows sets that length. On the
+  present design `.ci/run` passed its eleven steps other than the mutant runs on a clean clone of `e039d3d` in 748 s
+  (`runs/ci_trials.rst`, trial 22); no whole `.ci/run` has run on it. The bench's twelve runs took 28.8 s together in
+  the engine's sign-off run.
 - With NUM_CLASSES = 2 four of the bench's runs stop at bring-up, since the bench's link returns credit for four
-  classes before the bench has read CONFIG, which sets the credit class error, and the cases run gives 685
-  nominations a kcycle over one-record queues against 950 (`two_classes` in `signoff/pending`,
-  `runs/two_classes_1.rst`). The sign-off builds the design at four classes.
-- The top's control mutants caught 14 of 20 in scheduler sign-off 4, at the bar of 14 and without margin, and one more
-  was proved equivalent. The survivors are 94, 98, 101, 103, 105 and 110. Mutant 110 refreshes a rate-held table
-  entry's age by a result that hits it while its spell is open, which the engine's draw also leaves alive (its 27);
-  the others are those of scheduler sign-off 3 (`runs/scheduler_repair_3.rst`). The all draw caught 27 of 30, and two
-  of its survivors lie in the table of rate-held slots: 0 holds a slot at the end of every ineligible spell however
-  short, and 30 inverts the table's look-up. Neither was traced, and no case was written for them
-  (`runs/scheduler_repair_4.rst`).
+  classes before the bench has read CONFIG, which sets the credit class error. The cases run reads 705 nominations
+  a kcycle over one-record queues against 950, because its 64 slots an engine hold only 128 one-record queues at two
+  classes, too few to keep an engine backlogged through its window; this is a limit of the case, not of a two-class
+  build (`two_classes` in `signoff/pending`, `runs/two_classes_2.rst`). The sign-off builds the design at four
+  classes.
+- The top's control mutants caught 9 of 20 in scheduler sign-off 5 against the bar of 14, and one more was proved
+  equivalent (`txs_top:mutants:control` in `signoff/pending`). The survivors are 90, 92, 96, 97, 98, 101, 103, 105,
+  106, 109 and 110, each in one engine's instance: 90, 92, 96, 103 and 106 in the standby context, the leave and the
+  entries' sublinks of scheduler repair 5, 109 in the fourth-offer test, 97 and 98 in the visit-end and interim-settle
+  records, 101 in a written context's follow, 105 and 110 in a bank's clear and refusal follow-up. The lanes run takes
+  each deep-behind case on one engine and class; in a scratch bench that took them on the mutant's own engine and
+  class they caught 106 and 109, and 96 at 3 of seeds 20 to 31. Better tests are owed.
+- The case of 24 queues cut to RATE_MIN beside an unmarked deep queue, taken on all four engines at once (engine e on
+  class (e + r) mod 4 in round r of four) by a probe bench outside the sign-off (`runs/every_engine/`), misses at
+  every seed run, 10 to 21: an engine's fewest grants are 989 to 996 a kcycle, and its longest pause 7 to 22 cycles
+  against 2. Loading one engine, or engines 0 and 1, gives no miss at seed 10. In the trace read, the deep queue's
+  own slot (RATE_MAX, BUCKET 1024) was judged ineligible by its rate lane for 44 cycles; meanwhile its visit ended and
+  it was fetched again and moved aside, and the class's buffer ran empty for 14 cycles before the queue came back.
+  The cause in the rate lanes' timing and the mend were not worked out (`runs/scheduler_repair_5.rst`).
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`. In scheduler
-  sign-off 4 the engine's draw leaves two in the table of rate-held slots alive (all draw 27, control draw 106): each
-  moves when a table entry ages out by at most a few hundred cycles, inside the 1,024 to 2,048 cycles that the
-  specification gives (`runs/scheduler_repair_4.rst`).
+  sign-off 5 the engine's all draw leaves three in the new scheduler logic alive: 16 (a bit of the standby context's
+  bytes inverted as they are loaded), 21 (a context written behind the front taken as eligible) and 23 (contexts behind
+  the front never taking the backlog). As read in the RTL, each shows only in a case the bench does not build (a
+  standby that drains its queue, an ineligible slot fetched behind the front with no later result of the rate lanes, a
+  fed queue whose bytes run out before the front's next settle); no case was written for them
+  (`runs/scheduler_repair_5.rst`).
 - In the shift mode, OpenROAD's timer passes no rising edge through a clock gate whose test enable is held at 1, so
   the views' read-back in `make views` times only the registers on ungated branches there (engine 11,162 of 19,657
   endpoints). On release 1.0's layouts the router's timer timed all of them (`runs/shift_endpoints_1.rst`).
