@@ -260,14 +260,22 @@ each.
   last rate-held front stopped at 7,499 and the class's next context offered
   at 7,514, so the engine made no nomination for 14 cycles. The engine's
   other classes held nothing.
+- The same trace of the slot's rate lane (lane 0, word 25): its debits
+  were taken at cycles 7,444 to 7,461, the result of one of them made it
+  ineligible, and the lane had no further op for it until the scanner
+  reached word 25 at 7,495, beside the revisit request that the move aside
+  parked at 7,495 and the lane took at 7,496. The visit that stopped at
+  7,455 on the ineligible result sent the queue back to its ring without
+  a revisit request.
 
-The single-engine case passes at seeds 9 and 20 to 59 because the lane's
-results for the deep queue's slot fall in other phases; with four engines
-marked at once the phases differ. Why the slot stayed ineligible for 44
-cycles at its rate was not worked out, nor a mend. In this case the engine
-does not offer once a cycle while it is backlogged with credit, which the
-second case at the head of this record requires, so the repair is not
-complete.
+The single-engine case passes at seeds 9 and 20 to 59; with four engines
+marked at once the debits and the scanner meet the deep queue's slot in
+other phases. This was read in one trace and not proved in general. No
+mend was written: a stop on an ineligible result could request a revisit
+of its slot, or keep its context in the buffer, and neither was tried.
+In this case the engine does not offer once a cycle while it is
+backlogged with credit, which the second case at the head of this record
+requires, so the repair is not complete.
 
 Own checks
 ==========

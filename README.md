@@ -284,9 +284,10 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   class (e + r) mod 4 in round r of four) by a probe bench outside the sign-off (`runs/every_engine/`), misses at
   every seed run, 10 to 21: an engine's fewest grants are 989 to 996 a kcycle, and its longest pause 7 to 22 cycles
   against 2. Loading one engine, or engines 0 and 1, gives no miss at seed 10. In the trace read, the deep queue's
-  own slot (RATE_MAX, BUCKET 1024) was judged ineligible by its rate lane for 44 cycles; meanwhile its visit ended and
-  it was fetched again and moved aside, and the class's buffer ran empty for 14 cycles before the queue came back.
-  The cause in the rate lanes' timing and the mend were not worked out (`runs/scheduler_repair_5.rst`).
+  own slot (RATE_MAX, BUCKET 1024) was judged ineligible by a result of its debits and stayed so for 44 cycles, since
+  its lane had no op for it until the scanner came round: the visit that stopped on that result sent the queue back
+  to its ring with no revisit request, and one went out only when the queue, fetched again, was moved aside. The
+  class's buffer then ran empty for 14 cycles. No mend was written (`runs/scheduler_repair_5.rst`).
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`. In scheduler
   sign-off 5 the engine's all draw leaves three in the new scheduler logic alive: 16 (a bit of the standby context's
   bytes inverted as they are loaded), 21 (a context written behind the front taken as eligible) and 23 (contexts behind
