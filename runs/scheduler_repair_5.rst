@@ -277,6 +277,22 @@ In this case the engine does not offer once a cycle while it is
 backlogged with credit, which the second case at the head of this record
 requires, so the repair is not complete.
 
+One change was tried after the sign-off, in a scratch copy and not merged
+or laid out (``every_engine/lapse_requeue_trial.patch``): a visit that
+stops only because its slot's result turned ineligible moves its context
+behind the buffer's contexts in place of removing it, and sends a revisit
+request for the slot to its lane without parking the queue. With it the
+probe still misses at every seed of 10 to 21, with an engine's longest
+pause 8 to 13 cycles and its fewest grants 990 to 995 a kcycle; the
+bench's twelve runs pass (seed runs not tried). In a trace of seed 10
+(engine 1, class 1) the deep queue, moved behind a rate-held front at its
+fourth offer, turned ineligible there by its own debits, and the move
+aside of contexts behind the front parked it (cycle 7,560); the lane
+found it eligible at 7,564, and it came back through its ring at 7,579,
+after the rate-held front had stopped and the class had emptied: a pause
+of 13 cycles. So the move aside of a briefly ineligible context is a
+second path to the same pause.
+
 Own checks
 ==========
 

@@ -287,7 +287,9 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   own slot (RATE_MAX, BUCKET 1024) was judged ineligible by a result of its debits and stayed so for 44 cycles, since
   its lane had no op for it until the scanner came round: the visit that stopped on that result sent the queue back
   to its ring with no revisit request, and one went out only when the queue, fetched again, was moved aside. The
-  class's buffer then ran empty for 14 cycles. No mend was written (`runs/scheduler_repair_5.rst`).
+  class's buffer then ran empty for 14 cycles. A trial that keeps such a context and requests a revisit, not merged
+  or laid out, shortened the longest pauses to 8 to 13 cycles but did not remove them, since moving an ineligible
+  context aside behind the front takes the same path (`runs/scheduler_repair_5.rst`).
 - Surviving mutants that the bench reaches but does not catch are listed in `runs/mutants_2.rst`. In scheduler
   sign-off 5 the engine's all draw leaves three in the new scheduler logic alive: 16 (a bit of the standby context's
   bytes inverted as they are loaded), 21 (a context written behind the front taken as eligible) and 23 (contexts behind
