@@ -242,3 +242,13 @@ top's first record sign-off at ``-j 3``, and all passed in 748 s. Both levels'
 final DEF equal by sha256 those of scheduler layout 5. The mutant runs were
 left out to keep the machine's memory for the record runs, whose mutants
 checks ran the same bench and draw.
+
+A twenty-third trial, on a fresh clone of commit ``1d48c48`` (the RTL,
+bench and flow of scheduler layout 5, with scheduler sign-off 5's records
+and the pending row ``txs_top:mutants:control``) with the locked limits
+beside it and an empty HOME, ran ``.ci/run`` whole and passed 13 of 13
+steps in 3,051 s (50 min 51 s). The engine's mutant run passed in 893 s
+(27 of 30, 18 of 20), and the top's ended OPEN in 3,051 s, its control
+draw at 9 of 20 as in the record run and listed (all: 27 of 30). The
+commits after it change records, documents and the specification's text
+only.

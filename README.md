@@ -262,11 +262,10 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   so such a change must also point its configuration's design at the patched copy.
 - The pin tables in `doc/` are inputs of the floorplan, but a change of them does not enter the layout stages'
   content stamps, so it does not redo a layout by itself.
-- CI is slow: the project's CI run of `8cc79ac`, on the scheduler before this one, passed whole in 3,726 s (62 minutes
-  against an aim of 20), and the top's mutant run at the 3 cores that its memory allows sets that length. On the
-  present design `.ci/run` passed its eleven steps other than the mutant runs on a clean clone of `e039d3d` in 748 s
-  (`runs/ci_trials.rst`, trial 22); no whole `.ci/run` has run on it. The bench's twelve runs took 28.8 s together in
-  the engine's sign-off run.
+- CI is slow: `.ci/run` on a clean clone of `1d48c48`, on the present design, passed whole in 3,051 s (51 minutes
+  against an aim of 20), the top's mutant run at the 3 cores that its memory allows setting that length; that step
+  ends OPEN on the listed control mutants (`runs/ci_trials.rst`, trial 23). The bench's twelve runs took 28.8 s
+  together in the engine's sign-off run.
 - With NUM_CLASSES = 2 four of the bench's runs stop at bring-up, since the bench's link returns credit for four
   classes before the bench has read CONFIG, which sets the credit class error. The cases run reads 705 nominations
   a kcycle over one-record queues against 950, because its 64 slots an engine hold only 128 one-record queues at two
