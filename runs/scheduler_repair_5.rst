@@ -293,6 +293,15 @@ after the rate-held front had stopped and the class had emptied: a pause
 of 13 cycles. So the move aside of a briefly ineligible context is a
 second path to the same pause.
 
+A second trial on top of the first revisited each of the last four parked
+slots every 4 cycles for up to 64 cycles, so that a slot parked while
+briefly ineligible would be relinked soon after its balance came back.
+The probe's longest pauses became 5 to 39 cycles over seeds 10 to 21,
+worse at seeds 11 and 13 (39), since a relinked queue still comes back
+through its ring; it was not kept. Both trials point to keeping a briefly
+ineligible context in its class's buffer while the buffer has room,
+rather than to returning it sooner.
+
 Own checks
 ==========
 
