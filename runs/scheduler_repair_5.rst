@@ -195,7 +195,11 @@ levels check reading the engine's run, gave SIGNOFF FAIL on its control
 mutants alone (9 of 20 caught against 14, and one more proved equivalent),
 and its 28 other checks passed. That item was then listed in
 ``signoff/pending`` as ``txs_top:mutants:control``; the bench was not
-changed after the runs. A first top run, started while the engine's run
+changed after the runs. A run of lock, design and bench alone on
+the top after the row was added (``signoff run --only lock,design,bench``)
+passed those three checks and ended SIGNOFF PARTIAL, so the row does not
+disturb CI's steps that leave the mutants out; CI trial 23 then ran the
+mutant step, which ended OPEN on it. A first top run, started while the engine's run
 and a CI trial were still going, failed its levels check, which found no
 engine run of the GDS when it began, and its mutants check, whose build
 was killed for memory; the top was run again alone.

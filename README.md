@@ -280,7 +280,8 @@ Each open item stands in `signoff/pending` with its figure and reason, or is lis
   each deep-behind case on one engine and class; in a scratch bench that took them on the mutant's own engine and
   class they caught 106 and 109, and 96 at 3 of seeds 20 to 31. Better tests are owed.
 - The case of 24 queues cut to RATE_MIN beside an unmarked deep queue, taken on all four engines at once (engine e on
-  class (e + r) mod 4 in round r of four) by a probe bench outside the sign-off (`runs/every_engine/`), misses at
+  class (e + r) mod 4 in round r of four) by a probe bench outside the sign-off (`runs/every_engine/`,
+  `every_engine_probe` in `signoff/pending`), misses at
   every seed run, 10 to 21: an engine's fewest grants are 989 to 996 a kcycle, and its longest pause 7 to 22 cycles
   against 2. Loading one engine, or engines 0 and 1, gives no miss at seed 10. In the trace read, the deep queue's
   own slot (RATE_MAX, BUCKET 1024) was judged ineligible by a result of its debits and stayed so for 44 cycles, since
