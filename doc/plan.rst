@@ -535,13 +535,12 @@ an offer while such a queue returns, when every context in its buffer
 cannot offer and none of them is moved aside, as a kept context waits for
 its settles.
 
-A visit that ends because its slot's own debits made it ineligible removes
-its context like any such end. The slot is judged again only at its lane's
-next op for it: a debit, a parked-revisit request when the queue is moved
-aside or parked, or the scanner. A deep queue at ``RATE_MAX`` whose class
-holds only rate-held contexts besides it can therefore leave its engine
-without an offer until that op and the queue's return, which can exceed
-the few cycles of its slot's own deficit.
+When a slot's own debits end its visit, the slot is judged again only at
+its lane's next op for it: a debit, a parked-revisit request when the
+queue is moved aside or parked, or the scanner. A deep queue at
+``RATE_MAX`` whose class holds only rate-held contexts besides it can
+therefore leave its engine without an offer until that op and the queue's
+return, which can exceed the few cycles of its slot's own deficit.
 
 A settle that leaves its queue in a context reads the queue's backlog back
 at the bank's update stage, as a FETCH does. The front keeps the backlog

@@ -203,8 +203,7 @@ A user of the block must know the following first.
   (integration notes, sections 2 and 7).
 - Ports are budgeted from the mean clock arrival as the specification gives. The top's own constraints add -10 ps
   of minimum delay at the core inputs and 40 ps of maximum delay at the core outputs, and flat timing keeps the
-  specification's figures. Hold at FF is the thinnest margin: +6.3 ps in flat timing on sign-off's extraction and
-  +6.3 ps in the engine's own sign-off.
+  specification's figures. The thinnest hold margins are listed under the open items.
 - Spare groups lie at both levels, two complete groups within 20 um of every register. Their flops are clocked and
   off the scan chains (specification, section 11).
 - The top is fed at a stated array of 72 bumps on M9, 12 columns by 6 rows. The top's drop share is 1.5% and each
